@@ -1,0 +1,276 @@
+Godetia-CGP interface
+=====================
+
+Godetia-CGP sits between the camera receiver (south) and the processor
+subsystem (north) of the inspection SoC. It takes four pixel streams on
+``clk_cam``, sends one 64-bit record per wire per line to the DMA, and is set up
+through a four-phase register port. This page gives what is seen at the ports
+and registers, fully enough to verify the block from.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - edge
+     - clock and timing
+   * - ``clk_core``
+     - in
+     - west
+     - 83.33 MHz
+   * - ``rst_core_n``
+     - in
+     - west
+     - asynchronous assertion, low active, at least 64 ns
+   * - ``scan_clk``
+     - in
+     - west
+     - 25 MHz, scan shift only
+   * - ``test_mode``
+     - in
+     - west
+     - static; 1 selects ``scan_clk`` for both clock roots and bypasses the reset synchronizers
+   * - ``scan_en``
+     - in
+     - west
+     - 0 in functional mode, 1 in shift
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - north
+     - ``scan_clk``
+   * - ``camK_pixel[7:0]``, ``camK_valid``, ``camK_line_start`` (K = 0 to 3)
+     - in
+     - south, under channel K
+     - ``clk_cam``, input delay 7.2 ns, no back-pressure
+   * - ``clk_cam``, ``rst_cam_n``
+     - in
+     - south, centre
+     - 62.5 MHz; camera reset asynchronous, low active, at least 64 ns
+   * - ``rec_data[63:0]``, ``rec_valid``
+     - out
+     - north, centre
+     - ``clk_core``, output delay 5.4 ns
+   * - ``rec_ready``
+     - in
+     - north, centre
+     - ``clk_core``, input delay 5.4 ns
+   * - ``reg_req``, ``reg_write``, ``reg_addr[7:0]``, ``reg_wdata[31:0]``
+     - in
+     - north, centre
+     - asynchronous; ``reg_req`` is synchronized, the rest held while ``reg_req`` is high
+   * - ``reg_ack``, ``reg_rdata[31:0]``
+     - out
+     - north, centre
+     - ``clk_core`` registers
+
+Camera streams
+--------------
+
+A pixel is taken on a rising ``clk_cam`` edge with ``camK_valid`` high.
+``camK_line_start`` marks the first pixel of a line and is ignored without
+``camK_valid``. A line has 1,024 pixels at one per ``clk_cam`` cycle. The
+four cameras start their lines within a few cycles of each other; a skew of up
+to ``LINE_WINDOW`` - 4 core cycles is accepted. Pixels are ignored while either
+reset is asserted, and after a reset until the next ``line_start``.
+
+Record stream
+-------------
+
+A record is transferred on a rising ``clk_core`` edge with ``rec_valid`` and
+``rec_ready`` both high. While ``rec_valid`` is high and ``rec_ready`` low,
+``rec_valid`` and ``rec_data`` hold. ``rec_valid`` is low during core reset.
+The record format and the drop rule under back-pressure are in the
+specification (Records, Output unit). Records leave in line order and, within a
+line, in wire order. Each record carries its line's full record count, so a
+line cut short by back-pressure can be seen downstream.
+
+Register port
+-------------
+
+The port is a four-phase handshake. The host sets ``reg_write``, ``reg_addr``
+and ``reg_wdata`` and then raises ``reg_req``. The block performs the access
+once the synchronized ``reg_req`` is high while ``reg_ack`` is low, drives
+``reg_rdata`` (for a read) and raises ``reg_ack``. The host lowers ``reg_req``;
+the block lowers ``reg_ack`` once it sees ``reg_req`` low. ``reg_rdata`` holds
+from ``reg_ack`` rising until the next access. The inputs must hold still from
+``reg_req`` rising until ``reg_ack`` rises.
+
+While core reset is asserted ``reg_ack`` is low and no access is made. A
+``reg_req`` that is high when core reset ends is served as a new access.
+
+An access to an address that is not listed reads 0 and a write to it, or to a
+read-only register, has no effect; both are acknowledged.
+
+Register map
+------------
+
+Addresses are word addresses. Configuration registers are read and write,
+with the reset values given. Status counters are 16 bits, saturate at 65,535,
+and are cleared only by core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - addr
+     - name
+     - bits
+     - reset
+     - meaning
+   * - 0x00
+     - ``ID``
+     - 31:0
+     - 0x43475031
+     - read only
+   * - 0x01
+     - ``EDGE_THRESHOLD``
+     - 9:0
+     - 64
+     - least gradient magnitude of an edge
+   * - 0x02
+     - ``LINE_WINDOW``
+     - 7:0
+     - 85
+     - line-start skew window, core cycles
+   * - 0x03
+     - ``DISP_MIN``
+     - 19:0
+     - 0x02000
+     - least slope difference of pair A (LSB 2^-16)
+   * - 0x04
+     - ``DISP_MAX``
+     - 19:0
+     - 0x0C000
+     - greatest slope difference of pair A
+   * - 0x05
+     - ``BASELINE_A``
+     - 15:0
+     - 1500
+     - distance from camera 0 to camera 2, mm
+   * - 0x06
+     - ``RATIO_1``
+     - 17:0
+     - 0x05555
+     - (x1 - x0) / baseline, signed, LSB 2^-16
+   * - 0x07
+     - ``RATIO_3``
+     - 17:0
+     - 0x0AAAB
+     - (x3 - x0) / baseline, signed, LSB 2^-16
+   * - 0x08
+     - ``SLOPE_TOL``
+     - 15:0
+     - 0x00200
+     - confirmation tolerance on slope
+   * - 0x09
+     - ``MERGE_WIDTH``
+     - 15:0
+     - 20
+     - greatest wire width merged, mm
+   * - 0x0A
+     - ``MERGE_HEIGHT``
+     - 15:0
+     - 20
+     - greatest height difference merged, mm
+   * - 0x0B
+     - ``X_OFFSET``
+     - 15:0
+     - 0
+     - signed mm added to X
+   * - 0x0C
+     - ``H_OFFSET``
+     - 15:0
+     - 0
+     - mm added to H
+   * - 0x0D
+     - ``GATE_X``
+     - 15:0
+     - 60
+     - tracker gate on X, mm
+   * - 0x0E
+     - ``GATE_H``
+     - 15:0
+     - 60
+     - tracker gate on H, mm
+   * - 0x0F
+     - ``MAX_MISS``
+     - 3:0
+     - 4
+     - lines a wire may coast before it is dropped
+   * - 0x10
+     - ``RAY_ADDR``
+     - 9:0
+     - 0
+     - [9:8] camera, [7:0] entry
+   * - 0x11
+     - ``RAY_DATA``
+     - 31:0
+     - n/a
+     - write: writes the entry; read: reads it
+   * - 0x20
+     - ``LINE_NUMBER``
+     - 15:0
+     - 0
+     - number of the last line group opened
+   * - 0x21
+     - ``LINES_ACCEPTED``
+     - 15:0
+     - 0
+     -
+   * - 0x22
+     - ``LINES_DROPPED``
+     - 15:0
+     - 0
+     -
+   * - 0x23
+     - ``POINTS_DROPPED``
+     - 15:0
+     - 0
+     - confirmed candidates or points past their caps
+   * - 0x24
+     - ``TRACKER_FULL``
+     - 15:0
+     - 0
+     - new wires that found no free slot
+   * - 0x25
+     - ``RECORDS_DROPPED``
+     - 15:0
+     - 0
+     -
+   * - 0x26
+     - ``OVERRUNS``
+     - 15:0
+     - 0
+     - lines that reached a unit still busy
+   * - 0x27
+     - ``MAX_LINE_CYCLES``
+     - 15:0
+     - 0
+     - most core cycles a unit spent on one line
+   * - 0x28
+     - ``ACTIVE_WIRES``
+     - 6:0
+     - 0
+     - active hypotheses after the last update
+
+Where requests meet
+-------------------
+
+- Configuration write against a unit's use: each unit copies its settings when
+  it starts a line, so the write takes effect from that unit's next line.
+- Ray-table access against the channel's lookups: a register access to a table
+  waits while that channel converts a line, and a pending access goes ahead of
+  the next conversion. A line's lookups therefore all see the table as it was
+  when its conversion started. The access may take up to about 40 core cycles.
+- Counter read against an increment in the same cycle: the read returns the
+  value before the increment.
+- Register request across a core reset: an access in progress when core reset
+  is asserted is lost, ``reg_ack`` falls, and a ``reg_req`` still high when
+  reset ends is served again.
+- Back-pressure across a line boundary: records of line n not in the output
+  FIFO when line n+1's records are ready are dropped and counted; nothing of
+  line n+1 is lost to it.
+- Camera reset during a line: the partial line is dropped in all channels and
+  counted; records already queued are sent.

@@ -1,0 +1,361 @@
+Godetia-CGP specification
+=========================
+
+Godetia-CGP measures the stagger and height of overhead contact wires from
+four roof-mounted line cameras that look up at the wires. Each camera line is
+reduced to a short list of subpixel edges, each edge becomes a ray through its
+camera's ray table, rays of cameras 0 and 2 (pair A) are triangulated into wire
+points, and a point is kept only when cameras 1 and 3 (pair B) see it too. A
+tracker follows up to 64 wires through crossings and overlaps and sends one
+64-bit record per wire per line to the processor's DMA.
+
+The block is one flat level, ``godetia_cgp``, in sky130hd with nine
+sky130 SRAM macros, clocked at 83.33 MHz (``clk_core``) with a 62.5 MHz camera
+clock (``clk_cam``) on the FIFO write sides only. What is seen at the ports and
+registers is specified in the interface notes; this document gives the
+function, the schedule, the clocks and resets, and the physical plan.
+
+Parameters and formats
+----------------------
+
+``EDGES_PER_LINE`` (E below) is a parameter of the top module, legal from 12
+to 24. It sets the length of each extractor's edge list, the link, the
+matcher's lists and comparators and the tracker's point comparators. It is set
+once from the first synthesis (see `Size`_).
+
+All numbers are two's complement where signed. ``>>>`` is an arithmetic shift
+(rounds towards minus infinity) and ``/`` on non-negative integers truncates.
+
+.. list-table:: Formats
+   :header-rows: 1
+
+   * - item
+     - bits
+     - fields
+   * - pixel
+     - 8
+     - unsigned intensity
+   * - edge
+     - 25
+     - polarity (1), strength (10, unsigned), position (14, unsigned, 1/16 pixel)
+   * - ray-table entry
+     - 32
+     - [31:12] slope base (signed, LSB 2^-16), [11:0] slope step (signed, LSB 2^-16)
+   * - ray
+     - 32
+     - [31] polarity, [30:21] strength, [20:0] slope (signed, LSB 2^-16)
+   * - point
+     - 33
+     - [32] merged, [31:16] lateral position X (signed, mm), [15:0] height H (unsigned, mm)
+   * - record
+     - 64
+     - see `Records`_
+
+Function
+--------
+
+Input unit
+~~~~~~~~~~
+
+Each camera delivers 1,024 pixels per line, one per ``clk_cam`` cycle while
+``camK_valid`` is high, with ``camK_line_start`` high on the first pixel. The
+write side stores the pixel and the line-start flag in a 16-entry flop FIFO
+with Gray pointers. The read side, on ``clk_core``, hands one entry per cycle to
+the extractor. A full FIFO drops the incoming pixel, so the line arrives short
+and is dropped (see `Line acceptance`_). After a reset the write side stores
+nothing until it sees a pixel with ``line_start``.
+
+Edge extractor
+~~~~~~~~~~~~~~
+
+The extractor of camera k keeps the two previous lines in its 512x32 line
+store (four pixels a word, pixel 4w+i in bits 8i+7 to 8i, one 256-word row a
+line). While line n streams in, with ``a`` = line n-2, ``b`` = line n-1 and
+``c`` = line n:
+
+1. ``col[x] = a[x] + 2*b[x] + c[x]`` (10 bits) for x = 0 to 1023.
+2. ``G[x] = col[x+1] - col[x-1]`` (11 bits, signed) for x = 1 to 1022;
+   ``M[x] = |G[x]|`` (10 bits).
+3. x is a candidate, for x = 2 to 1021, when ``M[x] >= T``,
+   ``M[x] > M[x-1]`` and ``M[x] >= M[x+1]``. T is the ``EDGE_THRESHOLD``
+   register. The candidate's polarity is 1 when ``G[x] > 0``, its strength is
+   ``M[x]``.
+4. Subpixel position. ``num = M[x+1] - M[x-1]`` (signed),
+   ``den = 2*(2*M[x] - M[x-1] - M[x+1])`` (at least 2),
+   ``q = (16*|num|) / den`` (0 to 8), negated when ``num < 0``.
+   The position is ``16*x + q``.
+5. The list keeps the E strongest candidates. Of equal strengths the lower
+   position is kept. The list is in increasing position order. In hardware a
+   candidate enters a full list only if it is stronger than the weakest entry,
+   and the weakest entry of equal strengths with the highest position leaves.
+
+The list of line n therefore describes the centre line n-1, and is labelled n.
+An extractor gives an empty list, and nothing is sent downstream for that line,
+until lines n-2 and n-1 were both accepted (see `Line acceptance`_) since the
+last core reset, camera reset or dropped line. Its store holds older or random
+data until then.
+
+Ray lookup
+~~~~~~~~~~
+
+For each edge of an accepted line, in list order, the ray unit reads entry
+``k = position[13:6]`` of its camera's 256x32 ray table and interpolates with
+``t = position[5:0]``::
+
+    slope = sext21(base) + ((step * t) >>> 6)
+
+The ray is ``{polarity, strength, slope}``. The table is written by software
+through the register port (`Registers`_); its contents are random after power-up.
+
+Link
+~~~~
+
+Each channel sends its rays to the matcher over a registered, valid-only link
+(no back-pressure): one header word ``{line[15:0], 11'b0, count[4:0]}`` with
+``header`` set, then ``count`` ray words in list order. The outer channels'
+links have a register stage at least every 1.2 mm. A list with no edges still
+sends its header.
+
+Matcher
+~~~~~~~
+
+The matcher starts when the headers of all four lists of one line have
+arrived and carry the same line number. A list of another line number is a
+fault; the line is dropped and counted as an overrun.
+
+1. Candidates. For every pair (i, j), i over camera 0's list and j over camera
+   2's list in list order (i outer), with equal polarity:
+   ``d = s0[i] - s2[j]`` (22 bits). The pair is a candidate when
+   ``max(DISP_MIN, 1) <= d <= DISP_MAX``.
+2. Confirmation. ``p1 = s0[i] - ((RATIO_1 * d) >>> 16)`` and
+   ``p3 = s0[i] - ((RATIO_3 * d) >>> 16)`` predict the slopes in cameras 1 and
+   3. The candidate is confirmed when camera 1's list holds an entry of equal
+   polarity with ``|s1[e] - p1| <= SLOPE_TOL`` and camera 3's list holds one
+   with ``|s3[e] - p3| <= SLOPE_TOL``. The first 2E confirmed candidates, in
+   candidate order, are kept; the rest are counted in ``POINTS_DROPPED``.
+3. Triangulation. ``Hr = (BASELINE_A << 16) / d``, saturated to 65,535.
+   ``Xr = (s0[i] * Hr) >>> 16``. ``X = Xr + X_OFFSET`` and ``H = Hr + H_OFFSET``,
+   each saturated to its 16-bit range.
+4. Merge. A dark wire against the sky gives a falling and a rising edge, so
+   opposite edges of one wire are merged into its centre. In list order, each
+   point P[i] not yet consumed looks for the first later point P[j] not
+   consumed with the other polarity, ``|X[i]-X[j]| <= MERGE_WIDTH`` and
+   ``|H[i]-H[j]| <= MERGE_HEIGHT``. If found, the output point is
+   ``((X[i]+X[j]) >>> 1, (H[i]+H[j]) >> 1)`` with ``merged`` set, and P[j] is
+   consumed. Otherwise P[i] is output unchanged.
+5. The first E output points, in order, go to the tracker. Later ones are
+   counted in ``POINTS_DROPPED``.
+
+A line's point list may be empty; the tracker still runs for it.
+
+Tracker
+~~~~~~~
+
+The tracker holds 64 hypotheses, eight words each in its 512x32 store
+(hypothesis h in words 8h to 8h+7), and 64 active flags in flops that reset
+clears. Tracker arithmetic on X, H and velocities is modulo 2^16, except that
+differences and costs are computed at full width.
+
+For each line with a point list (points k = 0 to m-1):
+
+1. Predict every active hypothesis: ``Xp = X + VX``, ``Hp = H + VH``.
+2. Gate and cost: point k is in hypothesis h's gate when
+   ``|X[k]-Xp| <= GATE_X`` and ``|H[k]-Hp| <= GATE_H``; its cost is
+   ``|X[k]-Xp| + |H[k]-Hp|``. Each hypothesis chooses the point of least cost
+   in its gate (the lowest k of equal costs).
+3. Conflicts. A point chosen by several hypotheses goes to the one of least
+   cost (the lowest h of equal costs); the others coast. This is what carries
+   two wires through a crossing or an overlap.
+4. Update. A hypothesis that owns point k: ``eX = X[k]-Xp``,
+   ``X = Xp + (eX >>> 1)``, ``VX = VX + (eX >>> 2)``, and the same for H;
+   ``HITS`` counts up to 255 and ``MISSES`` clears. A hypothesis without a
+   point coasts: ``X = Xp``, ``H = Hp``, ``MISSES`` counts up, and the
+   hypothesis is dropped when ``MISSES > MAX_MISS``.
+5. New wires. Each point that no hypothesis owns, in point order, starts a
+   hypothesis in the lowest slot that was inactive when this line's update
+   began, with ``X``, ``H`` of the point, zero velocities, ``HITS`` = 1, and all
+   eight words written. A point that finds no such slot is counted in
+   ``TRACKER_FULL``.
+6. Records. Every hypothesis active after the update gives one record, in slot
+   order.
+
+Records
+~~~~~~~
+
+.. list-table:: Record (``rec_data``)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63:48
+     - line number
+   * - 47:42
+     - wire number (hypothesis slot)
+   * - 41:35
+     - record count of this line (0 to 64)
+   * - 34:19
+     - X, signed mm
+   * - 18:3
+     - H, mm
+   * - 2
+     - matched on this line
+   * - 1
+     - new on this line
+   * - 0
+     - its point was merged
+
+Output unit
+~~~~~~~~~~~
+
+The output unit sends records on ``rec_`` with valid and ready from a
+16-record FIFO. DMA back-pressure never stalls the tracker. When the records of
+line n are ready, any record of line n-1 that is not yet in the FIFO is
+dropped and counted in ``RECORDS_DROPPED``, and the records of line n enter the
+FIFO in slot order as it drains. The records received of one line are
+therefore a prefix, in slot order, of the line's records, and each carries the
+line's full count.
+
+Line acceptance
+---------------
+
+``cgp_phase`` numbers the lines and starts each line's work from the detected
+``line_start``, never from a free-running count.
+
+- A line group opens at the first ``line_start`` that reaches a FIFO head while
+  no group is open, and takes the next line number (16 bits, from 0 after core
+  reset, counting every group).
+- Each channel's ``line_start`` that reaches its FIFO head within
+  ``LINE_WINDOW`` core cycles (reset value 85, about 64 ``clk_cam`` cycles) of
+  the first joins the group. A skew of at most ``LINE_WINDOW`` - 4 cycles
+  always joins and one of at least ``LINE_WINDOW`` + 4 never does.
+- The group is accepted when all four channels joined, each of the four lines
+  was complete (1,024 pixels before its next ``line_start``), and no channel
+  started its next line before the last of the four was complete. Otherwise it
+  is dropped in all four channels and in the matcher, and counted in
+  ``LINES_DROPPED``. A dropped group restarts every extractor's count of
+  accepted lines.
+- Pixels beyond the 1,024th of a line are ignored.
+- A camera reset drops the partial line of every channel.
+
+Schedule
+--------
+
+Work is data-driven. Extraction runs as the pixels arrive. The ray lookup
+starts when the group is accepted; the matcher when all four lists have
+arrived; the tracker when the matcher's point list is complete; the record
+hand-off when the tracker's update ends. So the last lines before a camera
+stop are finished and sent, and the regions then close.
+
+A line arrives at most every 2,048 core cycles (24.58 us, 40.7 kHz). Two
+oscillators of 50 ppm and one cycle of synchronizer jitter bring the detected
+interval down to about 2,047, so every unit finishes a line in at most 2,040
+core cycles.
+
+.. list-table:: Worst-case core cycles per line
+   :header-rows: 1
+
+   * - unit
+     - cycles
+     - at E = 16
+     - at E = 24
+   * - extractor (1,024 pixels at the camera rate, plus pipeline)
+     - 1,366 + 16
+     - 1,382
+     - 1,382
+   * - ray lookup and link
+     - E + 8
+     - 24
+     - 32
+   * - matcher (E^2 candidate cycles, 2E triangulation, 2E merge, pipeline)
+     - E^2 + 4E + 32
+     - 352
+     - 704
+   * - tracker (64 hypotheses of 3 reads, 64 of 7 accesses, E new of 8 writes)
+     - 64*10 + 8E + 32
+     - 800
+     - 864
+
+A unit that is still busy with line n when line n+1 reaches it drops line n+1
+and counts it in ``OVERRUNS``. ``MAX_LINE_CYCLES`` holds the most cycles any
+unit spent on one line since reset; the workload test prints it as
+``FIGURE line_cycles``.
+
+Registers
+---------
+
+The register map is in the interface notes. Each unit copies the settings it
+uses when it starts a line, so a write while a unit works on a line takes
+effect from that unit's next line.
+
+Clocks, resets and crossings
+----------------------------
+
+``clk_core`` and ``clk_cam`` each pass a ``cgp_clock_mux`` at their pin that
+selects ``scan_clk`` when ``test_mode`` is 1; ``test_mode`` changes only with
+clocks stopped. The only crossings are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - scheme
+   * - FIFO write pointer, Gray, ``clk_cam`` to ``clk_core``
+     - two-stage synchronizer
+   * - FIFO read pointer, Gray, ``clk_core`` to ``clk_cam``
+     - two-stage synchronizer
+   * - FIFO words
+     - qualified by the synchronized write pointer
+   * - ``reg_req`` into ``clk_core``
+     - two-stage synchronizer
+   * - ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - qualified by the synchronized ``reg_req``
+   * - ``rst_core_n`` into ``clk_cam``, ``rst_cam_n`` into ``clk_core``
+     - reset synchronizer, one for each direction
+
+Resets:
+
+- ``rst_core_n`` is asserted asynchronously and released through a
+  ``cgp_reset_sync`` on ``clk_core``. It clears all core logic and, through
+  the shared ``clk_cam`` reset synchronizer, the four FIFO write sides. It
+  does not clear the SRAMs.
+- ``rst_cam_n`` clears the four write sides asynchronously and is released
+  through the same ``clk_cam`` synchronizer, so all four write sides leave
+  reset on one ``clk_cam`` edge. In ``clk_core`` it is synchronized in both
+  assertion and release and then clears the four read sides and every partial
+  line synchronously, so no running core flop is cleared asynchronously by the
+  camera reset. Matcher, tracker, output unit and registers keep running.
+- Each reset must be held low for at least 64 ns (four ``clk_cam`` and five
+  ``clk_core`` cycles), which covers both synchronizers and the FIFO pointers.
+- In test mode the reset synchronizers are bypassed.
+- No port accepts a transfer while the logic behind it is in reset:
+  ``rec_valid`` and ``reg_ack`` are low, and pixels are ignored.
+- A write side restarts only at a ``line_start`` after both resets have ended.
+
+Clock regions
+-------------
+
+Six regional gates (``cgp_clock_gate`` around sky130_fd_sc_hd__sdlclkp, SCE on
+``scan_en``) serve the four channels, the matcher and the tracker. The output
+unit, the register block and ``cgp_phase`` sit on the always-on centre tap.
+The FIFO write-pointer synchronizers, read pointers, not-empty flags and
+line-start detectors sit on always-on leaves of their channel tap, and the
+reset and ``reg_req`` synchronizers on always-on leaves at the centre.
+
+``cgp_phase`` drives each regional enable from one flop beside its gate:
+
+- channel k: FIFO not empty, a line being extracted or converted, a list held
+  for the acceptance decision, or a ray-table access;
+- matcher: an accepted line on its way or the matcher busy;
+- tracker: a point list waiting or the tracker busy, or records of its last
+  line not yet handed to the output FIFO.
+
+A region is enabled one cycle before its first use and closed only when every
+valid output that it launches is empty. No port is driven from a region that
+can be closed.
+
+Size
+----
+
+The planned size is 38,000 standard-cell instances. E is set after the first
+synthesis to bring the synthesized logic cell count nearest that figure; each
+setting tried is in the run records.
