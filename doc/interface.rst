@@ -137,27 +137,27 @@ and are cleared only by core reset.
    * - 0x03
      - ``DISP_MIN``
      - 19:0
-     - 0x02000
+     - 0x0589E
      - least slope difference of pair A (LSB 2^-16)
    * - 0x04
      - ``DISP_MAX``
      - 19:0
-     - 0x0C000
+     - 0x18000
      - greatest slope difference of pair A
    * - 0x05
      - ``BASELINE_A``
      - 15:0
-     - 1500
+     - 900
      - distance from camera 0 to camera 2, mm
    * - 0x06
      - ``RATIO_1``
      - 17:0
-     - 0x05555
+     - 0x08000
      - (x1 - x0) / baseline, signed, LSB 2^-16
    * - 0x07
      - ``RATIO_3``
      - 17:0
-     - 0x0AAAB
+     - 0x18000
      - (x3 - x0) / baseline, signed, LSB 2^-16
    * - 0x08
      - ``SLOPE_TOL``
@@ -177,12 +177,12 @@ and are cleared only by core reset.
    * - 0x0B
      - ``X_OFFSET``
      - 15:0
-     - 0
+     - -675
      - signed mm added to X
    * - 0x0C
      - ``H_OFFSET``
      - 15:0
-     - 0
+     - 4000
      - mm added to H
    * - 0x0D
      - ``GATE_X``

@@ -134,7 +134,7 @@ fault; the line is dropped and counted as an overrun.
    with ``|s3[e] - p3| <= SLOPE_TOL``. The first 2E confirmed candidates, in
    candidate order, are kept; the rest are counted in ``POINTS_DROPPED``.
 3. Triangulation. ``Hr = (BASELINE_A << 16) / d``, saturated to 65,535.
-   ``Xr = (s0[i] * Hr) >>> 16``. ``X = Xr + X_OFFSET`` and ``H = Hr + H_OFFSET``,
+   ``Xr = (s0[i] * Hr) >>> 16``. ``X = Xr + X_OFFSET`` (signed) and ``H = Hr + H_OFFSET`` (unsigned),
    each saturated to its 16-bit range.
 4. Merge. A dark wire against the sky gives a falling and a rising edge, so
    opposite edges of one wire are merged into its centre. In list order, each
@@ -177,7 +177,11 @@ For each line with a point list (points k = 0 to m-1):
    eight words written. A point that finds no such slot is counted in
    ``TRACKER_FULL``.
 6. Records. Every hypothesis active after the update gives one record, in slot
-   order.
+   order. A new hypothesis has ``new`` set and ``matched`` clear, a coasting
+   one has both clear, and ``merged`` is that of the point it took.
+
+The tracker runs only for lines that reach the matcher, so no hypothesis
+coasts through warm-up or dropped lines.
 
 Records
 ~~~~~~~
@@ -234,6 +238,11 @@ Line acceptance
   is dropped in all four channels and in the matcher, and counted in
   ``LINES_DROPPED``. A dropped group restarts every extractor's count of
   accepted lines.
+- A group that opens more than 3,072 core cycles (one and a half line
+  periods) after the previous group restarts the warm-up count too, because
+  after a pause the stores still hold the lines from before it.
+- A group that is not joined by all four channels when its window ends is
+  dropped and closed, so a late ``line_start`` opens a group of its own.
 - Pixels beyond the 1,024th of a line are ignored.
 - A camera reset drops the partial line of every channel.
 

@@ -1,0 +1,162 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading and arithmetic, and a
+second set of cases was raised against it later. Each finding that held is
+listed here with the fix we made and the test or run that covers it. Rows
+marked open are not yet covered by a passing test or run; the verification
+and run records say where each stands.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The far channel sink's insertion delay, estimated from typical delays
+       at 3.2 ns, came to 4.7 to 5.3 ns at ss with the late derate, against
+       3.6 ns.
+     - serious
+     - Trunk of strong inverter pairs, at most two buffer levels under a
+       regional gate, leaf gates as the last level; new ss budget 3.36 ns
+       derated.
+     - Per-region latency table at ss from the clock-tree run (open: the tree
+       is built in the next stage of the flow).
+   * - R2
+     - A channel 0 flop against a matcher flop with only the root shared gave
+       0.71 to 0.88 ns of skew with OCV, against 0.6 ns.
+     - serious
+     - Trunk shared to the centre before it splits; nominal arrivals balanced
+       to 0.3 ns; every gate output listed for the tree builder; our own
+       padding step per region.
+     - Per-region skew table with derates and shared-path credit (open, as
+       R1).
+   * - R3
+     - With the cameras stopped and the channel regions closed, nothing woke
+       a channel when its camera restarted, and the FIFO overflowed.
+     - serious
+     - FIFO pointers, synchronizers, not-empty flag and line-start detector on
+       always-on leaves; ``cgp_phase`` opens a region from the not-empty flag.
+     - Testbench runs ``stop`` (restart at random phases, mid-line and at a
+       line start; register access from the idle state) and ``idle``.
+   * - R4
+     - The output unit in a gated region repeated its record when the region
+       closed with ``rec_valid`` high.
+     - serious
+     - ``cgp_output`` on the always-on centre tap; a region closes only when
+       its valid outputs are empty.
+     - Testbench run ``backpressure`` with a scoreboard that takes each record
+       once and an assertion that ``rec_data`` holds under back-pressure.
+   * - R5
+     - A 16-record FIFO could not drop a 64-record line whole, and waiting
+       stalled the tracker.
+     - serious
+     - Records carry line, wire and count; the tracker never stalls; records
+       not queued when the next line's records are ready are dropped and
+       counted.
+     - Testbench runs ``backpressure`` (64 wires, ``rec_ready`` low for 3,000
+       cycles after records 0, 10, 16 and 63) and ``dense`` (24 wires).
+   * - R6
+     - Two free-running oscillators bring the line interval down to about
+       2,047 cycles, so a unit taking 2,048 falls behind.
+     - serious
+     - Every unit finishes a line in at most 2,040 cycles; lines start from
+       the detected ``line_start``; an overrun counter.
+     - Testbench run ``fastcam`` (camera period 15.968 ns, ``OVERRUNS`` = 0)
+       and ``FIGURE line_cycles`` in the workload run.
+   * - R7
+     - After a pause or a reset the extractors filtered against stale or
+       random store contents, and the tracker used old hypotheses.
+     - serious
+     - Lists are withheld until two accepted lines follow a reset, camera
+       reset or dropped line; active flags in flops; a new hypothesis writes
+       all its words.
+     - Testbench runs ``resets`` and ``stop``; gate-level simulation from
+       random memory contents.
+   * - R8
+     - A core reset released near a ``clk_cam`` edge let two write sides leave
+       reset a cycle apart, and the pairs matched different lines.
+     - serious
+     - One shared write-side reset synchronizer; line groups with a start
+       window; the matcher checks the line numbers.
+     - Testbench run ``skew`` (reset release swept across the camera period
+       with skews of 0 to 3 cycles).
+   * - R9
+     - Every edge inside every window gave 4,352 matcher cycles at 16 edges.
+     - serious
+     - Bounded candidate loop, confirmation in parallel, capped point list;
+       worst case per unit stated in the specification.
+     - Testbench run ``dense`` with its cycle figure.
+   * - R10
+     - Port-1 tie-offs on the macros' outer edges could not be routed with
+       the macros flush with the core edge.
+     - minor
+     - Core-to-die margin of at least 10 um.
+     - Routing opens check and LVS on the tie nets (open: routing is the next
+       stage).
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Keeping only each edge's two strongest partners lost a weak wire
+       whenever two stronger wires shared its window.
+     - serious
+     - Every in-window pair of equal polarity is a candidate, one per cycle;
+       a candidate is confirmed by projecting it into cameras 1 and 3.
+     - Reference model and testbench run ``dense``; a scene with three wires
+       of strengths 200, 180 and 60 in one window.
+   * - S2
+     - A camera reset cleared running ``clk_core`` flops asynchronously.
+     - serious
+     - ``rst_cam_n`` is synchronized into ``clk_core`` in assertion and
+       release and clears the read sides synchronously.
+     - Testbench run ``resets`` (camera reset asserted in each cycle of a
+       transfer between the clocks).
+   * - S3
+     - Matching and tracking started from the next ``line_start``, so the
+       last two lines before a camera stop were never sent.
+     - serious
+     - Data-driven starts: matcher when all four lists arrive, tracker when
+       the points are complete.
+     - Testbench run ``stop`` (every record of the lines before the stop).
+   * - S4
+     - A line cut short was accepted, and later lines filtered against a row
+       of mixed lines.
+     - serious
+     - A line is complete only with 1,024 pixels before its next
+       ``line_start``; otherwise its group is dropped in every channel and
+       the warm-up restarts.
+     - Testbench run ``stop`` (one camera cut short mid-line).
+   * - S5
+     - Records waiting for the DMA had no storage that survived the next
+       line's update.
+     - serious
+     - Two record slots per hypothesis, chosen by line parity, with a pending
+       mask per parity; a slot freed in a line is not reused in that line.
+     - Testbench run ``backpressure``.
+   * - S6
+     - Nothing combined the falling and rising edges of one wire, so a wire
+       gave two records.
+     - serious
+     - Edges carry polarity, pairs need equal polarity, and opposite-polarity
+       points within ``MERGE_WIDTH`` and ``MERGE_HEIGHT`` are merged into
+       their centre.
+     - Every scene (dark wires give both edges); a bright wire in the
+       ``crossing`` case.
