@@ -168,12 +168,12 @@ For each line with a point list (points k = 0 to m-1):
    two wires through a crossing or an overlap.
 4. Update. A hypothesis that owns point k: ``eX = X[k]-Xp``,
    ``X = Xp + (eX >>> 1)``, ``VX = VX + (eX >>> 2)``, and the same for H;
-   ``HITS`` counts up to 255 and ``MISSES`` clears. A hypothesis without a
+   ``MISSES`` clears. A hypothesis without a
    point coasts: ``X = Xp``, ``H = Hp``, ``MISSES`` counts up, and the
    hypothesis is dropped when ``MISSES > MAX_MISS``.
 5. New wires. Each point that no hypothesis owns, in point order, starts a
    hypothesis in the lowest slot that was inactive when this line's update
-   began, with ``X``, ``H`` of the point, zero velocities, ``HITS`` = 1, and all
+   began, with ``X``, ``H`` of the point, zero velocities and ``MISSES``, and all
    eight words written. A point that finds no such slot is counted in
    ``TRACKER_FULL``.
 6. Records. Every hypothesis active after the update gives one record, in slot
@@ -279,10 +279,10 @@ core cycles.
      - E^2 + 4E + 32
      - 352
      - 704
-   * - tracker (64 hypotheses of 3 reads, 64 of 7 accesses, E new of 8 writes)
-     - 64*10 + 8E + 32
-     - 800
-     - 864
+   * - tracker (search of 64 hypotheses, E new wires of 8 writes, 64 updates of 9 cycles)
+     - 714 + E + log2(E)
+     - 734
+     - 743
 
 A unit that is still busy with line n when line n+1 reaches it drops line n+1
 and counts it in ``OVERRUNS``. ``MAX_LINE_CYCLES`` holds the most cycles any

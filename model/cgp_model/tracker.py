@@ -22,7 +22,6 @@ class Hypothesis:
     h: int = 0          # unsigned mm
     vx: int = 0         # signed mm per line
     vh: int = 0
-    hits: int = 0
     misses: int = 0
 
 
@@ -82,7 +81,6 @@ class Tracker:
                 hyp.vx = wrap_signed16(hyp.vx + (error_x >> 2))
                 hyp.h = wrap_unsigned16(hp + (error_h >> 1))
                 hyp.vh = wrap_signed16(hyp.vh + (error_h >> 2))
-                hyp.hits = min(hyp.hits + 1, 255)
                 hyp.misses = 0
                 flags[slot] = (1, 0, points[owned[slot]][0])
             else:
@@ -103,7 +101,7 @@ class Tracker:
             if slot is None:
                 self.tracker_full = min(self.tracker_full + 1, COUNTER_MAX)
                 continue
-            self.slots[slot] = Hypothesis(x=x, h=h, hits=1)
+            self.slots[slot] = Hypothesis(x=x, h=h)
             flags[slot] = (0, 1, merged)
 
         # records
