@@ -160,3 +160,12 @@ Second review
        their centre.
      - Every scene (dark wires give both edges); a bright wire in the
        ``crossing`` case.
+   * - S7
+     - Found while designing the input unit: with two-stage synchronizers on
+       both, the cleared write pointer could reach the read side a cycle
+       before the synchronized camera reset, and a stale FIFO entry could be
+       popped and open a line group.
+     - minor
+     - The write pointer crosses with three stages.
+     - Testbench run ``resets`` (camera reset in each cycle of a transfer
+       between clocks); the sign-off crossings check with three stages.

@@ -309,7 +309,7 @@ clocks stopped. The only crossings are:
    * - crossing
      - scheme
    * - FIFO write pointer, Gray, ``clk_cam`` to ``clk_core``
-     - two-stage synchronizer
+     - three-stage synchronizer
    * - FIFO read pointer, Gray, ``clk_core`` to ``clk_cam``
      - two-stage synchronizer
    * - FIFO words
@@ -333,6 +333,11 @@ Resets:
   assertion and release and then clears the four read sides and every partial
   line synchronously, so no running core flop is cleared asynchronously by the
   camera reset. Matcher, tracker, output unit and registers keep running.
+- The write pointer crosses with three stages, one more than the camera
+  reset, so a camera reset always reaches the read side (which then ignores
+  the FIFO) no later than the cleared write pointer. With two stages each,
+  the two could resolve a cycle apart and a stale entry could be popped.
+- A line that was accepted before a camera reset is still converted and sent.
 - Each reset must be held low for at least 64 ns (four ``clk_cam`` and five
   ``clk_core`` cycles), which covers both synchronizers and the FIFO pointers.
 - In test mode the reset synchronizers are bypassed.
