@@ -1,6 +1,6 @@
 // Godetia-CGP contact-wire stagger and height processor.
 module godetia_cgp #(
-  parameter int EDGES_PER_LINE = 16
+  parameter int EDGES_PER_LINE = 12
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,

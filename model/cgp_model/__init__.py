@@ -4,4 +4,4 @@ from .ray import lookup_ray, lookup_rays, make_entry, split_entry, pack_ray, unp
 from .matcher import match, triangulate, merge, pack_point, unpack_point
 from .tracker import Tracker, Record, pack_record, unpack_record
 
-EDGES_PER_LINE = 16
+EDGES_PER_LINE = 12

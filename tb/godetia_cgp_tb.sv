@@ -1,0 +1,1311 @@
+`timescale 1ns/1ps
+
+module godetia_cgp_tb;
+
+  // SIZES
+
+  localparam int MAX_LINES = 256;
+  localparam int MAX_PIXEL_WORDS = MAX_LINES * 1024;
+  localparam int MAX_EXPECTED_WORDS = 65536;
+  localparam int MAX_REGISTER_WORDS = 8192;
+  localparam int MAX_STATUS_WORDS = 64;
+  localparam int MAX_EPOCHS = 64;
+  localparam int LINE_CORE_CYCLES = 2048;
+  localparam int LINE_CYCLES_LIMIT = 2048;
+  localparam int LINE_CYCLES_BUDGET = 2040;
+  localparam int STALL_CYCLES = 3000;
+  localparam int ACK_TIMEOUT_NS = 20000;
+  localparam real RESET_MIN_NS = 64.0;
+  localparam logic [63:0] EPOCH_MARKER = '1;
+
+  // REGISTER MAP
+
+  localparam logic [7:0] REG_ID              = 8'h00;
+  localparam logic [7:0] REG_EDGE_THRESHOLD  = 8'h01;
+  localparam logic [7:0] REG_MAX_MISS        = 8'h0F;
+  localparam logic [7:0] REG_RAY_ADDR        = 8'h10;
+  localparam logic [7:0] REG_RAY_DATA        = 8'h11;
+  localparam logic [7:0] REG_LINE_NUMBER     = 8'h20;
+  localparam logic [7:0] REG_LINES_ACCEPTED  = 8'h21;
+  localparam logic [7:0] REG_LINES_DROPPED   = 8'h22;
+  localparam logic [7:0] REG_RECORDS_DROPPED = 8'h25;
+  localparam logic [7:0] REG_OVERRUNS        = 8'h26;
+  localparam logic [7:0] REG_MAX_LINE_CYCLES = 8'h27;
+  localparam logic [7:0] REG_ACTIVE_WIRES    = 8'h28;
+  localparam logic [31:0] ID_VALUE = 32'h43475031;
+
+  function automatic bit register_listed(logic [7:0] address);
+    return address <= REG_RAY_DATA || (address >= REG_LINE_NUMBER && address <= REG_ACTIVE_WIRES);
+  endfunction
+
+  function automatic logic [31:0] register_mask(logic [7:0] address);
+    case (address)
+      8'h00: return 32'hFFFF_FFFF;
+      8'h01: return 32'h0000_03FF;
+      8'h02: return 32'h0000_00FF;
+      8'h03, 8'h04: return 32'h000F_FFFF;
+      8'h06, 8'h07: return 32'h0003_FFFF;
+      8'h0F: return 32'h0000_000F;
+      8'h10: return 32'h0000_03FF;
+      8'h11: return 32'hFFFF_FFFF;
+      8'h28: return 32'h0000_007F;
+      default: return register_listed(address) ? 32'h0000_FFFF : 32'h0;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] register_reset(logic [7:0] address);
+    case (address)
+      8'h00: return ID_VALUE;
+      8'h01: return 32'd64;
+      8'h02: return 32'd85;
+      8'h03: return 32'h0589E;
+      8'h04: return 32'h18000;
+      8'h05: return 32'd900;
+      8'h06: return 32'h08000;
+      8'h07: return 32'h18000;
+      8'h08: return 32'h00200;
+      8'h09, 8'h0A: return 32'd20;
+      8'h0B: return 32'h0000_FD5D;
+      8'h0C: return 32'd4000;
+      8'h0D, 8'h0E: return 32'd60;
+      8'h0F: return 32'd4;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  // PORTS
+
+  logic        clk_core = 1'b0;
+  logic        clk_cam = 1'b0;
+  logic        scan_clk = 1'b0;
+  logic        rst_core_n = 1'b1;
+  logic        rst_cam_n = 1'b1;
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [7:0]  scan_in = 8'h00;
+  wire  [7:0]  scan_out;
+  logic [7:0]  cam_pixel [4];
+  logic        cam_valid [4];
+  logic        cam_line_start [4];
+  wire  [63:0] rec_data;
+  wire         rec_valid;
+  logic        rec_ready = 1'b1;
+  logic        reg_req = 1'b0;
+  logic        reg_write = 1'b0;
+  logic [7:0]  reg_addr = 8'h00;
+  logic [31:0] reg_wdata = 32'h0;
+  wire         reg_ack;
+  wire  [31:0] reg_rdata;
+
+  godetia_cgp dut (
+    .clk_core        (clk_core),
+    .rst_core_n      (rst_core_n),
+    .scan_clk        (scan_clk),
+    .test_mode       (test_mode),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out),
+    .cam0_pixel      (cam_pixel[0]),
+    .cam0_valid      (cam_valid[0]),
+    .cam0_line_start (cam_line_start[0]),
+    .cam1_pixel      (cam_pixel[1]),
+    .cam1_valid      (cam_valid[1]),
+    .cam1_line_start (cam_line_start[1]),
+    .cam2_pixel      (cam_pixel[2]),
+    .cam2_valid      (cam_valid[2]),
+    .cam2_line_start (cam_line_start[2]),
+    .cam3_pixel      (cam_pixel[3]),
+    .cam3_valid      (cam_valid[3]),
+    .cam3_line_start (cam_line_start[3]),
+    .clk_cam         (clk_cam),
+    .rst_cam_n       (rst_cam_n),
+    .rec_data        (rec_data),
+    .rec_valid       (rec_valid),
+    .rec_ready       (rec_ready),
+    .reg_req         (reg_req),
+    .reg_write       (reg_write),
+    .reg_addr        (reg_addr),
+    .reg_wdata       (reg_wdata),
+    .reg_ack         (reg_ack),
+    .reg_rdata       (reg_rdata)
+  );
+
+  // RUN SETTINGS
+
+  string test_name = "workload";
+  string case_name = "";
+  string case_dir = "";
+  int unsigned seed = 1;
+  real core_period_ns = 12.0;
+  real cam_period_ns = 16.0;
+  real cam_phase_ns = 0.0;
+  real host_delay_ns = 4.0;
+  bit back_pressure = 1'b0;
+  bit minimum_resets = 1'b0;
+  bit sweep_release = 1'b0;
+  bit idle_access_wanted = 1'b0;
+  bit mid_line_restarts = 1'b0;
+  bit idle_window_wanted = 1'b0;
+  bit register_tests_wanted = 1'b0;
+  bit random_start = 1'b0;
+
+  // RESULTS
+
+  int error_count = 0;
+  int unsigned random_state = 32'h1234_5678;
+
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count <= 40)
+      $display("[%0.3f ns] ERROR %s", $realtime, message);
+    else if (error_count == 41)
+      $display("[%0.3f ns] ERROR further errors are counted but not shown", $realtime);
+  endfunction
+
+  function automatic int unsigned next_random();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic real random_delay(real max_ns);
+    int unsigned steps;
+    steps = $rtoi(max_ns * 4.0) + 1;
+    return 0.25 * (next_random() % steps);
+  endfunction
+
+  // CASE DATA
+
+  logic [31:0] scene_words [0:7];
+  logic [31:0] line_words [0:MAX_LINES*5-1];
+  logic [31:0] pixel_words [0:MAX_PIXEL_WORDS-1];
+  logic [63:0] expected_words [0:MAX_EXPECTED_WORDS-1];
+  logic [31:0] register_words [0:MAX_REGISTER_WORDS-1];
+  logic [31:0] status_words [0:MAX_STATUS_WORDS-1];
+
+  int line_count = 0;
+  int expected_count = 0;
+  int register_count = 0;
+  int status_count = 0;
+  int core_reset_events = 0;
+  longint line_start_cycle [0:MAX_LINES];
+  longint case_base = 0;
+  int record_position [0:MAX_EXPECTED_WORDS-1];
+  int restart_phase [0:MAX_LINES*4-1];
+  int epoch_count = 0;
+  int epoch_first [0:MAX_EPOCHS-1];
+  int epoch_end [0:MAX_EPOCHS-1];
+
+  function automatic int line_gap(int line);
+    return int'(line_words[line*5][15:0]);
+  endfunction
+
+  function automatic int camera_delay(int line, int camera);
+    return int'(line_words[line*5 + 1][camera*8 +: 8]);
+  endfunction
+
+  function automatic int camera_pixels(int line, int camera);
+    logic [31:0] word;
+    word = line_words[line*5 + 2 + camera/2];
+    return (camera % 2 == 0) ? int'(word[10:0]) : int'(word[26:16]);
+  endfunction
+
+  function automatic int reset_kind(int line);
+    return int'(line_words[line*5 + 4][1:0]);
+  endfunction
+
+  function automatic int reset_pixel(int line);
+    return int'(line_words[line*5 + 4][25:16]);
+  endfunction
+
+  function automatic longint case_cycle(int line);
+    return case_base + line_start_cycle[line];
+  endfunction
+
+  function automatic longint camera_start(int line, int camera);
+    return case_cycle(line) + camera_delay(line, camera);
+  endfunction
+
+  function automatic bit line_has_pixels(int line);
+    return camera_pixels(line, 0) + camera_pixels(line, 1) + camera_pixels(line, 2) + camera_pixels(line, 3) != 0;
+  endfunction
+
+  function automatic logic [7:0] pixel_of(int line, int camera, int index);
+    logic [31:0] word;
+    word = pixel_words[(line*4 + camera)*256 + index/4];
+    return word[(index % 4)*8 +: 8];
+  endfunction
+
+  function automatic int record_line(logic [63:0] record);
+    return int'(record[63:48]);
+  endfunction
+
+  function automatic int record_wire(logic [63:0] record);
+    return int'(record[47:42]);
+  endfunction
+
+  function automatic string describe(logic [63:0] record);
+    return $sformatf("line %0d wire %0d count %0d X %0d H %0d matched %0d new %0d merged %0d (%016h)",
+                     record[63:48], record[47:42], record[41:35], $signed(record[34:19]), record[18:3],
+                     record[2], record[1], record[0], record);
+  endfunction
+
+  function automatic bit file_exists(string path);
+    int file;
+    file = $fopen(path, "r");
+    if (file == 0)
+      return 1'b0;
+    $fclose(file);
+    return 1'b1;
+  endfunction
+
+  // A camera that comes back after a stopped line may resume in the middle of its own line. It then sends the
+  // tail of that line without line_start, which must be ignored as pixels beyond the 1,024th of its last line.
+  // Tails are sent only where that last line was whole, so that they cannot complete a short one.
+  task automatic plan_restarts();
+    int last_count;
+    for (int camera = 0; camera < 4; camera++) begin
+      last_count = 1024;
+      for (int line = 0; line < line_count; line++) begin
+        restart_phase[line*4 + camera] = -1;
+        if (mid_line_restarts && camera_pixels(line, camera) == 0 && line + 1 < line_count &&
+            camera_pixels(line + 1, camera) != 0 && last_count == 1024)
+          restart_phase[line*4 + camera] = 200 + next_random() % 800;
+        if (camera_pixels(line, camera) != 0)
+          last_count = camera_pixels(line, camera);
+      end
+    end
+  endtask
+
+  task automatic load_case();
+    int previous_line;
+    longint previous_end;
+
+    case_dir = {"tests/cases/", case_name, "/"};
+    for (int i = 0; i < case_name.len(); i++)
+      if (case_name[i] == "/")
+        case_dir = {case_name, "/"};
+    if (!file_exists({case_dir, "scene.hex"}) || !file_exists({case_dir, "lines.hex"}) ||
+        !file_exists({case_dir, "pixels.hex"}) || !file_exists({case_dir, "expected.hex"}) ||
+        !file_exists({case_dir, "regs.hex"}) || !file_exists({case_dir, "status.hex"})) begin
+      fail($sformatf("case folder %s is missing or incomplete", case_dir));
+      finish_run();
+    end
+
+    // Scene sizes
+    $readmemh({case_dir, "scene.hex"}, scene_words);
+    line_count = int'(scene_words[0]);
+    expected_count = int'(scene_words[1]);
+    register_count = int'(scene_words[2]);
+    status_count = int'(scene_words[3]);
+    if (line_count < 1 || line_count > MAX_LINES || expected_count > MAX_EXPECTED_WORDS ||
+        register_count > MAX_REGISTER_WORDS || status_count > MAX_STATUS_WORDS ||
+        register_count % 2 != 0 || status_count % 2 != 0 || scene_words[4] != line_count * 1024) begin
+      fail($sformatf("case %s has sizes the bench cannot hold: %0d %0d %0d %0d %0d", case_dir,
+                     scene_words[0], scene_words[1], scene_words[2], scene_words[3], scene_words[4]));
+      finish_run();
+    end
+    $readmemh({case_dir, "lines.hex"}, line_words);
+    $readmemh({case_dir, "pixels.hex"}, pixel_words);
+    $readmemh({case_dir, "expected.hex"}, expected_words);
+    $readmemh({case_dir, "regs.hex"}, register_words);
+    $readmemh({case_dir, "status.hex"}, status_words);
+
+    // Line timeline
+    line_start_cycle[0] = 16;
+    for (int line = 0; line < line_count; line++)
+      line_start_cycle[line + 1] = line_start_cycle[line] + line_gap(line);
+    for (int camera = 0; camera < 4; camera++)
+      for (int line = 1; line < line_count; line++) begin
+        previous_end = camera_start(line - 1, camera) + camera_pixels(line - 1, camera);
+        if (camera_pixels(line - 1, camera) != 0 && previous_end > camera_start(line, camera))
+          fail($sformatf("case: camera %0d line %0d overlaps the next line", camera, line - 1));
+      end
+    for (int line = 0; line < line_count; line++)
+      if (reset_kind(line) == 1 || reset_kind(line) == 3)
+        core_reset_events++;
+    plan_restarts();
+
+    // Epochs and positions
+    if (expected_count == 0 || expected_words[0] !== EPOCH_MARKER) begin
+      fail("case: expected.hex does not begin with an epoch marker");
+      finish_run();
+    end
+    previous_line = -1;
+    for (int i = 0; i < expected_count; i++) begin
+      if (expected_words[i] === EPOCH_MARKER) begin
+        if (epoch_count == MAX_EPOCHS) begin
+          fail("case: too many epochs");
+          finish_run();
+        end
+        if (epoch_count > 0)
+          epoch_end[epoch_count - 1] = i;
+        epoch_first[epoch_count] = i + 1;
+        epoch_count++;
+        previous_line = -1;
+        record_position[i] = -1;
+      end else begin
+        if (record_line(expected_words[i]) == previous_line)
+          record_position[i] = record_position[i - 1] + 1;
+        else
+          record_position[i] = 0;
+        if (record_line(expected_words[i]) < previous_line)
+          fail($sformatf("case: expected record %0d goes back in line order", i));
+        previous_line = record_line(expected_words[i]);
+      end
+    end
+    epoch_end[epoch_count - 1] = expected_count;
+    if (epoch_count != core_reset_events + 1)
+      fail($sformatf("case: %0d epochs in expected.hex for %0d core resets in lines.hex", epoch_count, core_reset_events));
+
+    $display("case %s: %0d lines, %0d expected records in %0d epochs, %0d register writes, %0d status values",
+             case_dir, line_count, expected_count - epoch_count, epoch_count, register_count / 2, status_count / 2);
+  endtask
+
+  // CLOCKS
+
+  task automatic start_clocks();
+    fork
+      forever #(core_period_ns / 2.0) clk_core = ~clk_core;
+      begin
+        #(cam_phase_ns);
+        forever #(cam_period_ns / 2.0) clk_cam = ~clk_cam;
+      end
+    join_none
+  endtask
+
+  // Moves a delay off any rising clk_core edge, so that a reset edge and a clock edge never share a time step.
+  function automatic real clear_of_core_edge(real delay_ns);
+    real target;
+    real phase;
+    target = $realtime + delay_ns;
+    phase = target - core_period_ns / 2.0;
+    phase = phase - core_period_ns * $floor(phase / core_period_ns);
+    if (phase < 0.1 || phase > core_period_ns - 0.1)
+      return delay_ns + 0.2;
+    return delay_ns;
+  endfunction
+
+  // CAMERA STREAMS
+
+  bit traffic_on = 1'b0;
+  bit random_cameras = 1'b0;
+  longint cam_cycle = 0;
+  int camera_line [4];
+  bit extra_on = 1'b0;
+  longint extra_start = 0;
+  int extra_delay [4];
+  int unsigned noise = 32'h2545_F491;
+
+  initial
+    for (int camera = 0; camera < 4; camera++) begin
+      cam_pixel[camera] = 8'h00;
+      cam_valid[camera] = 1'b0;
+      cam_line_start[camera] = 1'b0;
+      camera_line[camera] = 0;
+      extra_delay[camera] = 0;
+    end
+
+  // Between lines the pixel and line_start pins carry noise, which the block must ignore without valid.
+  always @(posedge clk_cam) begin : camera_drive
+    bit sending;
+    bit tail;
+    longint offset;
+    int line;
+    noise = noise * 32'd1664525 + 32'd1013904223;
+    for (int camera = 0; camera < 4; camera++) begin
+      sending = 1'b0;
+      tail = 1'b0;
+      offset = 0;
+      line = camera_line[camera];
+      if (traffic_on) begin
+        while (line + 1 < line_count && cam_cycle >= camera_start(line + 1, camera))
+          line++;
+        camera_line[camera] = line;
+        offset = cam_cycle - camera_start(line, camera);
+        sending = offset >= 0 && offset < camera_pixels(line, camera);
+        if (!sending && line + 1 < line_count && restart_phase[line*4 + camera] >= 0) begin
+          line++;
+          offset = cam_cycle - camera_start(line, camera) + 1536;
+          tail = offset >= restart_phase[(line - 1)*4 + camera] && offset < 1024;
+          sending = tail;
+        end
+      end else if (extra_on) begin
+        line = 0;
+        offset = cam_cycle - extra_start - extra_delay[camera];
+        sending = offset >= 0 && offset < 1024;
+      end
+      if (sending) begin
+        cam_valid[camera] <= 1'b1;
+        cam_line_start[camera] <= offset == 0 && !tail;
+        cam_pixel[camera] <= pixel_of(line, camera, int'(offset));
+      end else begin
+        cam_valid[camera] <= random_cameras & noise[camera*8 + 5];
+        cam_line_start[camera] <= noise[camera*8 + 2];
+        cam_pixel[camera] <= noise[camera*8 +: 8];
+      end
+    end
+    cam_cycle <= cam_cycle + 1;
+  end
+
+  // RECORD SCOREBOARD
+
+  bit judging = 1'b0;
+  int epoch = 0;
+  int expected_next = 0;
+  int records_received = 0;
+  int records_dropped = 0;
+  int records_lost_to_reset = 0;
+  int dropped_before_last_epoch = 0;
+  bit record_accepted = 1'b0;
+  int accepted_position = 0;
+  int accepted_count = 0;
+
+  function automatic void check_record(logic [63:0] record);
+    int line;
+    int wire_number;
+    int last;
+    int first_of_line;
+    int index;
+
+    records_received++;
+    record_accepted = 1'b0;
+    line = record_line(record);
+    wire_number = record_wire(record);
+    if (epoch >= epoch_count) begin
+      fail($sformatf("record after the last epoch: %s", describe(record)));
+      return;
+    end
+    last = epoch_end[epoch];
+
+    // Find the record's line, then its wire
+    first_of_line = expected_next;
+    while (first_of_line < last && record_line(expected_words[first_of_line]) != line)
+      first_of_line++;
+    if (first_of_line == last) begin
+      fail($sformatf("epoch %0d: unexpected record %s; next expected %s", epoch, describe(record),
+                     expected_next < last ? describe(expected_words[expected_next]) : "none"));
+      return;
+    end
+    index = first_of_line;
+    while (index < last && record_line(expected_words[index]) == line && record_wire(expected_words[index]) != wire_number)
+      index++;
+    if (index == last || record_line(expected_words[index]) != line) begin
+      fail($sformatf("epoch %0d: record repeated or wire not expected: %s; next expected %s", epoch, describe(record),
+                     describe(expected_words[first_of_line])));
+      return;
+    end
+
+    // Records of earlier lines that never came were dropped
+    if (first_of_line > expected_next) begin
+      if (!back_pressure)
+        fail($sformatf("epoch %0d: %0d records missing before line %0d, first %s", epoch,
+                       first_of_line - expected_next, line, describe(expected_words[expected_next])));
+      records_dropped += first_of_line - expected_next;
+    end
+    if (index > first_of_line)
+      fail($sformatf("epoch %0d: not a prefix, %0d records of line %0d skipped before wire %0d, first %s", epoch,
+                     index - first_of_line, line, wire_number, describe(expected_words[first_of_line])));
+    if (record !== expected_words[index])
+      fail($sformatf("epoch %0d: record differs\n    received %s\n    expected %s", epoch, describe(record),
+                     describe(expected_words[index])));
+
+    expected_next = index + 1;
+    record_accepted = 1'b1;
+    accepted_position = record_position[index];
+    accepted_count = int'(record[41:35]);
+  endfunction
+
+  // Records of the two lines before a core reset may still be inside the pipeline, so any prefix of them is taken.
+  function automatic void close_epoch(int allowed_from_line);
+    int lost;
+    lost = 0;
+    if (epoch >= epoch_count) begin
+      fail("core reset past the last epoch of expected.hex");
+      return;
+    end
+    for (int i = expected_next; i < epoch_end[epoch]; i++)
+      if (record_line(expected_words[i]) >= allowed_from_line) begin
+        lost++;
+      end else begin
+        fail($sformatf("epoch %0d: record never arrived before the core reset: %s", epoch, describe(expected_words[i])));
+      end
+    $display("[%0.3f ns] core reset closes epoch %0d: %0d records of lines from %0d left in the pipeline",
+             $realtime, epoch, lost, allowed_from_line);
+    records_lost_to_reset += lost;
+    dropped_before_last_epoch += records_dropped;
+    records_dropped = 0;
+    epoch++;
+    expected_next = epoch < epoch_count ? epoch_first[epoch] : expected_count;
+  endfunction
+
+  function automatic bit last_epoch_complete();
+    return epoch == epoch_count - 1 && expected_next >= epoch_end[epoch];
+  endfunction
+
+  // BACK-PRESSURE
+
+  int stall_left = 0;
+  int stall_cooldown = 0;
+  int trigger_index = 0;
+  int trigger_position [4] = '{0, 10, 16, 63};
+  longint stop_begin_cycle = -1;
+  longint stop_end_cycle = -1;
+  bit stop_stall_seen = 1'b0;
+
+  task automatic find_camera_stop();
+    for (int line = 4; line < line_count && stop_begin_cycle < 0; line++)
+      if (!line_has_pixels(line) && line_has_pixels(line - 1)) begin
+        stop_begin_cycle = line_start_cycle[line];
+        stop_end_cycle = line_start_cycle[line_count];
+        for (int after = line + 1; after < line_count; after++)
+          if (line_has_pixels(after)) begin
+            stop_end_cycle = line_start_cycle[after] + 750;
+            break;
+          end
+      end
+    if (stop_begin_cycle < 0) begin
+      stop_begin_cycle = line_start_cycle[line_count - 1];
+      stop_end_cycle = line_start_cycle[line_count] + 3 * 1536;
+    end
+  endtask
+
+  always @(posedge clk_core) begin : record_side
+    bit in_stop;
+    record_accepted = 1'b0;
+    if (judging && rst_core_n === 1'b1 && rec_valid === 1'b1 && rec_ready === 1'b1)
+      check_record(rec_data);
+
+    if (back_pressure) begin
+      if (stall_left > 0)
+        stall_left--;
+      else if (stall_cooldown > 0)
+        stall_cooldown--;
+      if (record_accepted && stall_left == 0 && stall_cooldown == 0 && trigger_index < 4 &&
+          accepted_count == 64 && accepted_position == trigger_position[trigger_index]) begin
+        $display("[%0.3f ns] rec_ready held low for %0d cycles after record %0d of line %0d",
+                 $realtime, STALL_CYCLES, accepted_position, record_line(rec_data));
+        stall_left = STALL_CYCLES;
+        stall_cooldown = 2 * LINE_CORE_CYCLES;
+        trigger_index++;
+      end
+      in_stop = traffic_on && stop_begin_cycle >= 0 && cam_cycle >= case_base + stop_begin_cycle &&
+                cam_cycle < case_base + stop_end_cycle;
+      if (in_stop)
+        stop_stall_seen = 1'b1;
+      rec_ready <= !(stall_left > 0 || in_stop || next_random() % 8 == 0);
+    end else begin
+      rec_ready <= 1'b1;
+    end
+  end
+
+  // PORT CHECKS
+
+  bit core_reset_seen = 1'b0;
+  int core_reset_edges = 0;
+  bit rec_stalled = 1'b0;
+  logic [63:0] rec_data_before = '0;
+  logic reg_ack_before = 1'b0;
+  logic reg_req_before = 1'b0;
+  logic [31:0] rdata_held = '0;
+  bit rdata_armed = 1'b0;
+
+  always @(negedge rst_core_n)
+    core_reset_seen = 1'b1;
+
+  always @(posedge clk_core) begin : port_checks
+    if (rst_core_n !== 1'b1)
+      core_reset_edges++;
+    else
+      core_reset_edges = 0;
+
+    // Outputs while the core is held in reset. From a random start an edge-triggered model may first apply
+    // the reset at a clock edge, so the first reset is judged from its second edge on.
+    if (core_reset_edges >= 2)
+      judging = 1'b1;
+    if (judging && core_reset_edges >= 1) begin
+      if (rec_valid !== 1'b0)
+        fail($sformatf("rec_valid is %b during core reset", rec_valid));
+      if (reg_ack !== 1'b0)
+        fail($sformatf("reg_ack is %b during core reset", reg_ack));
+    end
+
+    // Outputs after reset
+    if (judging && rst_core_n === 1'b1 && !core_reset_seen) begin
+      if ($isunknown(rec_valid))
+        fail("rec_valid is unknown");
+      if ($isunknown(reg_ack))
+        fail("reg_ack is unknown");
+      if (rec_valid === 1'b1 && $isunknown(rec_data))
+        fail($sformatf("rec_data is unknown while rec_valid is high: %h", rec_data));
+      if (reg_ack === 1'b1 && $isunknown(reg_rdata))
+        fail($sformatf("reg_rdata is unknown while reg_ack is high: %h", reg_rdata));
+      if (rec_stalled && (rec_valid !== 1'b1 || rec_data !== rec_data_before))
+        fail($sformatf("rec_valid or rec_data moved while rec_ready was low: was %s, now valid %b %s",
+                       describe(rec_data_before), rec_valid, describe(rec_data)));
+      if (reg_ack === 1'b1 && reg_ack_before === 1'b0 && reg_req_before !== 1'b1)
+        fail("reg_ack rose without reg_req");
+      if (reg_ack === 1'b0 && reg_ack_before === 1'b1 && reg_req_before === 1'b1)
+        fail("reg_ack fell while reg_req was high");
+      if (rdata_armed && reg_rdata !== rdata_held)
+        fail($sformatf("reg_rdata moved from %h to %h before the next access", rdata_held, reg_rdata));
+    end
+
+    // State for the next edge
+    rec_stalled = judging && rst_core_n === 1'b1 && rec_valid === 1'b1 && rec_ready === 1'b0;
+    rec_data_before = rec_data;
+    if (reg_ack === 1'b1 && reg_ack_before !== 1'b1) begin
+      rdata_held = reg_rdata;
+      rdata_armed = 1'b1;
+    end
+    if (reg_req === 1'b1 && reg_ack !== 1'b1)
+      rdata_armed = 1'b0;
+    if (rst_core_n !== 1'b1 || core_reset_seen) begin
+      rdata_armed = 1'b0;
+      rec_stalled = 1'b0;
+    end
+    reg_ack_before = reg_ack;
+    reg_req_before = reg_req;
+    core_reset_seen = 1'b0;
+  end
+
+  // REGISTER HOST
+
+  bit host_busy = 1'b0;
+
+  task automatic host_acquire();
+    while (host_busy)
+      @(host_busy);
+    host_busy = 1'b1;
+  endtask
+
+  task automatic host_release();
+    host_busy = 1'b0;
+  endtask
+
+  task automatic host_scramble();
+    reg_write = next_random() % 2;
+    reg_addr = next_random();
+    reg_wdata = next_random();
+  endtask
+
+  task automatic wait_for_ack(logic level, logic [7:0] address, output bit timed_out);
+    int waited;
+    waited = 0;
+    timed_out = 1'b0;
+    while (reg_ack !== level) begin
+      #1.0;
+      waited++;
+      if (waited > ACK_TIMEOUT_NS) begin
+        fail($sformatf("reg_ack did not go to %b within %0d ns, address %h", level, ACK_TIMEOUT_NS, address));
+        timed_out = 1'b1;
+        return;
+      end
+    end
+  endtask
+
+  // The four phases with the lock held. A request may already be up when this starts (raised before a reset).
+  task automatic host_cycle(bit write, logic [7:0] address, logic [31:0] data, output logic [31:0] read_data);
+    bit timed_out;
+    if (reg_req !== 1'b1) begin
+      #(random_delay(host_delay_ns));
+      reg_write = write;
+      reg_addr = address;
+      reg_wdata = write ? data : next_random();
+      #(random_delay(host_delay_ns) + 0.1);
+      reg_req = 1'b1;
+    end
+    wait_for_ack(1'b1, address, timed_out);
+    read_data = reg_rdata;
+    if (!timed_out && next_random() % 2 == 1) begin
+      #0.1;
+      host_scramble();
+    end
+    #(random_delay(host_delay_ns));
+    reg_req = 1'b0;
+    wait_for_ack(1'b0, address, timed_out);
+    host_scramble();
+  endtask
+
+  task automatic register_write(logic [7:0] address, logic [31:0] data);
+    logic [31:0] ignored;
+    host_acquire();
+    host_cycle(1'b1, address, data, ignored);
+    host_release();
+  endtask
+
+  task automatic register_read(logic [7:0] address, output logic [31:0] data);
+    host_acquire();
+    host_cycle(1'b0, address, 32'h0, data);
+    host_release();
+  endtask
+
+  task automatic register_expect(logic [7:0] address, logic [31:0] value, string what);
+    logic [31:0] data;
+    register_read(address, data);
+    if (data !== value)
+      fail($sformatf("%s: register %h reads %h, expected %h", what, address, data, value));
+  endtask
+
+  task automatic apply_registers(bit configuration_only);
+    for (int i = 0; i < register_count; i += 2)
+      if (!configuration_only || register_words[i] < 32'h10)
+        register_write(register_words[i][7:0], register_words[i + 1]);
+  endtask
+
+  // RESETS
+
+  int epoch_start_line = 0;
+  bit resets_finished = 1'b0;
+
+  task automatic pulse_resets(bit core, bit camera, real hold_ns);
+    if (core)
+      rst_core_n = 1'b0;
+    if (camera)
+      rst_cam_n = 1'b0;
+    #(hold_ns);
+    rst_core_n = 1'b1;
+    rst_cam_n = 1'b1;
+  endtask
+
+  // Group number of a camera line within its epoch, counting every line that any camera sends.
+  function automatic int group_of(int line);
+    int groups;
+    groups = 0;
+    for (int earlier = epoch_start_line; earlier < line; earlier++)
+      if (line_has_pixels(earlier))
+        groups++;
+    return groups;
+  endfunction
+
+  int early_requests = 0;
+
+  // Waits for a camera cycle and an offset into it. On every other core reset of the reset run a read request
+  // is raised 0.5 to 45.5 ns before, so that it is pending, in the synchronizer or already acknowledged when
+  // the reset comes, and must be served once the reset ends. The others raise the request in the first
+  // clk_core cycle after the release.
+  task automatic wait_to_assert(longint cycle, real offset_ns, bit core, int index, output bit early);
+    real target;
+    real lead;
+    early = 1'b0;
+    wait (cam_cycle >= cycle - 4);
+    target = $realtime + 4.0 * cam_period_ns + offset_ns;
+    target = $realtime + clear_of_core_edge(target - $realtime);
+    if (minimum_resets && core && index % 2 == 0 && !host_busy) begin
+      lead = 0.5 + 15.0 * (early_requests % 4);
+      early_requests++;
+      #(target - lead - 0.2 - $realtime);
+      host_acquire();
+      reg_write = 1'b0;
+      reg_addr = REG_ID;
+      #0.2;
+      reg_req = 1'b1;
+      early = 1'b1;
+    end
+    #(target - $realtime);
+  endtask
+
+  task automatic first_access(bit core, int index, bit early);
+    logic [7:0] address;
+    logic [31:0] data;
+    address = early ? REG_ID : core && index % 4 == 1 ? REG_LINE_NUMBER : REG_ID;
+    if (!early) begin
+      host_acquire();
+      #0.3;
+      reg_write = 1'b0;
+      reg_addr = address;
+      reg_req = 1'b1;
+    end
+    host_cycle(1'b0, address, 32'h0, data);
+    host_release();
+    if (data !== register_reset(address))
+      fail($sformatf("first access after reset: register %h reads %h, expected %h", address, data,
+                     register_reset(address)));
+  endtask
+
+  task automatic case_reset(int line, int index);
+    bit core;
+    bit camera;
+    bit early;
+    longint assert_cycle;
+    real offset_ns;
+    string kind_name;
+
+    core = reset_kind(line) % 2 == 1;
+    camera = reset_kind(line) >= 2;
+    early = 1'b0;
+
+    // Assertion time
+    assert_cycle = camera_start(line, 0) + reset_pixel(line);
+    if (minimum_resets) begin
+      assert_cycle += index % 3;
+      offset_ns = 0.25 + (index * 7) % 16;
+    end else begin
+      offset_ns = 0.25 + next_random() % 15;
+    end
+    wait_to_assert(assert_cycle, offset_ns, core, index, early);
+
+    kind_name = core && camera ? "core and camera" : core ? "core" : "camera";
+    $display("[%0.3f ns] line %0d: %s reset at pixel %0d", $realtime, line, kind_name, reset_pixel(line));
+    if (core)
+      close_epoch(group_of(line) - 2);
+    if (core)
+      rst_core_n = 1'b0;
+    if (camera)
+      rst_cam_n = 1'b0;
+
+    // Release time
+    if (minimum_resets)
+      #(RESET_MIN_NS);
+    else
+      #(RESET_MIN_NS + random_delay(100.0));
+    rst_core_n = 1'b1;
+    rst_cam_n = 1'b1;
+
+    if (minimum_resets)
+      first_access(core, index, early);
+    if (core) begin
+      apply_registers(1'b1);
+      epoch_start_line = line + 1;
+    end
+  endtask
+
+  task automatic run_case_resets();
+    int index;
+    index = 0;
+    for (int line = 0; line < line_count; line++)
+      if (reset_kind(line) != 0) begin
+        case_reset(line, index);
+        index++;
+      end
+    resets_finished = 1'b1;
+  endtask
+
+  // EXTRA LINES BEFORE THE CASE
+  // These lines carry the pixels of the case's first line. Each comes within two lines of a reset, so no
+  // extractor leaves its warm-up and no record may come from them.
+
+  task automatic extra_line(longint start, output int earliest);
+    earliest = 3;
+    for (int camera = 0; camera < 4; camera++) begin
+      extra_delay[camera] = next_random() % 4;
+      if (extra_delay[camera] < earliest)
+        earliest = extra_delay[camera];
+    end
+    extra_start = start;
+    extra_on = 1'b1;
+  endtask
+
+  task automatic read_line_counters(output logic [31:0] number, output logic [31:0] accepted,
+                                    output logic [31:0] dropped);
+    register_read(REG_LINE_NUMBER, number);
+    register_read(REG_LINES_ACCEPTED, accepted);
+    register_read(REG_LINES_DROPPED, dropped);
+    register_expect(REG_OVERRUNS, 32'h0, "OVERRUNS after a reset");
+  endtask
+
+  // Release rst_core_n while the earliest line_start is on the pins, in 1 ns steps across the camera period.
+  // Whether the first line is caught whole, in part or not at all depends on the step and the skews, but no
+  // channel may ever pair it with the next line, and that next line must be accepted.
+  task automatic release_sweep();
+    longint start;
+    int earliest;
+    real offset_ns;
+    logic [31:0] number;
+    logic [31:0] accepted;
+    logic [31:0] dropped;
+    for (int step = 0; step < 16; step++) begin
+      #(clear_of_core_edge(1.0));
+      rst_core_n = 1'b0;
+      start = cam_cycle + 32;
+      extra_line(start, earliest);
+      wait (cam_cycle >= start + earliest);
+      offset_ns = 0.5 + step;
+      #(clear_of_core_edge(offset_ns));
+      rst_core_n = 1'b1;
+      wait (cam_cycle >= start + 1100);
+      extra_line(start + 1536, earliest);
+      wait (cam_cycle >= start + 1536 + 1027 + 100);
+      read_line_counters(number, accepted, dropped);
+      $display("[%0.3f ns] release %0.1f ns after a clk_cam edge: LINE_NUMBER %0d, accepted %0d, dropped %0d",
+               $realtime, offset_ns, number, accepted, dropped);
+      if (accepted < 1 || dropped > 1 || accepted + dropped != number + 1)
+        fail($sformatf("release %0.1f ns after a clk_cam edge: LINE_NUMBER %0d, LINES_ACCEPTED %0d, LINES_DROPPED %0d",
+                       offset_ns, number, accepted, dropped));
+    end
+    extra_on = 1'b0;
+  endtask
+
+  // Resets at the minimum length, stepped by 4 ns over three clk_cam and four clk_core cycles of a line
+  // that streams through the FIFOs. Core reset: the line is lost and the next is line 0. Camera reset: the
+  // line is dropped and counted, and the next is accepted.
+  task automatic reset_steps();
+    longint start;
+    int earliest;
+    bit core;
+    bit camera;
+    bit early;
+    logic [31:0] number;
+    logic [31:0] accepted;
+    logic [31:0] dropped;
+    logic [31:0] accepted_before;
+    logic [31:0] dropped_before;
+    for (int step = 0; step < 12; step++) begin
+      core = step % 3 != 1;
+      camera = step % 3 != 0;
+      read_line_counters(number, accepted_before, dropped_before);
+      start = cam_cycle + 32;
+      extra_line(start, earliest);
+      wait_to_assert(start + 500, 0.25 + 4.0 * step, core, step, early);
+      if (core)
+        rst_core_n = 1'b0;
+      if (camera)
+        rst_cam_n = 1'b0;
+      #(RESET_MIN_NS);
+      rst_core_n = 1'b1;
+      rst_cam_n = 1'b1;
+      first_access(core, step, early);
+      wait (cam_cycle >= start + 1100);
+      extra_line(start + 1536, earliest);
+      wait (cam_cycle >= start + 1536 + 1027 + 100);
+      read_line_counters(number, accepted, dropped);
+      if (core && (number != 0 || accepted != 1 || dropped != 0))
+        fail($sformatf("reset step %0d (core%s): LINE_NUMBER %0d, LINES_ACCEPTED %0d, LINES_DROPPED %0d, expected 0, 1, 0",
+                       step, camera ? " and camera" : "", number, accepted, dropped));
+      if (!core && (accepted != accepted_before + 1 || dropped != dropped_before + 1))
+        fail($sformatf("reset step %0d (camera): LINES_ACCEPTED %0d to %0d, LINES_DROPPED %0d to %0d, expected one more of each",
+                       step, accepted_before, accepted, dropped_before, dropped));
+    end
+    extra_on = 1'b0;
+  endtask
+
+  // IDLE ACCESSES AND WINDOWS
+
+  bit idle_access_done = 1'b0;
+
+  task automatic idle_access();
+    int line;
+    longint target;
+    logic [31:0] data;
+    line = -1;
+    for (int candidate = 2; candidate < line_count && line < 0; candidate++)
+      if (!line_has_pixels(candidate) && !line_has_pixels(candidate - 1) && !line_has_pixels(candidate - 2))
+        line = candidate;
+    if (line < 0) begin
+      fail("the case has no stop of three lines, so no access from the idle state was made");
+      return;
+    end
+    target = case_cycle(line) + 16;
+    wait (cam_cycle >= target);
+    $display("[%0.3f ns] register access with the cameras stopped since line %0d", $realtime, line - 2);
+    register_read(REG_ID, data);
+    if (data !== ID_VALUE)
+      fail($sformatf("access from idle: ID reads %h", data));
+    register_read(REG_LINES_ACCEPTED, data);
+    $display("[%0.3f ns] LINES_ACCEPTED reads %0d while idle", $realtime, data);
+    idle_access_done = 1'b1;
+  endtask
+
+  task automatic drain();
+    int quiet;
+    int last_count;
+    quiet = 0;
+    last_count = records_received;
+    while (quiet < 3 * LINE_CORE_CYCLES && !last_epoch_complete()) begin
+      @(posedge clk_core);
+      if (records_received != last_count) begin
+        quiet = 0;
+        last_count = records_received;
+      end else if (rec_ready === 1'b1) begin
+        quiet++;
+      end
+    end
+    repeat (256) @(posedge clk_core);
+  endtask
+
+  // REGISTER PORT TEST
+
+  task automatic register_tests();
+    logic [7:0] address;
+    logic [31:0] pattern;
+    logic [31:0] ray_pattern [4][3];
+    logic [7:0] ray_entry [3];
+
+    host_delay_ns = 20.0;
+
+    // Reset values and unlisted addresses
+    for (int a = 0; a < 256; a++) begin
+      address = a;
+      if (address != REG_RAY_DATA)
+        register_expect(address, register_reset(address), "reset value");
+    end
+
+    // Read and write registers
+    for (int a = REG_EDGE_THRESHOLD; a <= REG_RAY_ADDR; a++) begin
+      address = a;
+      register_write(address, 32'hFFFF_FFFF);
+      register_expect(address, register_mask(address), "all ones written");
+      register_write(address, 32'h0);
+      register_expect(address, 32'h0, "zero written");
+      pattern = next_random();
+      register_write(address, pattern);
+      register_expect(address, pattern & register_mask(address), "pattern written");
+    end
+    for (int a = REG_EDGE_THRESHOLD; a <= REG_MAX_MISS; a++) begin
+      address = a;
+      register_write(address, register_reset(address));
+    end
+
+    // Read-only and unlisted addresses
+    register_write(REG_ID, next_random());
+    register_expect(REG_ID, ID_VALUE, "ID after a write");
+    for (int a = REG_LINE_NUMBER; a <= REG_ACTIVE_WIRES; a++) begin
+      address = a;
+      register_write(address, next_random());
+      register_expect(address, 32'h0, "counter after a write");
+    end
+    for (int i = 0; i < 8; i++) begin
+      address = i < 4 ? (i == 0 ? 8'h12 : i == 1 ? 8'h1F : i == 2 ? 8'h29 : 8'hFF) : 8'h29 + next_random() % 8'hD6;
+      register_write(address, next_random());
+      register_expect(address, 32'h0, "unlisted address after a write");
+    end
+
+    // Ray tables, one entry pattern per camera
+    ray_entry[0] = 8'h00;
+    ray_entry[1] = 8'hFF;
+    ray_entry[2] = 8'h01 + next_random() % 8'hFE;
+    for (int camera = 0; camera < 4; camera++)
+      for (int e = 0; e < 3; e++) begin
+        ray_pattern[camera][e] = next_random();
+        register_write(REG_RAY_ADDR, {22'h0, 2'(camera), ray_entry[e]});
+        register_write(REG_RAY_DATA, ray_pattern[camera][e]);
+      end
+    for (int e = 0; e < 3; e++)
+      for (int camera = 3; camera >= 0; camera--) begin
+        register_write(REG_RAY_ADDR, {22'h0, 2'(camera), ray_entry[e]});
+        register_expect(REG_RAY_ADDR, {22'h0, 2'(camera), ray_entry[e]}, "RAY_ADDR");
+        register_expect(REG_RAY_DATA, ray_pattern[camera][e], $sformatf("ray table %0d entry %0d", camera, ray_entry[e]));
+      end
+
+    // Core reset restores the configuration and keeps the tables
+    pulse_resets(1'b1, 1'b0, RESET_MIN_NS);
+    for (int a = REG_ID; a <= REG_RAY_ADDR; a++) begin
+      address = a;
+      register_expect(address, register_reset(address), "after core reset");
+    end
+    for (int camera = 0; camera < 4; camera++) begin
+      register_write(REG_RAY_ADDR, {22'h0, 2'(camera), ray_entry[2]});
+      register_expect(REG_RAY_DATA, ray_pattern[camera][2], $sformatf("ray table %0d kept through core reset", camera));
+    end
+
+    host_delay_ns = 4.0;
+  endtask
+
+  task automatic counter_tests();
+    logic [7:0] address;
+    logic [31:0] saved [9];
+    for (int a = 0; a < 9; a++) begin
+      address = REG_LINE_NUMBER + a;
+      register_read(address, saved[a]);
+      register_write(address, ~saved[a]);
+      register_expect(address, saved[a], "counter after a write");
+    end
+    pulse_resets(1'b1, 1'b0, RESET_MIN_NS);
+    for (int a = 0; a < 9; a++) begin
+      address = REG_LINE_NUMBER + a;
+      register_expect(address, 32'h0, "counter after core reset");
+    end
+  endtask
+
+  // END OF RUN
+
+  task automatic final_checks();
+    logic [31:0] data;
+    int remaining;
+
+    // Status against the model
+    for (int i = 0; i < status_count; i += 2)
+      register_expect(status_words[i][7:0], status_words[i + 1], "status after the run");
+
+    // Records
+    if (epoch != epoch_count - 1)
+      fail($sformatf("the run ended in epoch %0d of %0d", epoch, epoch_count));
+    remaining = epoch < epoch_count ? epoch_end[epoch] - expected_next : 0;
+    if (remaining > 0) begin
+      if (!back_pressure)
+        fail($sformatf("%0d expected records never arrived, first %s", remaining, describe(expected_words[expected_next])));
+      records_dropped += remaining;
+    end
+    register_read(REG_RECORDS_DROPPED, data);
+    if (data != records_dropped)
+      fail($sformatf("RECORDS_DROPPED reads %0d, but %0d records are missing in the last epoch", data, records_dropped));
+
+    // Line budget
+    register_expect(REG_OVERRUNS, 32'h0, "OVERRUNS");
+    register_read(REG_MAX_LINE_CYCLES, data);
+    $display("FIGURE line_cycles %0d", data);
+    if (data > LINE_CYCLES_LIMIT)
+      fail($sformatf("MAX_LINE_CYCLES %0d is over %0d", data, LINE_CYCLES_LIMIT));
+    else if (data > LINE_CYCLES_BUDGET)
+      $display("note: MAX_LINE_CYCLES %0d is over the budget of %0d cycles", data, LINE_CYCLES_BUDGET);
+
+    // Run-specific conditions
+    if (back_pressure) begin
+      if (trigger_index < 4)
+        fail($sformatf("only %0d of the 4 back-pressure stalls were applied", trigger_index));
+      if (!stop_stall_seen)
+        fail("rec_ready was never held low across a camera stop");
+    end
+    if (idle_access_wanted && !idle_access_done)
+      fail("no register access was made from the idle state");
+  endtask
+
+  task automatic finish_run();
+    $display("records: %0d received, %0d dropped by back-pressure in the last epoch (%0d before it), %0d left in the pipeline by core resets",
+             records_received, records_dropped, dropped_before_last_epoch, records_lost_to_reset);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", error_count);
+    end
+    $finish;
+  endtask
+
+  // MAIN
+
+  initial begin : main
+    real watchdog_ns;
+    int idle_records;
+    longint traffic_end;
+
+    // Settings
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    random_state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B);
+    if (random_state == 0)
+      random_state = 1;
+    cam_phase_ns = 0.001 * (next_random() % 16000);
+    case (test_name)
+      "workload": case_name = "workload";
+      "crossing": case_name = "crossing";
+      "dense": case_name = "dense";
+      "backpressure": begin
+        case_name = "wires64";
+        back_pressure = 1'b1;
+      end
+      "fastcam": begin
+        case_name = "workload";
+        cam_period_ns = 15.968;
+        cam_phase_ns = 0.001 * (next_random() % 15968);
+      end
+      "stop": begin
+        case_name = "stop";
+        idle_access_wanted = 1'b1;
+        mid_line_restarts = 1'b1;
+      end
+      "skew": begin
+        case_name = "skew";
+        sweep_release = 1'b1;
+      end
+      "resets": begin
+        case_name = "resets";
+        minimum_resets = 1'b1;
+        random_start = 1'b1;
+      end
+      "regs": begin
+        case_name = "crossing";
+        register_tests_wanted = 1'b1;
+      end
+      "idle": begin
+        case_name = "stop";
+        idle_window_wanted = 1'b1;
+      end
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        finish_run();
+      end
+    endcase
+    void'($value$plusargs("case=%s", case_name));
+    $display("test %s, case %s, seed %0d, clk_core %0.3f ns, clk_cam %0.3f ns from %0.3f ns",
+             test_name, case_name, seed, core_period_ns, cam_period_ns, cam_phase_ns);
+    load_case();
+    expected_next = epoch_first[0];
+    if (back_pressure)
+      find_camera_stop();
+
+    // Watchdog
+    watchdog_ns = 200000.0 + 400.0 * (register_count / 2 + 600) + 16.0 * 3000.0 * cam_period_ns +
+                  1.5 * (cam_period_ns * line_start_cycle[line_count] + 12.0 * core_period_ns * LINE_CORE_CYCLES);
+    fork
+      begin
+        #(watchdog_ns);
+        fail($sformatf("watchdog: the run passed %0.0f ns", watchdog_ns));
+        finish_run();
+      end
+    join_none
+
+    // Start state and power-on reset
+    start_clocks();
+    if (random_start) begin
+      random_cameras = 1'b1;
+      #(500.0 + random_delay(500.0));
+      #(clear_of_core_edge(0.0));
+      pulse_resets(1'b1, 1'b1, RESET_MIN_NS);
+      random_cameras = 1'b0;
+    end else begin
+      #1.0;
+      pulse_resets(1'b1, 1'b1, 200.0);
+    end
+    repeat (16) @(posedge clk_core);
+
+    // Set-up
+    if (register_tests_wanted)
+      register_tests();
+    apply_registers(1'b0);
+
+    // Reset sweeps before the case, then a clean start
+    if (sweep_release || minimum_resets) begin
+      if (sweep_release)
+        release_sweep();
+      else
+        reset_steps();
+      repeat (64) @(posedge clk_core);
+      pulse_resets(1'b1, 1'b0, RESET_MIN_NS);
+      apply_registers(1'b1);
+    end
+
+    // Traffic
+    @(negedge clk_cam);
+    case_base = cam_cycle;
+    traffic_on = 1'b1;
+    fork
+      run_case_resets();
+    join_none
+    if (idle_access_wanted)
+      fork
+        idle_access();
+      join_none
+    traffic_end = case_cycle(line_count);
+    wait (cam_cycle >= traffic_end);
+    wait (resets_finished);
+    drain();
+
+    // Idle window
+    if (idle_window_wanted) begin
+      idle_records = records_received;
+      $display("FIGURE idle_start_ns %0.0f", $realtime);
+      repeat (4 * LINE_CORE_CYCLES) @(posedge clk_core);
+      $display("FIGURE idle_end_ns %0.0f", $realtime);
+      if (records_received != idle_records)
+        fail("records arrived in the idle window");
+    end
+
+    final_checks();
+    if (register_tests_wanted)
+      counter_tests();
+    finish_run();
+  end
+
+endmodule
