@@ -49,7 +49,8 @@
       "+test=skew +seed=7",
       "+test=resets +seed=8",
       "+test=regs +seed=9",
-      "+test=idle +seed=10"
+      "+test=idle +seed=10",
+      "+test=boundary +seed=11"
     ]
   },
   "spec": "doc/plan.rst",

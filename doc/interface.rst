@@ -260,6 +260,11 @@ Where requests meet
 
 - Configuration write against a unit's use: each unit copies its settings when
   it starts a line, so the write takes effect from that unit's next line.
+  ``EDGE_THRESHOLD`` is copied by each extractor at the first pixel of a line,
+  ``LINE_WINDOW`` by the line-phase controller when a line group opens,
+  ``DISP_MIN`` to ``H_OFFSET`` by the matcher when it starts a line, and
+  ``GATE_X``, ``GATE_H`` and ``MAX_MISS`` by the tracker when it starts an
+  update.
 - Ray-table access against the channel's lookups: a register access to a table
   waits while that channel converts a line, and a pending access goes ahead of
   the next conversion. A line's lookups therefore all see the table as it was

@@ -120,7 +120,8 @@ Matcher
 ~~~~~~~
 
 The matcher starts when the headers of all four lists of one line have
-arrived and carry the same line number. A list of another line number is a
+arrived and carry the same line number, at most 40 + E core cycles after the
+last pixel of the line reached the last camera's pins. A list of another line number is a
 fault; the line is dropped and counted as an overrun.
 
 1. Candidates. For every pair (i, j), i over camera 0's list and j over camera
@@ -344,6 +345,9 @@ Resets:
 - No port accepts a transfer while the logic behind it is in reset:
   ``rec_valid`` and ``reg_ack`` are low, and pixels are ignored.
 - A write side restarts only at a ``line_start`` after both resets have ended.
+  After the later of the two resets rises, at least 1 ns clear of a
+  ``clk_cam`` edge, the write sides ignore the pixels of the first two rising
+  ``clk_cam`` edges and take pixels from the third.
 
 Clock regions
 -------------

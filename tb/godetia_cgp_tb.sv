@@ -10,6 +10,7 @@ module godetia_cgp_tb;
   localparam int MAX_REGISTER_WORDS = 8192;
   localparam int MAX_STATUS_WORDS = 64;
   localparam int MAX_EPOCHS = 64;
+  localparam int MAX_WRITES = 64;
   localparam int LINE_CORE_CYCLES = 2048;
   localparam int LINE_CYCLES_LIMIT = 2048;
   localparam int LINE_CYCLES_BUDGET = 2040;
@@ -183,11 +184,13 @@ module godetia_cgp_tb;
   logic [63:0] expected_words [0:MAX_EXPECTED_WORDS-1];
   logic [31:0] register_words [0:MAX_REGISTER_WORDS-1];
   logic [31:0] status_words [0:MAX_STATUS_WORDS-1];
+  logic [31:0] write_words [0:4*MAX_WRITES];
 
   int line_count = 0;
   int expected_count = 0;
   int register_count = 0;
   int status_count = 0;
+  int write_count = 0;
   int core_reset_events = 0;
   longint line_start_cycle [0:MAX_LINES];
   longint case_base = 0;
@@ -311,6 +314,17 @@ module godetia_cgp_tb;
     $readmemh({case_dir, "expected.hex"}, expected_words);
     $readmemh({case_dir, "regs.hex"}, register_words);
     $readmemh({case_dir, "status.hex"}, status_words);
+    if (file_exists({case_dir, "writes.hex"})) begin
+      $readmemh({case_dir, "writes.hex"}, write_words);
+      write_count = int'(write_words[0]);
+      if (write_count > MAX_WRITES) begin
+        fail($sformatf("case %s has %0d settings writes, more than the bench holds", case_dir, write_count));
+        finish_run();
+      end
+      for (int i = 0; i < write_count; i++)
+        if (write_words[1 + 4*i] >= line_count)
+          fail($sformatf("case: settings write %0d after line %0d, past the last line", i, write_words[1 + 4*i]));
+    end
 
     // Line timeline
     line_start_cycle[0] = 16;
@@ -359,8 +373,9 @@ module godetia_cgp_tb;
     if (epoch_count != core_reset_events + 1)
       fail($sformatf("case: %0d epochs in expected.hex for %0d core resets in lines.hex", epoch_count, core_reset_events));
 
-    $display("case %s: %0d lines, %0d expected records in %0d epochs, %0d register writes, %0d status values",
-             case_dir, line_count, expected_count - epoch_count, epoch_count, register_count / 2, status_count / 2);
+    $display("case %s: %0d lines, %0d expected records in %0d epochs, %0d register writes, %0d status values, %0d writes during the case",
+             case_dir, line_count, expected_count - epoch_count, epoch_count, register_count / 2, status_count / 2,
+             write_count);
   endtask
 
   // CLOCKS
@@ -882,6 +897,28 @@ module godetia_cgp_tb;
     resets_finished = 1'b1;
   endtask
 
+  // SETTINGS WRITES DURING THE CASE
+  // Each write is requested a fixed time after the last pixel of its line, once the matcher has started that line
+  // and while most of its candidate scan is still ahead. The model applies it from the next line.
+
+  bit writes_finished = 1'b0;
+
+  task automatic run_case_writes();
+    int line;
+    logic [7:0] address;
+    logic [31:0] data;
+    for (int i = 0; i < write_count; i++) begin
+      line = int'(write_words[1 + 4*i]);
+      address = write_words[3 + 4*i][7:0];
+      data = write_words[4 + 4*i];
+      wait (cam_cycle >= case_cycle(line) + longint'(write_words[2 + 4*i]));
+      $display("[%0.3f ns] line %0d: register %h written with %h while the matcher works on the line",
+               $realtime, line, address, data);
+      register_write(address, data);
+    end
+    writes_finished = 1'b1;
+  endtask
+
   // EXTRA LINES BEFORE THE CASE
   // These lines carry the pixels of the case's first line. Each comes within two lines of a reset, so no
   // extractor leaves its warm-up and no record may come from them.
@@ -1222,6 +1259,7 @@ module godetia_cgp_tb;
         case_name = "stop";
         idle_window_wanted = 1'b1;
       end
+      "boundary": case_name = "boundary";
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -1282,6 +1320,7 @@ module godetia_cgp_tb;
     traffic_on = 1'b1;
     fork
       run_case_resets();
+      run_case_writes();
     join_none
     if (idle_access_wanted)
       fork
@@ -1290,6 +1329,7 @@ module godetia_cgp_tb;
     traffic_end = case_cycle(line_count);
     wait (cam_cycle >= traffic_end);
     wait (resets_finished);
+    wait (writes_finished);
     drain();
 
     // Idle window
