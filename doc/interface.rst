@@ -74,7 +74,11 @@ A pixel is taken on a rising ``clk_cam`` edge with ``camK_valid`` high.
 ``camK_valid``. A line has 1,024 pixels at one per ``clk_cam`` cycle. The
 four cameras start their lines within a few cycles of each other; a skew of up
 to ``LINE_WINDOW`` - 4 core cycles is accepted. Pixels are ignored while either
-reset is asserted, and after a reset until the next ``line_start``.
+reset is asserted, and after a reset until the next ``line_start``. After the
+later of the two resets rises, at least 1 ns clear of a ``clk_cam`` edge, the
+pixels of the first two rising ``clk_cam`` edges are ignored and pixels are
+taken from the third. A camera reset while no line is in progress counts no
+dropped line.
 
 Record stream
 -------------

@@ -17,6 +17,7 @@ module godetia_cgp_tb;
   localparam int STALL_CYCLES = 3000;
   localparam int ACK_TIMEOUT_NS = 20000;
   localparam real RESET_MIN_NS = 64.0;
+  localparam real CAMERA_OUTPUT_NS = 2.0;   // camera pins change this long after a rising clk_cam edge
   localparam logic [63:0] EPOCH_MARKER = '1;
 
   // REGISTER MAP
@@ -423,11 +424,16 @@ module godetia_cgp_tb;
     end
 
   // Between lines the pixel and line_start pins carry noise, which the block must ignore without valid.
+  // The pins change shortly after the rising edge, as a camera's outputs do, so a write side that took the
+  // falling edge would see the same pixels and only its count of edges after a reset would differ.
   always @(posedge clk_cam) begin : camera_drive
     bit sending;
     bit tail;
     longint offset;
     int line;
+    logic [7:0] next_pixel [4];
+    logic next_valid [4];
+    logic next_line_start [4];
     noise = noise * 32'd1664525 + 32'd1013904223;
     for (int camera = 0; camera < 4; camera++) begin
       sending = 1'b0;
@@ -452,16 +458,23 @@ module godetia_cgp_tb;
         sending = offset >= 0 && offset < 1024;
       end
       if (sending) begin
-        cam_valid[camera] <= 1'b1;
-        cam_line_start[camera] <= offset == 0 && !tail;
-        cam_pixel[camera] <= pixel_of(line, camera, int'(offset));
+        next_valid[camera] = 1'b1;
+        next_line_start[camera] = offset == 0 && !tail;
+        next_pixel[camera] = pixel_of(line, camera, int'(offset));
       end else begin
-        cam_valid[camera] <= random_cameras & noise[camera*8 + 5];
-        cam_line_start[camera] <= noise[camera*8 + 2];
-        cam_pixel[camera] <= noise[camera*8 +: 8];
+        next_valid[camera] = random_cameras & noise[camera*8 + 5];
+        next_line_start[camera] = noise[camera*8 + 2];
+        next_pixel[camera] = noise[camera*8 +: 8];
       end
     end
     cam_cycle <= cam_cycle + 1;
+
+    #(CAMERA_OUTPUT_NS);
+    for (int camera = 0; camera < 4; camera++) begin
+      cam_valid[camera] = next_valid[camera];
+      cam_line_start[camera] = next_line_start[camera];
+      cam_pixel[camera] = next_pixel[camera];
+    end
   end
 
   // RECORD SCOREBOARD
@@ -943,11 +956,14 @@ module godetia_cgp_tb;
   endtask
 
   // Release rst_core_n while the earliest line_start is on the pins, in 1 ns steps across the camera period.
-  // Whether the first line is caught whole, in part or not at all depends on the step and the skews, but no
-  // channel may ever pair it with the next line, and that next line must be accepted.
+  // The earliest line_start is taken on the second edge after the release and is ignored, and a camera one cycle
+  // or more later is taken. Such a line opens a group that the first camera never joins, so it is dropped. At
+  // 0.5 and 15.5 ns the release is too close to an edge for the rule, and either outcome is accepted. In every
+  // case no channel may pair the first line with the next, and that next line must be accepted.
   task automatic release_sweep();
     longint start;
     int earliest;
+    bit late;
     real offset_ns;
     logic [31:0] number;
     logic [31:0] accepted;
@@ -957,6 +973,10 @@ module godetia_cgp_tb;
       rst_core_n = 1'b0;
       start = cam_cycle + 32;
       extra_line(start, earliest);
+      late = 1'b0;
+      for (int camera = 0; camera < 4; camera++)
+        if (extra_delay[camera] > earliest)
+          late = 1'b1;
       wait (cam_cycle >= start + earliest);
       offset_ns = 0.5 + step;
       #(clear_of_core_edge(offset_ns));
@@ -965,13 +985,82 @@ module godetia_cgp_tb;
       extra_line(start + 1536, earliest);
       wait (cam_cycle >= start + 1536 + 1027 + 100);
       read_line_counters(number, accepted, dropped);
-      $display("[%0.3f ns] release %0.1f ns after a clk_cam edge: LINE_NUMBER %0d, accepted %0d, dropped %0d",
-               $realtime, offset_ns, number, accepted, dropped);
+      $display("[%0.3f ns] release %0.1f ns after a clk_cam edge%s: LINE_NUMBER %0d, accepted %0d, dropped %0d",
+               $realtime, offset_ns, late ? ", cameras skewed" : "", number, accepted, dropped);
       if (accepted < 1 || dropped > 1 || accepted + dropped != number + 1)
         fail($sformatf("release %0.1f ns after a clk_cam edge: LINE_NUMBER %0d, LINES_ACCEPTED %0d, LINES_DROPPED %0d",
                        offset_ns, number, accepted, dropped));
+      else if (step > 0 && step < 15 && dropped != late)
+        fail($sformatf("release %0.1f ns after a clk_cam edge%s: LINES_DROPPED %0d, expected %0d",
+                       offset_ns, late ? " with cameras skewed" : "", dropped, late));
     end
     extra_on = 1'b0;
+  endtask
+
+  // RELEASE TRIALS
+  // Releases in the second half of the camera period are needed to catch a write side on the falling edge,
+  // which there counts one edge fewer.
+
+  int trial_groups = 0;                    // line groups opened since the last core reset
+  int trial_accepted = 0;
+
+  task automatic release_trial(bit core, bit camera, int start_edge, real offset_ns);
+    string kind_name;
+    logic [31:0] number;
+    logic [31:0] accepted;
+    logic [31:0] dropped;
+    logic [31:0] number_expected;
+
+    // Reset and release
+    #(clear_of_core_edge(1.0));
+    if (core)
+      rst_core_n = 1'b0;
+    if (camera)
+      rst_cam_n = 1'b0;
+    #(RESET_MIN_NS);
+    @(posedge clk_cam);
+    #(clear_of_core_edge(offset_ns));
+    rst_core_n = 1'b1;
+    rst_cam_n = 1'b1;
+
+    // The next rising edge is the first after the release, and the pins it drives are taken on the second.
+    extra_delay = '{0, 0, 0, 0};
+    extra_start = cam_cycle + start_edge - 2;
+    extra_on = 1'b1;
+    if (core) begin
+      trial_groups = 0;
+      trial_accepted = 0;
+    end
+    if (start_edge >= 3) begin
+      trial_groups++;
+      trial_accepted++;
+    end
+    wait (cam_cycle >= extra_start + 1024 + 100);
+    extra_on = 1'b0;
+
+    // Counters
+    kind_name = core && camera ? "core and camera" : core ? "core" : "camera";
+    read_line_counters(number, accepted, dropped);
+    number_expected = trial_groups > 0 ? trial_groups - 1 : 0;
+    $display("[%0.3f ns] %s reset released %0.1f ns after a clk_cam edge, line_start on edge %0d: LINE_NUMBER %0d, accepted %0d, dropped %0d",
+             $realtime, kind_name, offset_ns, start_edge, number, accepted, dropped);
+    if (number != number_expected || accepted != trial_accepted || dropped != 0)
+      fail($sformatf("%s reset released %0.1f ns after a clk_cam edge, line_start on edge %0d: LINE_NUMBER %0d, LINES_ACCEPTED %0d, LINES_DROPPED %0d, expected %0d, %0d, 0",
+                     kind_name, offset_ns, start_edge, number, accepted, dropped, number_expected, trial_accepted));
+  endtask
+
+  // The last trial's line must be ignored just before the case, so a line taken by mistake would also shift
+  // the line number of every record.
+  task automatic release_trials();
+    real offsets [6] = '{1.5, 4.0, 6.5, 9.5, 12.0, 14.5};
+    int kind;
+    for (int point = 0; point < 6; point++)
+      for (int k = 0; k < 3; k++) begin
+        kind = (point + k) % 3;           // core alone, camera alone, both
+        for (int start_edge = 2; start_edge <= 3; start_edge++)
+          release_trial(kind != 1, kind != 0, start_edge, offsets[point]);
+      end
+    release_trial(1'b1, 1'b1, 2, 1.5 + random_delay(13.0));
   endtask
 
   // Resets at the minimum length, stepped by 4 ns over three clk_cam and four clk_core cycles of a line
@@ -1276,6 +1365,8 @@ module godetia_cgp_tb;
     // Watchdog
     watchdog_ns = 200000.0 + 400.0 * (register_count / 2 + 600) + 16.0 * 3000.0 * cam_period_ns +
                   1.5 * (cam_period_ns * line_start_cycle[line_count] + 12.0 * core_period_ns * LINE_CORE_CYCLES);
+    if (sweep_release)
+      watchdog_ns += 40.0 * 1200.0 * cam_period_ns;
     fork
       begin
         #(watchdog_ns);
@@ -1304,11 +1395,13 @@ module godetia_cgp_tb;
     apply_registers(1'b0);
 
     // Reset sweeps before the case, then a clean start
-    if (sweep_release || minimum_resets) begin
-      if (sweep_release)
-        release_sweep();
-      else
-        reset_steps();
+    if (sweep_release) begin
+      release_sweep();
+      release_trials();
+      apply_registers(1'b1);
+    end
+    if (minimum_resets) begin
+      reset_steps();
       repeat (64) @(posedge clk_core);
       pulse_resets(1'b1, 1'b0, RESET_MIN_NS);
       apply_registers(1'b1);
