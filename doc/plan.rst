@@ -266,24 +266,29 @@ core cycles.
 
    * - unit
      - cycles
-     - at E = 16
+     - at E = 12
      - at E = 24
    * - extractor (1,024 pixels at the camera rate, plus pipeline)
      - 1,366 + 16
      - 1,382
      - 1,382
-   * - ray lookup and link
+   * - ray lookup and link (3 more with a table access waiting)
      - E + 8
-     - 24
+     - 20
      - 32
-   * - matcher (E^2 candidate cycles, 2E triangulation, 2E merge, pipeline)
-     - E^2 + 4E + 32
-     - 352
-     - 704
-   * - tracker (search of 64 hypotheses, E new wires of 8 writes, 64 updates of 9 cycles)
+   * - matcher (E^2 pair cycles, 16 per triangulated candidate, merge)
+     - E^2 + 32E + M + 38
+     - 612
+     - 1,545
+   * - tracker (search, new wires, 64 updates of 9 cycles)
      - 714 + E + log2(E)
-     - 734
+     - 730
      - 743
+
+M is the merge's cycle count for 2E points, 46 at E = 12 and 163 at E = 24,
+because each point is compared with eight later points per cycle. The
+triangulation divides one bit per cycle, so the matcher is the unit that
+grows fastest with E.
 
 A unit that is still busy with line n when line n+1 reaches it drops line n+1
 and counts it in ``OVERRUNS``. ``MAX_LINE_CYCLES`` holds the most cycles any
