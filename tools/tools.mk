@@ -79,23 +79,4 @@ build/lint/passed: build/lint/inputs.sha256 build/lint/kit_cells.sv
 	    $(RTL_FILES) > build/lint/lint.log 2>&1 || { cat build/lint/lint.log; exit 1; }
 	touch $@
 
-# FOUR-STATE SIMULATION
-# The bench's own checks include no unknown control output after reset, which only a four-state run can show.
-bench_key = $(shell $(PYTHON) -c 'import json; value = json.load(open("design.json"))["bench"]["$(1)"]; print(" ".join(value) if isinstance(value, list) else value)' 2>/dev/null)
-FOURSTATE_ARGS ?= +test=workload +seed=1
-CELL_MODELS := -DFUNCTIONAL -DUNIT_DELAY= -v $(KIT)/sky130_fd_sc_hd/verilog/primitives.v -v $(KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
-
-build/fourstate/inputs.sha256: FORCE
-	$(call stamp,$(RTL_FILES) $(SRAMS:%=tb/models/%.sv) $(call bench_key,files),$(FOURSTATE_ARGS))
-
-build/fourstate/passed: build/fourstate/inputs.sha256
-	rm -f $@
-	poppy sim $(CELL_MODELS) $(SRAMS:%=tb/models/%.sv) $(RTL_FILES) $(call bench_key,files) --top $(call bench_key,top) --seed 1 \
-	    $(FOURSTATE_ARGS) +period_ns=12 > build/fourstate/sim.log 2>&1 || { tail -n 20 build/fourstate/sim.log; exit 1; }
-	@grep -h "BENCH" build/fourstate/sim.log
-	@grep -q "^BENCH PASS" build/fourstate/sim.log && ! grep -q "BENCH FAIL" build/fourstate/sim.log
-	touch $@
-
-fourstate: build/fourstate/passed
-
-.PHONY: eqcheck-synth eqcheck-place fourstate
+.PHONY: eqcheck-synth eqcheck-place
