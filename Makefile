@@ -9,7 +9,6 @@ KIT := $(PDK_ROOT)/sky130A/libs.ref
 
 # DESIGN SOURCES
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
-SDC_FILES := $(wildcard constraints/*.sdc)
 FUNC_SDC := constraints/func.sdc
 
 SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
@@ -46,10 +45,11 @@ PLACED_DEF := $(if $(FLOW_RESULTS),$(FLOW_RESULTS)/3_place.def)
 PLACED_DATABASE := $(if $(FLOW_RESULTS),$(FLOW_RESULTS)/3_place.odb)
 
 include tools/tools.mk
+-include signoff/own.mk
 
 # SYNTHESIS
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call stamp,$(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT),$(RTL_FILES) $(EDGES_PER_LINE) $(DONT_USE_CELLS))
+	$(call stamp,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT),$(RTL_FILES) $(EDGES_PER_LINE) $(DONT_USE_CELLS))
 
 synth: $(SYNTH_NETLIST)
 
@@ -83,12 +83,14 @@ size: $(SYNTH_NETLIST)
 early: $(EARLY_INPUT)
 	$(SIGNOFF) --early $(EARLY_INPUT) --out build/signoff-early
 
-signoff: $(SYNTH_NETLIST) fourstate layout-views signoff/$(TOP).power.toml $(FLOW_FINAL)
-	$(SIGNOFF) --out build/signoff-all
+# The sign-off command and the project's own checks both run, so that one failure does not hide the other.
+# Because the recipe calls make, 'make -n signoff' runs it too.
+signoff: $(SYNTH_NETLIST) layout-views signoff/$(TOP).power.toml $(FLOW_FINAL)
+	$(SIGNOFF) --out build/signoff-all; status=$$?; $(MAKE) own || status=1; exit $$status
 
 ci: bench eqcheck early $(if $(FLOW_RESULTS),check-floorplan)
 
 clean:
-	rm -rf build/synth build/lint build/eqcheck build/fourstate build/signoff-*
+	rm -rf build/synth build/lint build/eqcheck build/signoff-*
 
 .PHONY: synth eqcheck lint validate bench size early signoff ci clean

@@ -49,7 +49,7 @@ reason = "Gray read pointer of each camera FIFO back into clk_cam through u_rd_s
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_chan*.u_input.row_q"]
+from = ["u_chan*.u_input.g_row*.value_q"]
 reason = "FIFO rows are read only once the synchronized write pointer shows them written"
 
 [[crossing]]
