@@ -20,7 +20,7 @@ comma := ,
 LIBERTY_LIST := [$(subst ' ','$(comma) ',$(patsubst %,'%',$(strip $(LIBERTY))))]
 eqcheck_job = sed -e "s|@TOP@|$(TOP)|" -e "s|@LIBERTY@|$(LIBERTY_LIST)|" -e "s|@THREADS@|$(THREADS)|" $(1) > $(2)
 
-build/eqcheck/jobs.sha256: FORCE
+build/equiv/jobs.sha256: FORCE
 	$(call stamp,tools/eqcheck/*,$(LIBERTY))
 
 $(SYNTH_DIR)/eqcheck/in/reference.v: $(SYNTH_DIR)/inputs.sha256
@@ -28,7 +28,7 @@ $(SYNTH_DIR)/eqcheck/in/reference.v: $(SYNTH_DIR)/inputs.sha256
 	gatesyn ref --top $(TOP) $(LIBERTY:%=--lib %) $(TOP_PARAMETERS) --findings $(@D)/findings.txt \
 	    -o $@ $(RTL_FILES) > $(@D)/reference.log 2>&1 || { tail -n 20 $(@D)/reference.log; exit 1; }
 
-$(SYNTH_DIR)/eqcheck/passed: $(SYNTH_NETLIST) $(SYNTH_DIR)/eqcheck/in/reference.v build/eqcheck/jobs.sha256
+$(SYNTH_DIR)/eqcheck/passed: $(SYNTH_NETLIST) $(SYNTH_DIR)/eqcheck/in/reference.v build/equiv/jobs.sha256
 	rm -rf $(@D)/in/hints $(@D)/in/netlist.v $@
 	cp -r $(SYNTH_DIR)/hints $(@D)/in/hints
 	cp $(SYNTH_NETLIST) $(@D)/in/netlist.v
@@ -37,21 +37,21 @@ $(SYNTH_DIR)/eqcheck/passed: $(SYNTH_NETLIST) $(SYNTH_DIR)/eqcheck/in/reference.
 	    grep -h "Verdict" eqcheck.txt; exit $$status
 	touch $@
 
-eqcheck-synth: $(SYNTH_DIR)/eqcheck/passed
+equiv-synth: $(SYNTH_DIR)/eqcheck/passed
 
 # The placed netlist has the scan chains, so the proof holds scan_en at 0 and leaves scan_out out of both sides.
-build/eqcheck/place/in/reference.v: $(SYNTH_DIR)/inputs.sha256
+build/equiv/place/in/reference.v: $(SYNTH_DIR)/inputs.sha256
 	@mkdir -p $(@D)
 	gatesyn ref --top $(TOP) $(LIBERTY:%=--lib %) --remove-port scan_out --findings $(@D)/findings.txt \
 	    -o $@ $(RTL_FILES) > $(@D)/reference.log 2>&1 || { tail -n 20 $(@D)/reference.log; exit 1; }
 
 # The placed database is the router's own, so the router writes its netlist.
-build/eqcheck/place/placed.v: $(PLACED_DATABASE)
+build/equiv/place/placed.v: $(PLACED_DATABASE)
 	@mkdir -p $(@D)
 	printf '%s\n' 'read_db $(PLACED_DATABASE)' 'write_verilog $@' > $(@D)/write.tcl
 	$(OPENROAD_EXE) -no_init -exit $(@D)/write.tcl > $(@D)/write.log 2>&1 || { tail -n 20 $(@D)/write.log; exit 1; }
 
-build/eqcheck/place/passed: build/eqcheck/place/placed.v build/eqcheck/place/in/reference.v build/eqcheck/jobs.sha256
+build/equiv/place/passed: build/equiv/place/placed.v build/equiv/place/in/reference.v build/equiv/jobs.sha256
 	rm -rf $(@D)/in/hints $@
 	cp -r $(SYNTH_DIR)/hints $(@D)/in/hints
 	$(PYTHON) tools/eqcheck/drop_output.py scan_out $< $(@D)/in/netlist.v
@@ -60,7 +60,7 @@ build/eqcheck/place/passed: build/eqcheck/place/placed.v build/eqcheck/place/in/
 	    grep -h "Verdict" eqcheck.txt; exit $$status
 	touch $@
 
-eqcheck-place: build/eqcheck/place/passed
+equiv-place: build/equiv/place/passed
 
 # LINT
 # The kit's clock mux and clock gate cells are declared here by their pins only, for the lint's own reading.
@@ -79,4 +79,4 @@ build/lint/passed: build/lint/inputs.sha256 build/lint/kit_cells.sv
 	    $(RTL_FILES) > build/lint/lint.log 2>&1 || { cat build/lint/lint.log; exit 1; }
 	touch $@
 
-.PHONY: eqcheck-synth eqcheck-place
+.PHONY: equiv-synth equiv-place
