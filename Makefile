@@ -54,7 +54,7 @@ $(SYNTH_DIR)/inputs.sha256: FORCE
 synth: $(SYNTH_NETLIST)
 
 # EQUIVALENCE
-eqcheck: eqcheck-synth $(if $(PLACED_DATABASE),eqcheck-place)
+equiv: equiv-synth $(if $(PLACED_DATABASE),equiv-place)
 
 # LINT
 lint: build/lint/passed
@@ -88,9 +88,9 @@ early: $(EARLY_INPUT)
 signoff: $(SYNTH_NETLIST) layout-views signoff/$(TOP).power.toml $(FLOW_FINAL)
 	$(SIGNOFF) --out build/signoff-all; status=$$?; $(MAKE) own || status=1; exit $$status
 
-ci: bench eqcheck early $(if $(FLOW_RESULTS),check-floorplan)
+ci: bench equiv early $(if $(FLOW_RESULTS),check-floorplan)
 
 clean:
-	rm -rf build/synth build/lint build/eqcheck build/signoff-*
+	rm -rf build/synth build/lint build/equiv build/signoff-*
 
-.PHONY: synth eqcheck lint validate bench size early signoff ci clean
+.PHONY: synth equiv lint validate bench size early signoff ci clean

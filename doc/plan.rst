@@ -382,3 +382,103 @@ Size
 The planned size is 38,000 standard-cell instances. E is set after the first
 synthesis to bring the synthesized logic cell count nearest that figure; each
 setting tried is in the run records.
+
+Floorplan
+---------
+
+The die is a 5:1 strip with its long axis east-west, the processor subsystem
+to the north and the camera receiver to the south. We size the core for 45%
+utilization counting cells and macros:
+
+- macros: five 512x32 (683.10 x 416.54 um) and four 256x32
+  (479.78 x 397.50 um), 2.186 mm2;
+- cells: 0.55 mm2 in the 12-edge synthesis before scan;
+- core: (2.186 + 0.55) / 0.45 = 6.09 mm2, 5435.36 x 1120.64 um in 412 rows;
+- die: 5748.40 x 1149.68 um, with at least 10 um between core and die on
+  every side, so the port-1 tie-offs on the macros' outer edges can be
+  routed.
+
+The macros stand in two rows with a logic band of 306 um between them. The
+four line stores sit flush with the core's south edge, mirrored (MX) so their
+pins face north, one under each channel. The four ray tables and the
+tracker's store sit flush with the north edge, unmirrored. Both rows put the
+macros' top edges 0.7 to 1.2 um above a multiple of 6.9 um, which these
+macros need to route. Every gap between macros is at least 290 um and every
+control-pin edge has at least 290 um free, against 60 and 30 um asked for.
+
+West to east the core holds channel 0, channel 1, the centre (28% of the
+width: matcher, tracker, output unit, register block, line-phase controller),
+channel 2 and channel 3. Each channel's logic is held in its own column by a
+region, with 20 um lanes between columns for clock and repair buffers, and
+its input unit sits in the south gap beside its line store, under its camera
+pins. The east channels are mirrored, so every link leaves towards the
+matcher. The ``rec_`` and ``reg_`` pins sit in the north gaps on either side
+of the tracker's store, the clock, reset and test pins at the west end, and
+the camera pins under their channels.
+
+Clock tree
+----------
+
+``clk_core`` enters at the west pin, passes ``u_clk_core_mux`` and runs as a
+trunk of clkinv_16 pairs along the middle of the band on met3 with double
+width and spacing. The trunk is shared for 2.71 mm to the middle of the strip
+and splits there into a west and an east arm of 2.2 mm each, so the outer
+channel taps are equally deep. Seven taps hang off the arms, one per channel,
+one for the matcher, one for the tracker and an always-on tap at the centre.
+Each regional gate sits at its tap with the flop that launches its enable
+beside it. Below a gate the tree builder grows at most two buffer levels, and
+leaf gates of more than 16 flops are copied so that each copy drives a
+cluster of 16 with a clkbuf_16. Our own padding step then delays every tree
+up to the latest one with delay cells at its top.
+
+Budgets at ss with 5% OCV, from the plan's first estimate, against what the
+routed layouts measure (see the run records):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - budget
+     - limit
+   * - clk_core insertion, far sink
+     - 3.20 ns nominal, 3.36 ns late-derated
+     - 3.6 ns
+   * - clk_core skew with OCV
+     - 0.2 ns of derates on 2 ns unshared, nominal spread 0.3 ns
+     - 0.6 ns
+   * - clk_cam insertion
+     - 2.3 ns late-derated
+     - 3.0 ns
+   * - clk_cam skew with OCV
+     - as clk_core
+     - 0.5 ns
+   * - regional enable, one cycle flop to gate
+     - 12.0 ns less about 2 ns of subtree latency
+     - met with propagated clocks
+
+``clk_cam`` enters at the south centre and runs east and west along the
+south side of the band to a tap above each input unit, where the FIFO rows'
+leaf gates hang.
+
+Power grid
+----------
+
+met1 rails, met4 straps of 1.6 um at 27.14 um pitch between and beside the
+macros, and met5 straps over the whole strip, which are the block's supply
+pins and cross the SRAMs' met4 supply bars. The chip feeds every met5 strap at
+both ends, beyond the block's west and east edges. A 5.75 mm strap fed at both
+ends drops I*R/8 at its middle; with about 111 mW (72 mW of cells as
+estimated at placement, 39 mW of macros) over six straps per net, 14.8 um
+straps at 180 um pitch drop 16 mV, 1% of 1.60 V, leaving the other 1% to
+met4, the vias and the rails.
+
+Scan
+----
+
+Full scan with eight chains, stitched by location after global placement:
+chains 0 to 3 serve the channels with their input units, chains 4 to 6 the
+centre, and chain 7 the ``clk_cam`` flops of the four write sides. No chain
+changes clock, so no lockup latch is needed. No chain ends on a
+synchronizer's first stage, and each ends on a flop that reset clears, so
+``scan_out`` is known after reset. Every clock gate passes the clock while
+``scan_en`` is 1.
