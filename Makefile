@@ -46,6 +46,7 @@ PLACED_DATABASE := $(if $(FLOW_RESULTS),$(FLOW_RESULTS)/3_place.odb)
 
 include tools/tools.mk
 -include signoff/own.mk
+include flow/handoff.mk
 
 # SYNTHESIS
 $(SYNTH_DIR)/inputs.sha256: FORCE

@@ -26,7 +26,7 @@ Views
      - ``godetia_cgp_ss_100C_1v60.lib``, ``godetia_cgp_tt_025C_1v80.lib``,
        ``godetia_cgp_ff_n40C_1v95.lib``
    * - netlist
-     - ``godetia_cgp.v`` (routed, with scan and fill)
+     - ``godetia_cgp.v`` (routed, with scan; no fill, tap, decap or diode cells and no supply pins, so it serves timing and simulation, not LVS)
    * - parasitics, per corner
      - ``godetia_cgp_CORNER.spef``
    * - constraints
@@ -34,8 +34,14 @@ Views
 
 The Liberty views are written one corner per session, from an SDC without the
 driving cells of the slow library, so the fast view keeps its own
-clock-to-output times. Figures that involve the SRAMs rest on their
+clock-to-output times. They already carry the block's 5% derates (10% on the
+SRAMs), so the top level must not derate this cell again. They model the
+functional mode only. Figures that involve the SRAMs rest on their
 typical-only timing views and are estimates.
+
+The constraints take their port budgets from the mean clock arrival through
+the sign-off command's ``sdc.tcl`` helper (``at_mean_arrival``), which the
+top level needs to read them as they are.
 
 Supplies
 --------
