@@ -61,6 +61,7 @@ export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/regions.tcl
 export TAPCELL_TCL         = $(FLOW_DIR)/tapcell.tcl
+export POST_TAPCELL_TCL    = $(FLOW_DIR)/clock_taps.tcl
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL        = $(FLOW_DIR)/power_sources.tcl
 
@@ -80,7 +81,8 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY          = 0.55
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
-export POST_RESIZE_TCL        = $(FLOW_DIR)/region_members.tcl
+export POST_RESIZE_TCL        = $(FLOW_DIR)/post_resize.tcl
+export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/conb_padding.tcl
 export SCAN_CHAINS            = 8
 export SCAN_CAMERA_CHAIN      = 7
 
@@ -89,3 +91,9 @@ export SCAN_CAMERA_CHAIN      = 7
 export MIN_ROUTING_LAYER     = met1
 export MAX_ROUTING_LAYER     = met4
 export MIN_CLK_ROUTING_LAYER = met3
+
+# LATER STAGES
+# Each stage after placement keeps its settings in a file of its own, so that
+# make redoes only that stage and the ones after it when they change.
+include $(FLOW_DIR)/clock.mk
+include $(FLOW_DIR)/route.mk

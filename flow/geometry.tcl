@@ -39,6 +39,19 @@ set line_height [expr {double([[$line_store(0) getMaster] getHeight]) / $dbu}]
 set table_width [expr {double([[$ray_table(0) getMaster] getWidth]) / $dbu}]
 set table_height [expr {double([[$ray_table(0) getMaster] getHeight]) / $dbu}]
 
+proc find_one {block pattern} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    utl::error FLW 902 "Expected one instance matching $pattern, found [llength $found]."
+  }
+  return [lindex $found 0]
+}
+
 proc snap_to_site {x origin step} {
   return [expr {$origin + round(($x - $origin) / $step) * $step}]
 }
@@ -89,3 +102,83 @@ set north_gap(west) [list [expr {$table_x(1) + $table_width}] $tracker_x]
 set north_gap(east) [list [expr {$tracker_x + $line_width}] $table_x(2)]
 
 set band_y [expr {($core_lly + $core_ury) / 2}]
+
+# ROW SLOTS
+# Puts a cell on the row under (x, y), in the row's orientation, at the
+# nearest run of sites that no fixed cell or macro covers. Movable cells are
+# ignored, since the next legalization moves them out of the way. The fixed
+# spans of each row are gathered once and kept up to date here.
+proc fixed_spans {row_y} {
+  global fixed_spans
+  if {![info exists fixed_spans]} {
+    set block [ord::get_db_block]
+    set rows [$block getRows]
+    set origin [[[lindex $rows 0] getBBox] yMin]
+    set pitch [[[lindex $rows 0] getSite] getHeight]
+    foreach row $rows {
+      set origin [expr {min($origin, [[$row getBBox] yMin])}]
+      set fixed_spans([[$row getBBox] yMin]) {}
+    }
+    foreach other [$block getInsts] {
+      if {![$other isFixed]} {
+        continue
+      }
+      set box [$other getBBox]
+      set first [expr {max(0, ([$box yMin] - $origin) / $pitch)}]
+      set last [expr {([$box yMax] - $origin - 1) / $pitch}]
+      for {set index $first} {$index <= $last} {incr index} {
+        lappend fixed_spans([expr {$origin + $index * $pitch}]) [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  return $fixed_spans($row_y)
+}
+
+proc place_on_row {inst x y status} {
+  global fixed_spans
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set width [[$inst getMaster] getWidth]
+  set x [expr {round($x * $dbu)}]
+  set y [expr {round($y * $dbu)}]
+  set chosen ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$y >= [$box yMin] && $y < [$box yMax] && $x >= [$box xMin] && $x < [$box xMax]} {
+      set chosen $row
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    utl::error FLW 930 "No row under [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] for [$inst getName]."
+  }
+  set box [$chosen getBBox]
+  set site [[$chosen getSite] getWidth]
+  set row_y [$box yMin]
+  set blocked [fixed_spans $row_y]
+  set start [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}]
+  for {set step 0} {$step < 2000} {incr step} {
+    foreach candidate [list [expr {$start + $step * $site}] [expr {$start - $step * $site}]] {
+      if {$candidate < [$box xMin] || $candidate + $width > [$box xMax]} {
+        continue
+      }
+      set free 1
+      foreach span $blocked {
+        if {$candidate < [lindex $span 1] && $candidate + $width > [lindex $span 0]} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        $inst setOrient [$chosen getOrient]
+        $inst setLocation $candidate $row_y
+        $inst setPlacementStatus $status
+        if {[$inst isFixed]} {
+          lappend fixed_spans($row_y) [list $candidate [expr {$candidate + $width}]]
+        }
+        return [list $candidate $row_y]
+      }
+    }
+  }
+  utl::error FLW 931 "No free sites near the place asked for [$inst getName]."
+}

@@ -44,3 +44,48 @@ uncertainty; area is the standard-cell area without macros.
      - 80 edges (trial route)
      - not run
      - 0.643
+   * - 005 clock tree trials
+     - uncommitted
+     - clock tree (placed layout)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0.556 (synthesis)
+   * - 006 first routed run
+     - uncommitted
+     - GDS
+     - +2.114
+     - 0
+     - +0.976 ss, +0.328 ff
+     - 0 (5181 tracks over the adjusted capacity)
+     - 0
+     - 0.764 (with taps)
+   * - 007 clock balance in the ECO
+     - uncommitted
+     - GDS
+     - +0.895
+     - 0
+     - +0.448 ss, +0.105 ff
+     - 0
+     - 0
+     - 0.705
+   * - 008 partial sign-off, c3
+     - uncommitted
+     - GDS
+     - +0.051 (sign-off +0.248)
+     - 0
+     - +0.393 ss, +0.113 ff (sign-off +0.107)
+     - 0
+     - 0
+     - 0.788 (with taps)
+   * - 009 routed hand-off layout
+     - uncommitted
+     - GDS
+     - +0.863 (sign-off +0.978)
+     - 0
+     - +0.433 ss, +0.103 ff (sign-off +0.099)
+     - 0 (3346 tracks over the adjusted capacity)
+     - 0
+     - 0.727

@@ -1,0 +1,106 @@
+# LEAF GATE COPIES
+# A leaf gate is the last level of its tree, so a gate with more flops than
+# CLOCK_LEAF_GATE_SINKS is copied, one copy for each cluster of its flops,
+# standing at the cluster's middle. Every copy takes the same clock, enable
+# and scan enable as the original. The gate cell's own output is too weak
+# for a cluster (0.8 ns of slew at ss for 32 flops), so a clock buffer beside
+# each copy drives the flops.
+
+proc split_cluster {items limit} {
+  if {[llength $items] <= $limit} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_cluster [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_cluster [lrange $sorted $half end] $limit]]
+}
+
+proc cluster_middle {items} {
+  set x 0.0
+  set y 0.0
+  foreach item $items {
+    set x [expr {$x + [lindex $item 0]}]
+    set y [expr {$y + [lindex $item 1]}]
+  }
+  return [list [expr {$x / [llength $items]}] [expr {$y / [llength $items]}]]
+}
+
+set leaf_limit $::env(CLOCK_LEAF_GATE_SINKS)
+set leaf_driver [[ord::get_db] findMaster $::env(CLOCK_LEAF_DRIVER)]
+set scan_driver [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+set leaf_copies 0
+set leaf_gates_split 0
+foreach inst [$block getInsts] {
+  if {![regexp {__sdlclkp_[0-9]+$} [[$inst getMaster] getName]] || [regexp {^u_gate_} [$inst getName]]} {
+    continue
+  }
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set items {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      lappend items [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+    }
+  }
+  set clusters [split_cluster $items $leaf_limit]
+  set group [$inst getGroup]
+  set index 0
+
+  # The copies of one gate share a scan enable buffer, so that scan_en sees
+  # one load for each gate and not one for each copy.
+  set scan_net [[$inst findITerm SCE] getNet]
+  if {[llength $clusters] > 1} {
+    set scan_buffer [odb::dbInst_create $block $scan_driver "[$inst getName]_scan_enable"]
+    set scan_net_local [odb::dbNet_create $block "[$gated_net getName]_scan_enable"]
+    [$scan_buffer findITerm A] connect $scan_net
+    [$scan_buffer findITerm X] connect $scan_net_local
+    [$inst findITerm SCE] disconnect
+    [$inst findITerm SCE] connect $scan_net_local
+    set scan_net $scan_net_local
+    lassign [cluster_middle $items] x y
+    place_on_row $scan_buffer [expr {$x / $dbu}] [expr {$y / $dbu}] PLACED
+  }
+  foreach cluster $clusters {
+    if {$index == 0} {
+      set copy $inst
+      set copy_net $gated_net
+    } else {
+      set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_leaf$index"]
+      foreach pin {CLK GATE} {
+        [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      [$copy findITerm SCE] connect $scan_net
+      set copy_net [odb::dbNet_create $block "[$gated_net getName]_leaf$index"]
+      $copy_net setSigType CLOCK
+      [$copy findITerm GCLK] connect $copy_net
+      if {$group ne "NULL"} {
+        $group addInst $copy
+      }
+      incr leaf_copies
+    }
+    set buffer [odb::dbInst_create $block $leaf_driver "[$copy getName]_drive"]
+    set drive_net [odb::dbNet_create $block "[$copy_net getName]_drive"]
+    $drive_net setSigType CLOCK
+    foreach item $cluster {
+      set iterm [lindex $item 2]
+      $iterm disconnect
+      $iterm connect $drive_net
+    }
+    [$buffer findITerm A] connect $copy_net
+    [$buffer findITerm X] connect $drive_net
+    lassign [cluster_middle $cluster] x y
+    place_on_row $copy [expr {$x / $dbu}] [expr {$y / $dbu}] PLACED
+    place_on_row $buffer [expr {$x / $dbu}] [expr {$y / $dbu}] PLACED
+    incr index
+  }
+  if {[llength $clusters] > 1} {
+    incr leaf_gates_split
+  }
+}
+puts "Leaf gates: $leaf_gates_split gates over $leaf_limit flops split, $leaf_copies copies added, each with its driver"

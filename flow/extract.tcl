@@ -1,0 +1,12 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(EXTRACT_STAGE).odb $::env(EXTRACT_SDC)
+
+# Both corners from the kit's rules, as sign-off extracts them: the max model
+# for the slow corner and the min model for the fast one. Extraction drops
+# the router's patches, so this session writes no database.
+set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+foreach {corner model} {slow max fast min} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rules.$model.calibre
+  write_spef $::env(RESULTS_DIR)/$::env(EXTRACT_STAGE)_$corner.spef
+}

@@ -1,0 +1,22 @@
+# CLOCK PADDING ON THE ROUTES
+# The padding step runs again for the tree tops, now against the global
+# routes, and its new cells are placed and routed in one incremental session.
+# The leaf nets wait for the extracted parasitics of the ECO stage.
+global_route -start_incremental
+set pad_parasitics -global_routing
+set pad_levels {region}
+source $::env(FLOW_DIR)/clock_pad.tcl
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_clock_pad.rpt
+estimate_parasitics -global_routing
+
+# ANTENNAS
+# The SRAM views carry an antenna gate area, so nets into the macros are
+# repaired too. The margin keeps each net well below the ratio, since the
+# detailed routes come out longer than the global ones.
+repair_antennas -iterations 5 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+
+set clock_report $::env(REPORTS_DIR)/grt_clock.rpt
+source $::env(FLOW_DIR)/report_clock.tcl
