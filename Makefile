@@ -89,7 +89,7 @@ early: $(EARLY_INPUT)
 signoff: $(SYNTH_NETLIST) layout-views signoff/$(TOP).power.toml $(FLOW_FINAL)
 	$(SIGNOFF) --out build/signoff-all; status=$$?; $(MAKE) own || status=1; exit $$status
 
-ci: bench equiv early $(if $(FLOW_RESULTS),check-floorplan)
+ci: bench equiv early $(if $(FLOW_RESULTS),check-place check-floorplan)
 
 clean:
 	rm -rf build/synth build/lint build/equiv build/signoff-*

@@ -175,8 +175,21 @@ $(FLOW_REPORTS)/route_timing.rpt: $(FLOW_RESULTS)/6_final.def $(REPORT_SCRIPTS)
 # CHECKS AND PICTURES
 # check-place fails on an unconstrained endpoint, a constraint that matches
 # nothing, an illegal placement or an unconnected supply.
+CHECK_FUNC_SDC  ?= $(CURDIR)/constraints/func.sdc
+CHECK_SHIFT_SDC ?= $(CURDIR)/constraints/shift.sdc
+
 check-place: $(FLOW_RESULTS)/3_place.odb
-	$(call FLOW_SCRIPT,check_place.tcl,3_check_place)
+	$(call FLOW_SCRIPT,check_place.tcl,3_check_place_func) \
+		CHECK_PLACE_SDC=$(CHECK_FUNC_SDC) CHECK_PLACE_UNTIMED=$(FLOW_REPORTS)/untimed_func.txt
+	$(call FLOW_SCRIPT,check_place.tcl,3_check_place_shift) \
+		CHECK_PLACE_SDC=$(CHECK_SHIFT_SDC) CHECK_PLACE_UNTIMED=$(FLOW_REPORTS)/untimed_shift.txt
+	@sort $(FLOW_REPORTS)/untimed_func.txt > $(FLOW_REPORTS)/untimed_func.sorted
+	@sort $(FLOW_REPORTS)/untimed_shift.txt > $(FLOW_REPORTS)/untimed_shift.sorted
+	@comm -12 $(FLOW_REPORTS)/untimed_func.sorted $(FLOW_REPORTS)/untimed_shift.sorted > $(FLOW_REPORTS)/untimed.txt
+	@if [ -s $(FLOW_REPORTS)/untimed.txt ]; then echo "Endpoints that no mode times:"; cat $(FLOW_REPORTS)/untimed.txt; exit 1; fi
+	@echo "Every endpoint is timed in some mode"
+
+
 
 PLATFORM_LEF = $(FLOW_HOME)/platforms/sky130hd/lef
 
