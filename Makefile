@@ -69,7 +69,7 @@ endif
 
 # Each partial run keeps its own report folder.
 SIGNOFF := signoff run $(CONFIG) -j $(THREADS) -D synthesis=$(SYNTH_DIR)
-BENCH_CHECKS := lock,design,bench
+BENCH_CHECKS := lock,design,bench,coverage,mutants
 EARLY_INPUT := $(or $(PLACED_DEF),$(SYNTH_NETLIST))
 
 validate:

@@ -3,9 +3,8 @@ Design review
 
 The plan was reviewed before design work by reading and arithmetic, and a
 second set of cases was raised against it later. Each finding that held is
-listed here with the fix we made and the test or run that covers it. Rows
-marked open are not yet covered by a passing test or run; the verification
-and run records say where each stands.
+listed here with the fix we made and the test or run that covers it. Where
+the covering run still misses its target, the row says so.
 
 First review
 ------------
@@ -27,8 +26,8 @@ First review
      - Trunk of strong inverter pairs, at most two buffer levels under a
        regional gate, leaf gates as the last level; new ss budget 3.36 ns
        derated.
-     - Per-region latency table at ss from the clock-tree run (open: the tree
-       is built in the next stage of the flow).
+     - Own clock table per region at ss on the routed layout (run 010):
+       5.49 to 5.53 ns against 3.6 ns, still missed and listed as pending.
    * - R2
      - A channel 0 flop against a matcher flop with only the root shared gave
        0.71 to 0.88 ns of skew with OCV, against 0.6 ns.
@@ -36,8 +35,8 @@ First review
      - Trunk shared to the centre before it splits; nominal arrivals balanced
        to 0.3 ns; every gate output listed for the tree builder; our own
        padding step per region.
-     - Per-region skew table with derates and shared-path credit (open, as
-       R1).
+     - Own clock table with derates and shared-path credit (run 010):
+       0.579 ns against 0.6 ns, nominal spread 0.273 ns.
    * - R3
      - With the cameras stopped and the channel regions closed, nothing woke
        a channel when its camera restarted, and the FIFO overflowed.
@@ -99,8 +98,7 @@ First review
        the macros flush with the core edge.
      - minor
      - Core-to-die margin of at least 10 um.
-     - Routing opens check and LVS on the tie nets (open: routing is the next
-       stage).
+     - Sign-off routing (no opens) and LVS on the routed layout (run 010).
 
 Second review
 -------------

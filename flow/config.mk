@@ -35,7 +35,7 @@ export LIB_FILES       = $(SLOW_LIB_FILES)
 # FLOORPLAN
 # Die and core are derived from the netlist's area by outline.tcl until the
 # outline is frozen; then outline.mk holds them.
-export OUTLINE_FROZEN       ?= 0
+export OUTLINE_FROZEN       ?= 1
 export FLOORPLAN_UTILIZATION = 45
 export DIE_ASPECT_RATIO      = 5
 export DIE_MARGIN_MIN        = 10

@@ -44,8 +44,17 @@ uncertainty; area is the standard-cell area without macros.
      - 80 edges (trial route)
      - not run
      - 0.643
+   * - 004 first whole sign-off
+     - f64db86
+     - GDS, whole sign-off
+     - +0.892
+     - 0
+     - +0.398 ss, +0.093 ff; shift -0.589
+     - 0
+     - 0
+     - 0.703
    * - 005 clock tree trials
-     - uncommitted
+     - 6122749
      - clock tree (placed layout)
      - n/a
      - n/a
@@ -54,7 +63,7 @@ uncertainty; area is the standard-cell area without macros.
      - n/a
      - 0.556 (synthesis)
    * - 006 first routed run
-     - uncommitted
+     - 6122749
      - GDS
      - +2.114
      - 0
@@ -63,7 +72,7 @@ uncertainty; area is the standard-cell area without macros.
      - 0
      - 0.764 (with taps)
    * - 007 clock balance in the ECO
-     - uncommitted
+     - 6122749
      - GDS
      - +0.895
      - 0
@@ -72,7 +81,7 @@ uncertainty; area is the standard-cell area without macros.
      - 0
      - 0.705
    * - 008 partial sign-off, c3
-     - uncommitted
+     - 6122749
      - GDS
      - +0.051 (sign-off +0.248)
      - 0
@@ -81,11 +90,20 @@ uncertainty; area is the standard-cell area without macros.
      - 0
      - 0.788 (with taps)
    * - 009 routed hand-off layout
-     - uncommitted
+     - 6122749
      - GDS
      - +0.863 (sign-off +0.978)
      - 0
      - +0.433 ss, +0.103 ff (sign-off +0.099)
      - 0 (3346 tracks over the adjusted capacity)
+     - 0
+     - 0.727
+   * - 010 final whole sign-off
+     - 6122749
+     - GDS, whole sign-off, own checks
+     - +0.978
+     - 0
+     - +0.386 ss, +0.103 ff; shift +0.099
+     - 0
      - 0
      - 0.727
