@@ -101,8 +101,8 @@ arrival, SRAM clock pins included, with credit for the shared path. The
 insertion delays miss their limits: the trunk costs 0.50 ns/mm after
 extraction against the 0.22 ns/mm of the plan, and each region adds about
 2.2 ns below its gate. For the top level this means the port budgets of the
-interface notes count from a mean clock arrival of about 5.3 ns (``clk_core``)
-and 3.1 ns (``clk_cam``) after the pin at ss.
+interface notes count from a mean clock arrival of 5.13 ns (``clk_core``)
+and 2.98 ns (``clk_cam``) after the pin at ss.
 
 Rules for the top level
 -----------------------

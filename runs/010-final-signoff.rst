@@ -3,10 +3,14 @@
 
 The layout of run 009 (commit 6122749) went through one whole sign-off run in
 both modes at the three corners, and then through the project's own checks
-(``make own``). Every check of the sign-off command passed. The run reported
-FAIL only because the pending list still held rows for items of run 004 that
-now pass (``nothing fails under the pending row``); those rows were removed,
-and the run was repeated with ``--record`` to write ``runs/signoff.csv``.
+(``make own``). Every check of the sign-off command passed. The first pass
+reported FAIL only because the pending list still held rows for items of run
+004 that now pass (``nothing fails under the pending row``). Those rows were
+removed and the run was repeated with ``--record``, which wrote
+``runs/signoff.csv`` and ended ``SIGNOFF PASS godetia_cgp: 29 passed``. Its
+check lines are in ``runs/010-signoff-report.txt``. The block is still not
+signed off, because two of the project's own checks below miss their
+targets.
 
 .. list-table:: Sign-off figures
    :header-rows: 1

@@ -18,9 +18,10 @@ a gated `clk_core` trunk at 83.33 MHz beside a 62.5 MHz camera clock.
 ## Status
 
 The block is **not signed off**. The whole sign-off run on the routed layout
-of commit `6122749` passes every check of the sign-off command, both modes at
-all three corners, except the items in `signoff/pending`. The project's own
-checks miss two targets: the clock insertion delay and the idle power ratio.
+of commit `6122749` ends `SIGNOFF PASS` (29 checks, both modes at all three
+corners, run 010), but the project's own checks miss two targets, the clock
+insertion delay and the idle power ratio. Both stand in `signoff/pending`
+with their figures and causes.
 The RTL is frozen at commit `6c7c904` (its last change set 12 edges per
 line), and the outline (5748.40 x 1149.68 um die) with it.
 
@@ -38,7 +39,7 @@ line), and the outline (5748.40 x 1149.68 um die) with it.
 | static IR drop per rail | <= 2% | passes the sign-off check | sign-off, run 010 | met |
 | line cycles, workload | <= 2,048 (budget 2,040) | 1,379 | testbench, run 010 | met |
 | planned size | 38,000 cells | 51,046 logic cells (12 edges, the nearest legal setting) | sign-off size, run 001 | over plan |
-| utilization at the floorplan | 45% | 45.0% (48.5% routed) | own utilization, run 010 | met |
+| utilization at the floorplan | 45% | 45.0% (48.9% routed) | own utilization, run 010 | met |
 | DRC, LVS, routing, antennas | clean | clean | sign-off, run 010 | met |
 | mutants, all / control | 85% / 70% | 86.7% / 90% | sign-off, run 010 | met |
 | coverage, lines / branches | 90% | 98.7% / 97.6% | sign-off, run 010 | met |
@@ -53,7 +54,7 @@ constraints of both modes, synthesis, floorplan, power grid, scan, clock
 trees, routing, the GDS and the hand-off views. What is open: the clock
 insertion delay (the trunk costs 0.50 ns/mm after extraction against the
 plan's 0.22), the idle power ratio (the always-on trunk and its padding draw
-3.3 mW with the cameras stopped), and the items in `signoff/pending`.
+3.3 mW with the cameras stopped), and the planned size, which every legal edge count exceeds.
 
 ## Use
 
