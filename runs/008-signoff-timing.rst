@@ -61,4 +61,4 @@ Still failing on c3, and the next changes:
   built for 0.13 ns and resized leaf drivers are held to 0.2 ns at ss.
 
 Not run: drc, lvs, power, ir and every check that reads the final netlist;
-the whole sign-off is the lead's.
+they ran in the whole sign-off of run 010.
