@@ -36,8 +36,9 @@ set_thread_count $::env(SYNTH_THREADS)
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-# An idle regional gate or a root mux could otherwise be folded away.
-set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp* || ref_name =~ sky130_fd_sc_hd__mux2_4"]
+# An idle regional gate or a root select could otherwise be folded away.
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*"]
+set_dont_touch [get_cells -hierarchical u_clk_*_mux.u_*]
 
 # SYNTHESIS
 synthesize -stages $out/stages

@@ -63,11 +63,12 @@ build/equiv/place/passed: build/equiv/place/placed.v build/equiv/place/in/refere
 equiv-place: build/equiv/place/passed
 
 # LINT
-# The kit's clock mux and clock gate cells are declared here by their pins only, for the lint's own reading.
+# The kit's cells of the clock root select and the clock gate are declared here by their pins only, for the lint's own reading.
 build/lint/kit_cells.sv:
 	@mkdir -p $(@D)
-	printf '%s\n' 'module sky130_fd_sc_hd__mux2_4 (input A0, input A1, input S, output X);' \
-	    '  assign X = S ? A1 : A0;' 'endmodule' \
+	printf '%s\n' 'module sky130_fd_sc_hd__clkinv_1 (input A, output Y);' '  assign Y = ~A;' 'endmodule' \
+	    'module sky130_fd_sc_hd__nand2_4 (input A, input B, output Y);' '  assign Y = ~(A & B);' 'endmodule' \
+	    'module sky130_fd_sc_hd__nand2_8 (input A, input B, output Y);' '  assign Y = ~(A & B);' 'endmodule' \
 	    'module sky130_fd_sc_hd__sdlclkp_4 (input CLK, input GATE, input SCE, output GCLK);' 'endmodule' > $@
 
 build/lint/inputs.sha256: FORCE
