@@ -379,9 +379,11 @@ can be closed.
 Size
 ----
 
-The planned size is 38,000 standard-cell instances. E is set after the first
-synthesis to bring the synthesized logic cell count nearest that figure; each
-setting tried is in the run records.
+The requirements estimate 38,000 standard-cell instances. The first
+synthesis showed that no legal edge count comes near that figure: the
+smallest, E = 12, gave 51,046 logic cells, against 59,243 at 16 and 76,004 at
+24 (run 001). We therefore plan the block at 51,000 cells with E = 12, and the
+sign-off size check allows 1.5 times that figure.
 
 Floorplan
 ---------

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "sky130hd"
-cells = 76000
+cells = 51000
 
 [[corner]]
 name = "ss_100C_1v60"
@@ -72,3 +72,7 @@ macro_mw.sky130_sram_1kbyte_1rw1r_32x256_8 = 3.5
 [[goal]]
 figure = "bench_line_cycles"
 max = 2048
+
+[[goal]]
+figure = "die_area_um2"
+max = 6608821
