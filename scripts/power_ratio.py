@@ -136,6 +136,69 @@ def read_power(path):
     return groups, info, share
 
 
+# GROUPS
+# Each cell falls into the first group whose pattern matches its name and
+# master. Trunk drivers are split into their own power and the switching of
+# the wire and pins that they drive.
+CLOCK_MASTER = r"__(clk)?(buf|inv|dlybuf4s\d+|dlygate4sd\d+)_"
+CELL_GROUPS = (
+    ("macros, left out", r"", r"^sky130_sram_"),
+    ("root selects", r"^u_clk_(core|cam)_mux[./]", None),
+    ("trunk", r"^clk_(trunk|tap)_", None),
+    ("padding", r"^clk_pad_", None),
+    ("regional gates", r"^u_gate_", None),
+    ("always-on distribution", r"(_aon_|clk_leaf_|_cam[0-3]|camcentre)", CLOCK_MASTER),
+    ("gated distribution", r"^(clk|clkbuf|clkinv|clknet)", CLOCK_MASTER),
+    ("leaf gates", r"", r"__s?dlclkp_"),
+    ("registers", r"", r"__s?e?df|__dl[a-z]*_"),
+    ("other logic", r"", r""),
+)
+
+
+def read_cells(path):
+    groups = {name: [0, 0.0, 0.0, 0.0] for name, _, _ in CELL_GROUPS}
+    with open(path) as handle:
+        header = handle.readline().split()
+        if header != ["cell", "master", "internal", "switching", "leakage"]:
+            raise Unreadable("%s: unexpected header %s" % (path, header))
+        for number, line in enumerate(handle, 2):
+            words = line.split("\t")
+            if len(words) != 5:
+                raise Unreadable("%s:%d: unparsed line" % (path, number))
+            name, master = words[0], words[1]
+            internal, switching, leakage = (float(word) for word in words[2:])
+            for group, name_pattern, master_pattern in CELL_GROUPS:
+                if re.search(name_pattern, name) and (master_pattern is None or re.search(master_pattern, master)):
+                    figures = groups[group]
+                    figures[0] += 1
+                    figures[1] += internal
+                    figures[2] += switching
+                    figures[3] += leakage
+                    break
+    return groups
+
+
+def group_table(kinds):
+    header = ["group", "cells"] + ["%s %s" % (kind, column) for kind in ("idle", "workload")
+                                   for column in ("internal", "switching", "leakage")]
+    body = []
+    for group, _, _ in CELL_GROUPS:
+        idle, full = kinds["idle"][group], kinds["full"][group]
+        body.append([group, "%d" % idle[0]] + ["%.3f" % (1000 * value) for value in idle[1:] + full[1:]])
+    cell_groups = [group for group, _, _ in CELL_GROUPS if not group.endswith("left out")]
+    totals = ["standard cells", "%d" % sum(kinds["idle"][group][0] for group in cell_groups)]
+    for kind in ("idle", "full"):
+        for column in range(1, 4):
+            totals.append("%.3f" % (1000 * sum(kinds[kind][group][column] for group in cell_groups)))
+    body.append(totals)
+    widths = [max(len(line[i]) for line in [header] + body) for i in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip(), rule]
+    lines += ["  ".join(text.ljust(width) for text, width in zip(line, widths)).rstrip() for line in body[:-1]]
+    lines += [rule.replace("=", "-"), "  ".join(text.ljust(width) for text, width in zip(body[-1], widths)).rstrip(), rule]
+    return lines
+
+
 def table(arguments):
     rows = []
     results = {}
@@ -178,10 +241,16 @@ def table(arguments):
         "Power in mW at %s from %s, parasitics %s." % (arguments.corner, info.get("def", "?"), info.get("parasitics", "?")),
         "Idle to full load, standard cells alone: %.1f%%, target at most %.0f%%." % (100 * ratio, 100 * RATIO_MAX),
     ]
+    kinds = {"idle": read_cells(arguments.idle + ".cells"), "full": read_cells(arguments.full + ".cells")}
+    groups_lines = group_table(kinds)
+    notes.append("Power by group in mW; trunk drivers' switching is the power of the trunk wire and the pins on it.")
     with open(arguments.output, "w") as output:
-        output.write("\n".join(lines) + "\n\n" + "\n".join(notes) + "\n")
+        output.write("\n".join(lines) + "\n\n" + "\n".join(notes[:2]) + "\n\n" + "\n".join(groups_lines) + "\n\n"
+                     + notes[2] + "\n")
     print("\n".join(lines))
-    print("\n".join(notes))
+    print("\n".join(notes[:2]))
+    print("\n".join(groups_lines))
+    print(notes[2])
     for problem in problems:
         print("POWER RATIO ERROR %s" % problem)
     print("POWER RATIO %s" % ("FAIL" if problems else "PASS"))

@@ -31,6 +31,17 @@ report_activity_annotation -report_unannotated > $output.unannotated
 
 # POWER
 report_power > $output
+
+# POWER OF EACH CELL
+# The table step groups the cells by name and master.
+set cells [open $output.cells w]
+puts $cells "cell\tmaster\tinternal\tswitching\tleakage"
+set scene [sta::cmd_scene]
+foreach cell [get_cells *] {
+  lassign [sta::instance_power $cell $scene] internal switching leakage
+  puts $cells [join [list [get_full_name $cell] [get_property $cell ref_name] $internal $switching $leakage] \t]
+}
+close $cells
 set file [open $output a]
 puts $file "def $::env(POWER_DEF)"
 puts $file "vcd $::env(POWER_VCD)"
