@@ -47,10 +47,11 @@
       "+test=fastcam +seed=5",
       "+test=stop +seed=6",
       "+test=skew +seed=7",
-      "+test=resets +seed=8",
-      "+test=regs +seed=9",
+      "+test=resets +seed=8 +verilator+rand+reset+2",
+      "+test=regs +seed=9 +verilator+rand+reset+2",
       "+test=idle +seed=10",
-      "+test=boundary +seed=11"
+      "+test=boundary +seed=11",
+      "+test=acceptance +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

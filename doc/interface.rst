@@ -262,24 +262,87 @@ and are cleared only by core reset.
 Where requests meet
 -------------------
 
-- Configuration write against a unit's use: each unit copies its settings when
-  it starts a line, so the write takes effect from that unit's next line.
-  ``EDGE_THRESHOLD`` is copied by each extractor at the first pixel of a line,
-  ``LINE_WINDOW`` by the line-phase controller when a line group opens,
-  ``DISP_MIN`` to ``H_OFFSET`` by the matcher when it starts a line, and
-  ``GATE_X``, ``GATE_H`` and ``MAX_MISS`` by the tracker when it starts an
-  update.
-- Ray-table access against the channel's lookups: a register access to a table
-  waits while that channel converts a line, and a pending access goes ahead of
-  the next conversion. A line's lookups therefore all see the table as it was
-  when its conversion started. The access may take up to about 40 core cycles.
-- Counter read against an increment in the same cycle: the read returns the
-  value before the increment.
-- Register request across a core reset: an access in progress when core reset
-  is asserted is lost, ``reg_ack`` falls, and a ``reg_req`` still high when
-  reset ends is served again.
-- Back-pressure across a line boundary: records of line n not in the output
-  FIFO when line n+1's records are ready are dropped and counted; nothing of
-  line n+1 is lost to it.
-- Camera reset during a line: the partial line is dropped in all channels and
-  counted; records already queued are sent.
+The table gives the outcome wherever two requests can meet on one register,
+table, FIFO or line, or where the order is free. The last column names the
+testbench run that checks it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 50 26
+
+   * - case
+     - outcome
+     - test
+   * - Configuration write while a unit works on a line
+     - The write takes effect from that unit's next line. Each extractor copies
+       ``EDGE_THRESHOLD`` at the first pixel of a line, the line-phase
+       controller copies ``LINE_WINDOW`` when a line group opens, the matcher
+       copies ``DISP_MIN`` to ``H_OFFSET`` when it starts a line, and the
+       tracker copies ``GATE_X``, ``GATE_H`` and ``MAX_MISS`` when it starts an
+       update. A write that lands in the cycle of the copy may take effect on
+       either line.
+     - boundary (``SLOPE_TOL``, ``DISP_MAX``), crossing
+       (``EDGE_THRESHOLD``), skew (``LINE_WINDOW``)
+   * - Read of a counter or status register in the cycle the core updates it
+     - The read returns the value before the update, and the update is not
+       lost.
+     - regs (``LINE_NUMBER`` at each opening, ``LINES_ACCEPTED`` at each
+       acceptance)
+   * - Write to a counter or to ``ID`` while lines are counted
+     - No effect, and no update is lost.
+     - regs
+   * - Ray-table access while its channel converts a line
+     - The access waits for the running conversion, and a waiting access goes
+       ahead of the next one, so all lookups of a line see one table. The
+       access may take up to about 40 core cycles.
+     - regs (``RAY_DATA`` read and written during each conversion)
+   * - Register access during a camera reset
+     - Served as at any other time, ray tables included. The camera reset
+       clears neither the register block nor the tables.
+     - resets (reset steps)
+   * - Register request across a core reset
+     - The access in progress is lost and ``reg_ack`` falls. A ``reg_req``
+       still high when the reset ends is served as a new access.
+     - resets
+   * - Register request in the first ``clk_core`` cycle after a reset ends
+     - Served. After a core reset it reads the reset values.
+     - resets
+   * - ``rec_ready`` low while the next line's records become ready
+     - Records of the older line that are not yet in the output FIFO are
+       dropped and counted in ``RECORDS_DROPPED``. No record of the newer line
+       is lost to it.
+     - backpressure
+   * - Records waiting in the output FIFO across a camera reset
+     - They are sent. ``rec_valid`` and ``rec_data`` hold through the reset,
+       and ``rec_ready`` high in the first cycle after it takes the head
+       record.
+     - resets
+   * - Records waiting in the output FIFO across a core reset
+     - They are lost. ``rec_valid`` is low from the assertion until a record of
+       a line after the reset is ready.
+     - resets
+   * - Camera reset during a line
+     - The partial line is dropped in all channels and counted in
+       ``LINES_DROPPED``, and the extractors start their warm-up again.
+     - resets
+   * - Camera reset after a line was accepted
+     - The line is still converted and sent, and no line is dropped. A line is
+       accepted when ``LINES_ACCEPTED`` counts it. A camera reset that reaches
+       the core before the line is complete drops it instead.
+     - crossing, acceptance
+   * - Core reset during a line
+     - The line is lost without being counted, and the next line is line 0.
+     - resets
+   * - ``line_start`` just after a reset ends
+     - Once the later of the two resets has risen, at least 1 ns clear of a
+       ``clk_cam`` edge, pixels of the first two rising edges are ignored and
+       pixels are taken from the third.
+     - skew
+   * - ``line_start`` against the end of the join window
+     - A camera at most ``LINE_WINDOW`` - 4 core cycles after the first joins
+       the group, and one at least ``LINE_WINDOW`` + 4 cycles after never does.
+       Between the two either outcome is allowed.
+     - skew
+   * - ``line_start`` before pixel 1,024 of the camera's previous line
+     - The group of the cut line is dropped in all channels and counted.
+     - stop

@@ -24,6 +24,7 @@ module godetia_cgp_tb;
 
   localparam logic [7:0] REG_ID              = 8'h00;
   localparam logic [7:0] REG_EDGE_THRESHOLD  = 8'h01;
+  localparam logic [7:0] REG_LINE_WINDOW     = 8'h02;
   localparam logic [7:0] REG_MAX_MISS        = 8'h0F;
   localparam logic [7:0] REG_RAY_ADDR        = 8'h10;
   localparam logic [7:0] REG_RAY_DATA        = 8'h11;
@@ -150,6 +151,13 @@ module godetia_cgp_tb;
   bit idle_window_wanted = 1'b0;
   bit register_tests_wanted = 1'b0;
   bit random_start = 1'b0;
+  bit core_power_on = 1'b0;               // power-on reset of rst_core_n alone, at the minimum length
+  bit record_holds = 1'b0;
+  bit counter_sweeps = 1'b0;
+  bit threshold_pulses = 1'b0;
+  bit window_pulses = 1'b0;
+  bit final_camera_reset = 1'b0;
+  bit acceptance_sweep = 1'b0;
 
   // RESULTS
 
@@ -200,6 +208,16 @@ module godetia_cgp_tb;
   int epoch_count = 0;
   int epoch_first [0:MAX_EPOCHS-1];
   int epoch_end [0:MAX_EPOCHS-1];
+  logic [31:0] ray_table [0:1023];
+
+  function automatic logic [31:0] configured(logic [7:0] address);
+    logic [31:0] value;
+    value = register_reset(address);
+    for (int i = 0; i < register_count; i += 2)
+      if (register_words[i] == {24'h0, address})
+        value = register_words[i + 1] & register_mask(address);
+    return value;
+  endfunction
 
   function automatic int line_gap(int line);
     return int'(line_words[line*5][15:0]);
@@ -285,6 +303,7 @@ module godetia_cgp_tb;
   task automatic load_case();
     int previous_line;
     longint previous_end;
+    logic [9:0] ray_address;
 
     case_dir = {"tests/cases/", case_name, "/"};
     for (int i = 0; i < case_name.len(); i++)
@@ -373,6 +392,14 @@ module godetia_cgp_tb;
     epoch_end[epoch_count - 1] = expected_count;
     if (epoch_count != core_reset_events + 1)
       fail($sformatf("case: %0d epochs in expected.hex for %0d core resets in lines.hex", epoch_count, core_reset_events));
+
+    // Ray tables and settings as regs.hex leaves them
+    ray_address = 10'd0;
+    for (int i = 0; i < register_count; i += 2)
+      if (register_words[i] == REG_RAY_ADDR)
+        ray_address = register_words[i + 1][9:0];
+      else if (register_words[i] == REG_RAY_DATA)
+        ray_table[ray_address] = register_words[i + 1];
 
     $display("case %s: %0d lines, %0d expected records in %0d epochs, %0d register writes, %0d status values, %0d writes during the case",
              case_dir, line_count, expected_count - epoch_count, epoch_count, register_count / 2, status_count / 2,
@@ -599,11 +626,23 @@ module godetia_cgp_tb;
     end
   endtask
 
+  bit hold_records = 1'b0;
+  bit loose_records = 1'b0;               // records past the case are logged by line, not judged
+  int loose_line = -1;
+  int loose_count = 0;
+
   always @(posedge clk_core) begin : record_side
     bit in_stop;
     record_accepted = 1'b0;
-    if (judging && rst_core_n === 1'b1 && rec_valid === 1'b1 && rec_ready === 1'b1)
-      check_record(rec_data);
+    if (judging && rst_core_n === 1'b1 && rec_valid === 1'b1 && rec_ready === 1'b1) begin
+      if (loose_records) begin
+        records_received++;
+        loose_line = record_line(rec_data);
+        loose_count++;
+      end else begin
+        check_record(rec_data);
+      end
+    end
 
     if (back_pressure) begin
       if (stall_left > 0)
@@ -624,7 +663,7 @@ module godetia_cgp_tb;
         stop_stall_seen = 1'b1;
       rec_ready <= !(stall_left > 0 || in_stop || next_random() % 8 == 0);
     end else begin
-      rec_ready <= 1'b1;
+      rec_ready <= !hold_records;
     end
   end
 
@@ -807,26 +846,20 @@ module godetia_cgp_tb;
     return groups;
   endfunction
 
-  int early_requests = 0;
-
-  // Waits for a camera cycle and an offset into it. On every other core reset of the reset run a read request
-  // is raised 0.5 to 45.5 ns before, so that it is pending, in the synchronizer or already acknowledged when
-  // the reset comes, and must be served once the reset ends. The others raise the request in the first
-  // clk_core cycle after the release.
-  task automatic wait_to_assert(longint cycle, real offset_ns, bit core, int index, output bit early);
+  // Waits for a camera cycle and an offset into it. With a lead, a read request is raised that long before,
+  // so that the reset meets it in the synchronizer, while it is served or after it was acknowledged. The host
+  // holds it through the reset, and first_access completes it.
+  task automatic wait_to_assert(longint cycle, real offset_ns, real lead_ns, logic [7:0] address, output bit early);
     real target;
-    real lead;
     early = 1'b0;
     wait (cam_cycle >= cycle - 4);
     target = $realtime + 4.0 * cam_period_ns + offset_ns;
     target = $realtime + clear_of_core_edge(target - $realtime);
-    if (minimum_resets && core && index % 2 == 0 && !host_busy) begin
-      lead = 0.5 + 15.0 * (early_requests % 4);
-      early_requests++;
-      #(target - lead - 0.2 - $realtime);
+    if (lead_ns >= 0.0 && !host_busy) begin
+      #(target - lead_ns - 0.2 - $realtime);
       host_acquire();
       reg_write = 1'b0;
-      reg_addr = REG_ID;
+      reg_addr = address;
       #0.2;
       reg_req = 1'b1;
       early = 1'b1;
@@ -834,10 +867,9 @@ module godetia_cgp_tb;
     #(target - $realtime);
   endtask
 
-  task automatic first_access(bit core, int index, bit early);
-    logic [7:0] address;
+  // Without a request held through the reset, reg_req rises in the first clk_core cycle after the release.
+  task automatic first_access(logic [7:0] address, logic [31:0] expected, bit early);
     logic [31:0] data;
-    address = early ? REG_ID : core && index % 4 == 1 ? REG_LINE_NUMBER : REG_ID;
     if (!early) begin
       host_acquire();
       #0.3;
@@ -847,35 +879,63 @@ module godetia_cgp_tb;
     end
     host_cycle(1'b0, address, 32'h0, data);
     host_release();
-    if (data !== register_reset(address))
-      fail($sformatf("first access after reset: register %h reads %h, expected %h", address, data,
-                     register_reset(address)));
+    if (data !== expected)
+      fail($sformatf("first access after reset: register %h reads %h, expected %h", address, data, expected));
+  endtask
+
+  // Record port across a case reset. rec_ready is held low from before the records of the line ahead of the
+  // reset, so that they wait in the output FIFO when the reset asserts, and rises at the release. The
+  // scoreboard and the port checks judge what follows: a camera reset must leave the records queued and the
+  // head record is taken on the second clk_core edge after the release, while a core reset loses them.
+  task automatic record_hold_begin(int line);
+    if (line == 0 || !line_has_pixels(line - 1))
+      return;
+    wait (cam_cycle >= case_cycle(line - 1) + 1200);
+    hold_records = 1'b1;
+  endtask
+
+  task automatic record_hold_end(bit core, int line, bit queued);
+    if (!hold_records)
+      return;
+    hold_records = 1'b0;
+    if (!queued)
+      fail($sformatf("line %0d: no record was waiting in the output FIFO when the reset asserted", line));
+    if (core && rec_valid !== 1'b0)
+      fail($sformatf("line %0d: rec_valid is %b as the core reset ends", line, rec_valid));
   endtask
 
   task automatic case_reset(int line, int index);
     bit core;
     bit camera;
     bit early;
+    bit queued;
     longint assert_cycle;
     real offset_ns;
+    real lead_ns;
     string kind_name;
 
     core = reset_kind(line) % 2 == 1;
     camera = reset_kind(line) >= 2;
     early = 1'b0;
+    if (record_holds)
+      record_hold_begin(line);
 
     // Assertion time
     assert_cycle = camera_start(line, 0) + reset_pixel(line);
+    lead_ns = -1.0;
     if (minimum_resets) begin
       assert_cycle += index % 3;
       offset_ns = 0.25 + (index * 7) % 16;
+      if (index % 2 == 0)
+        lead_ns = 0.5 + 15.0 * ((index / 2) % 4);
     end else begin
       offset_ns = 0.25 + next_random() % 15;
     end
-    wait_to_assert(assert_cycle, offset_ns, core, index, early);
+    wait_to_assert(assert_cycle, offset_ns, lead_ns, REG_ID, early);
 
     kind_name = core && camera ? "core and camera" : core ? "core" : "camera";
     $display("[%0.3f ns] line %0d: %s reset at pixel %0d", $realtime, line, kind_name, reset_pixel(line));
+    queued = rec_valid === 1'b1;
     if (core)
       close_epoch(group_of(line) - 2);
     if (core)
@@ -891,8 +951,10 @@ module godetia_cgp_tb;
     rst_core_n = 1'b1;
     rst_cam_n = 1'b1;
 
+    record_hold_end(core, line, queued);
     if (minimum_resets)
-      first_access(core, index, early);
+      first_access(core && index % 4 == 3 ? REG_LINE_NUMBER : REG_ID, core && index % 4 == 3 ? 32'h0 : ID_VALUE,
+                   early);
     if (core) begin
       apply_registers(1'b1);
       epoch_start_line = line + 1;
@@ -1011,22 +1073,23 @@ module godetia_cgp_tb;
     logic [31:0] dropped;
     logic [31:0] number_expected;
 
-    // Reset and release
+    // Reset and release. The line is set up before the edge that precedes the release, because that edge
+    // drives the pins that the first edge after the release takes.
     #(clear_of_core_edge(1.0));
     if (core)
       rst_core_n = 1'b0;
     if (camera)
       rst_cam_n = 1'b0;
     #(RESET_MIN_NS);
+    extra_delay = '{0, 0, 0, 0};
+    extra_start = cam_cycle + start_edge - 1;
+    extra_on = 1'b1;
     @(posedge clk_cam);
     #(clear_of_core_edge(offset_ns));
     rst_core_n = 1'b1;
     rst_cam_n = 1'b1;
 
-    // The next rising edge is the first after the release, and the pins it drives are taken on the second.
-    extra_delay = '{0, 0, 0, 0};
-    extra_start = cam_cycle + start_edge - 2;
-    extra_on = 1'b1;
+    // Counts
     if (core) begin
       trial_groups = 0;
       trial_accepted = 0;
@@ -1057,33 +1120,59 @@ module godetia_cgp_tb;
     for (int point = 0; point < 6; point++)
       for (int k = 0; k < 3; k++) begin
         kind = (point + k) % 3;           // core alone, camera alone, both
-        for (int start_edge = 2; start_edge <= 3; start_edge++)
+        for (int start_edge = 1; start_edge <= 3; start_edge++)
           release_trial(kind != 1, kind != 0, start_edge, offsets[point]);
       end
     release_trial(1'b1, 1'b1, 2, 1.5 + random_delay(13.0));
   endtask
 
-  // Resets at the minimum length, stepped by 4 ns over three clk_cam and four clk_core cycles of a line
-  // that streams through the FIFOs. Core reset: the line is lost and the next is line 0. Camera reset: the
-  // line is dropped and counted, and the next is accepted.
+  // Resets at the minimum length while a line streams through the FIFOs. Each kind is asserted at six points
+  // 8.25 ns apart, which meet every clk_cam and clk_core cycle of a pixel's crossing, and each meets a read
+  // request. Core reset: the line is lost and the next is line 0. Camera reset: the line is dropped and
+  // counted, and the next is accepted.
   task automatic reset_steps();
     longint start;
     int earliest;
+    int core_steps;
+    int camera_steps;
     bit core;
     bit camera;
     bit early;
+    real lead_ns;
+    logic [7:0] address;
+    logic [31:0] expected;
+    logic [9:0] entry;
     logic [31:0] number;
     logic [31:0] accepted;
     logic [31:0] dropped;
     logic [31:0] accepted_before;
     logic [31:0] dropped_before;
-    for (int step = 0; step < 12; step++) begin
+    core_steps = 0;
+    camera_steps = 0;
+    for (int step = 0; step < 18; step++) begin
       core = step % 3 != 1;
       camera = step % 3 != 0;
       read_line_counters(number, accepted_before, dropped_before);
+
+      // Request that meets the reset
+      if (core) begin
+        lead_ns = core_steps % 2 == 0 ? 0.5 + 12.0 * (core_steps / 2) : -1.0;
+        address = core_steps % 4 == 1 ? REG_LINE_NUMBER : REG_ID;
+        expected = register_reset(address);
+        core_steps++;
+      end else begin
+        entry = next_random() % 1024;
+        register_write(REG_RAY_ADDR, {22'h0, entry});
+        lead_ns = 0.5 + 12.0 * camera_steps;
+        address = REG_RAY_DATA;
+        expected = ray_table[entry];
+        camera_steps++;
+      end
+
+      // Reset
       start = cam_cycle + 32;
       extra_line(start, earliest);
-      wait_to_assert(start + 500, 0.25 + 4.0 * step, core, step, early);
+      wait_to_assert(start + 500, 0.25 + 2.75 * step, lead_ns, address, early);
       if (core)
         rst_core_n = 1'b0;
       if (camera)
@@ -1091,7 +1180,9 @@ module godetia_cgp_tb;
       #(RESET_MIN_NS);
       rst_core_n = 1'b1;
       rst_cam_n = 1'b1;
-      first_access(core, step, early);
+      first_access(address, expected, early);
+
+      // Next line
       wait (cam_cycle >= start + 1100);
       extra_line(start + 1536, earliest);
       wait (cam_cycle >= start + 1536 + 1027 + 100);
@@ -1104,6 +1195,193 @@ module godetia_cgp_tb;
                        step, accepted_before, accepted, dropped_before, dropped));
     end
     extra_on = 1'b0;
+  endtask
+
+  // ACCESSES DURING THE CASE
+
+  function automatic longint line_end(int line);
+    longint last;
+    last = 0;
+    for (int camera = 0; camera < 4; camera++)
+      if (camera_start(line, camera) + camera_pixels(line, camera) > last)
+        last = camera_start(line, camera) + camera_pixels(line, camera);
+    return last;
+  endfunction
+
+  bit sweeps_finished = 1'b0;
+
+  // A read raised at once, without the host's random delays, so that its access cycle is known to within one
+  // clk_core cycle: the second edge after reg_req rises makes the access and the third latches the data.
+  task automatic counter_read(logic [7:0] address, inout logic [31:0] previous, input string what);
+    logic [31:0] data;
+    host_acquire();
+    reg_write = 1'b0;
+    reg_addr = address;
+    reg_req = 1'b1;
+    host_cycle(1'b0, address, 32'h0, data);
+    host_release();
+    if (data !== previous && data !== previous + 1)
+      fail($sformatf("%s: register %h reads %h after %h", what, address, data, previous));
+    previous = data;
+  endtask
+
+  function automatic longint line_first(int line);
+    longint first;
+    first = camera_start(line, 0);
+    for (int camera = 1; camera < 4; camera++)
+      if (camera_start(line, camera) < first)
+        first = camera_start(line, camera);
+    return first;
+  endfunction
+
+  // LINE_NUMBER changes about 100 ns after the edge before a line's first line_start, and LINES_ACCEPTED about
+  // 276 ns after the edge before its last pixel. One read of each is stepped by 6 ns from line to line across
+  // that time, so that some fall in the cycle of the update.
+  task automatic counter_sweep();
+    logic [31:0] number;
+    logic [31:0] accepted;
+    logic [31:0] data;
+    logic [9:0] entry;
+    for (int line = 0; line < line_count; line++) begin
+      if (!line_has_pixels(line))
+        continue;
+
+      // Opening
+      wait (cam_cycle >= line_first(line) - 16);
+      register_read(REG_LINE_NUMBER, number);
+      wait (cam_cycle >= line_first(line));
+      #(40.0 + 6.0 * (line % 12));
+      counter_read(REG_LINE_NUMBER, number, $sformatf("line %0d opens", line));
+
+      // Acceptance
+      entry = 10'(line * 97 + 13);
+      wait (cam_cycle >= line_end(line) - 40);
+      register_write(REG_RAY_ADDR, {22'h0, entry});
+      register_read(REG_LINES_ACCEPTED, accepted);
+      wait (cam_cycle >= line_end(line));
+      #(216.0 + 6.0 * (line % 15));
+      counter_read(REG_LINES_ACCEPTED, accepted, $sformatf("line %0d is decided", line));
+
+      // Conversion
+      register_read(REG_RAY_DATA, data);
+      if (data !== ray_table[entry])
+        fail($sformatf("line %0d: ray table %0d entry %0d reads %h during the conversion, expected %h", line,
+                       entry[9:8], entry[7:0], data, ray_table[entry]));
+      register_write(REG_RAY_DATA, ray_table[entry]);
+      register_write(REG_LINES_ACCEPTED, next_random());
+      counter_read(REG_LINES_ACCEPTED, accepted, $sformatf("line %0d, LINES_ACCEPTED written", line));
+    end
+    sweeps_finished = 1'b1;
+  endtask
+
+  // EDGE_THRESHOLD is set to its highest value in the middle of some lines and restored before their end.
+  // The extractors copy it at the first pixel, so the records must not change.
+  task automatic threshold_pulse_run();
+    logic [31:0] threshold;
+    threshold = configured(REG_EDGE_THRESHOLD);
+    for (int line = 3; line < line_count; line += 5) begin
+      if (!line_has_pixels(line))
+        continue;
+      wait (cam_cycle >= case_cycle(line) + 300);
+      register_write(REG_EDGE_THRESHOLD, 32'h3FF);
+      wait (cam_cycle >= case_cycle(line) + 700);
+      register_write(REG_EDGE_THRESHOLD, threshold);
+    end
+    sweeps_finished = 1'b1;
+  endtask
+
+  // LINE_WINDOW is set to 1 just after a group opens whose last camera joins about 80 core cycles later, and
+  // restored once the line is under way. The window was copied at the opening, so the late camera must still
+  // join and the records must not change.
+  task automatic window_pulse_run();
+    logic [31:0] window;
+    int skew;
+    window = configured(REG_LINE_WINDOW);
+    for (int line = 0; line < line_count; line++) begin
+      skew = 0;
+      for (int camera = 0; camera < 4; camera++)
+        if (camera_start(line, camera) - line_first(line) > skew)
+          skew = int'(camera_start(line, camera) - line_first(line));
+      if (skew < 20 || (skew * 4 + 2) / 3 > int'(window) - 4)
+        continue;
+      wait (cam_cycle >= line_first(line) + 8);
+      $display("[%0.3f ns] line %0d: LINE_WINDOW written with 1 while a camera %0d cycles late has still to join",
+               $realtime, line, skew);
+      register_write(REG_LINE_WINDOW, 32'h1);
+      wait (cam_cycle >= line_first(line) + 200);
+      register_write(REG_LINE_WINDOW, window);
+    end
+    sweeps_finished = 1'b1;
+  endtask
+
+  // A camera reset after the last line of the case has been taken, while its list is converted. The line was
+  // accepted, so its records must still arrive, and no line is dropped.
+  task automatic last_line_camera_reset();
+    wait (cam_cycle >= line_end(line_count - 1) + 24);
+    #(clear_of_core_edge(1.0));
+    $display("[%0.3f ns] camera reset 24 clk_cam cycles after the last pixel of the case", $realtime);
+    pulse_resets(1'b0, 1'b1, RESET_MIN_NS);
+  endtask
+
+  // CAMERA RESET AGAINST A LINE'S ACCEPTANCE
+  // Steps of three whole lines: two warm-up lines and a third that is sent if accepted. A camera reset
+  // follows the third line's last pixel by 11 ns more at each step, so that it reaches the core before the
+  // line is complete, in each cycle around the acceptance, and after the decision has left. The third line
+  // is either dropped and counted, or accepted, and then its records must arrive.
+  localparam int SWEEP_STEPS = 8;
+  localparam int SWEEP_LINE_GAP = 1040;
+  localparam real SWEEP_FIRST_NS = 180.0;
+
+  task automatic acceptance_sweep_run();
+    longint start;
+    int groups;
+    int records_before;
+    real delay_ns;
+    logic [31:0] number;
+    logic [31:0] accepted;
+    logic [31:0] dropped;
+    logic [31:0] accepted_before;
+    logic [31:0] dropped_before;
+    groups = 0;
+    loose_records = 1'b1;
+    for (int step = 0; step < SWEEP_STEPS; step++) begin
+      read_line_counters(number, accepted_before, dropped_before);
+      records_before = loose_count;
+
+      // Three lines from all cameras without skew
+      start = cam_cycle + 32;
+      extra_delay = '{0, 0, 0, 0};
+      for (int line = 0; line < 3; line++) begin
+        extra_start = start + line * SWEEP_LINE_GAP;
+        extra_on = 1'b1;
+        wait (cam_cycle >= extra_start + 1025);
+      end
+      groups += 3;
+
+      // Camera reset after the last pixel
+      delay_ns = SWEEP_FIRST_NS + 11.0 * step;
+      #(clear_of_core_edge(delay_ns));
+      pulse_resets(1'b0, 1'b1, RESET_MIN_NS);
+      extra_on = 1'b0;
+
+      // Outcome
+      wait (cam_cycle >= start + 2 * SWEEP_LINE_GAP + 1024 + 700);
+      read_line_counters(number, accepted, dropped);
+      $display("[%0.3f ns] camera reset %0.0f ns after the last pixel: LINE_NUMBER %0d, accepted %0d to %0d, dropped %0d to %0d, %0d records",
+               $realtime, delay_ns, number, accepted_before, accepted, dropped_before, dropped,
+               loose_count - records_before);
+      if (number != groups - 1 || accepted + dropped != accepted_before + dropped_before + 3 ||
+          accepted < accepted_before + 2)
+        fail($sformatf("camera reset %0.0f ns after the last pixel: LINE_NUMBER %0d, LINES_ACCEPTED %0d to %0d, LINES_DROPPED %0d to %0d",
+                       delay_ns, number, accepted_before, accepted, dropped_before, dropped));
+      else if (accepted == accepted_before + 3 && (loose_count == records_before || loose_line != int'(number)))
+        fail($sformatf("camera reset %0.0f ns after the last pixel: line %0d was accepted but its records never came",
+                       delay_ns, number));
+      else if (accepted == accepted_before + 2 && loose_count != records_before)
+        fail($sformatf("camera reset %0.0f ns after the last pixel: line %0d was dropped but gave records",
+                       delay_ns, number));
+    end
+    loose_records = 1'b0;
   endtask
 
   // IDLE ACCESSES AND WINDOWS
@@ -1315,7 +1593,6 @@ module godetia_cgp_tb;
     cam_phase_ns = 0.001 * (next_random() % 16000);
     case (test_name)
       "workload": case_name = "workload";
-      "crossing": case_name = "crossing";
       "dense": case_name = "dense";
       "backpressure": begin
         case_name = "wires64";
@@ -1334,15 +1611,28 @@ module godetia_cgp_tb;
       "skew": begin
         case_name = "skew";
         sweep_release = 1'b1;
+        window_pulses = 1'b1;
+      end
+      "crossing": begin
+        case_name = "crossing";
+        threshold_pulses = 1'b1;
+        final_camera_reset = 1'b1;
       end
       "resets": begin
         case_name = "resets";
         minimum_resets = 1'b1;
         random_start = 1'b1;
+        record_holds = 1'b1;
       end
       "regs": begin
         case_name = "crossing";
         register_tests_wanted = 1'b1;
+        core_power_on = 1'b1;
+        counter_sweeps = 1'b1;
+      end
+      "acceptance": begin
+        case_name = "workload";
+        acceptance_sweep = 1'b1;
       end
       "idle": begin
         case_name = "stop";
@@ -1383,6 +1673,9 @@ module godetia_cgp_tb;
       #(clear_of_core_edge(0.0));
       pulse_resets(1'b1, 1'b1, RESET_MIN_NS);
       random_cameras = 1'b0;
+    end else if (core_power_on) begin
+      #1.0;
+      pulse_resets(1'b1, 1'b0, RESET_MIN_NS);
     end else begin
       #1.0;
       pulse_resets(1'b1, 1'b1, 200.0);
@@ -1407,6 +1700,13 @@ module godetia_cgp_tb;
       apply_registers(1'b1);
     end
 
+    // Camera reset sweep in place of the case
+    if (acceptance_sweep) begin
+      acceptance_sweep_run();
+      register_expect(REG_OVERRUNS, 32'h0, "OVERRUNS");
+      finish_run();
+    end
+
     // Traffic
     @(negedge clk_cam);
     case_base = cam_cycle;
@@ -1419,10 +1719,27 @@ module godetia_cgp_tb;
       fork
         idle_access();
       join_none
+    if (counter_sweeps)
+      fork
+        counter_sweep();
+      join_none
+    if (threshold_pulses)
+      fork
+        threshold_pulse_run();
+      join_none
+    if (window_pulses)
+      fork
+        window_pulse_run();
+      join_none
+    if (final_camera_reset)
+      fork
+        last_line_camera_reset();
+      join_none
     traffic_end = case_cycle(line_count);
     wait (cam_cycle >= traffic_end);
     wait (resets_finished);
     wait (writes_finished);
+    wait (sweeps_finished || !(counter_sweeps || threshold_pulses || window_pulses));
     drain();
 
     // Idle window
