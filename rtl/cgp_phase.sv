@@ -183,10 +183,15 @@ module cgp_phase (
       discard_q        <= 4'b0000;
       warm_q           <= 2'd0;
       accept_pending_q <= 1'b0;
-      decide_valid_q   <= 4'b0000;
-      decide_send_q    <= 1'b0;
       line_accepted_q  <= 1'b0;
       line_dropped_q   <= group_open_q;
+
+      // A group accepted in the cycle before the camera reset reaches the core
+      // is still issued, so that the accepted line is converted and sent.
+      decide_valid_q <= accept_pending_q ? 4'b1111 : 4'b0000;
+      if (~accept_pending_q) begin
+        decide_send_q <= 1'b0;
+      end
     end else begin
       stale_q          <= (stale_q & ~(line_done | line_cut)) | stale_new;
       discard_q        <= (discard_q & ~discard_issue) | discard_new;
