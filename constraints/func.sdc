@@ -46,7 +46,7 @@ set_output_delay {*}$core_edge -max 5.4 [get_ports {rec_valid rec_data[*]}]
 set_output_delay {*}$core_edge -min 0.0 [get_ports {rec_valid rec_data[*]}]
 
 # CAMERA TO CORE CROSSINGS
-# clk_cam and clk_core are asynchronous. The Gray write pointers cross through two-stage synchronizers and a
+# clk_cam and clk_core are asynchronous. The Gray write pointers cross through three-stage synchronizers and a
 # FIFO row is read only once the synchronized pointer shows it written, so every such path gets one core
 # period and no hold check.
 set_max_delay 12.0 -ignore_clock_latency -from [get_clocks clk_cam] -to [get_clocks clk_core]

@@ -291,7 +291,12 @@ triangulation divides one bit per cycle, so the matcher is the unit that
 grows fastest with E.
 
 A unit that is still busy with line n when line n+1 reaches it drops line n+1
-and counts it in ``OVERRUNS``. ``MAX_LINE_CYCLES`` holds the most cycles any
+and counts it in ``OVERRUNS``. At the specified line rate no port stimulus
+reaches the matcher's overrun path: at E = 12 the matcher is idle at most
+664 core cycles after a line's last pixel (40 + E to start, then
+E² + 32E + M + 38), the next line's headers come at least 1,365 cycles after
+that pixel, and all four lists of a line carry one line number. The path and
+its mismatch check stay as a guard against a faulty camera link. ``MAX_LINE_CYCLES`` holds the most cycles any
 unit spent on one line since reset; the workload test prints it as
 ``FIGURE line_cycles``.
 
@@ -421,20 +426,65 @@ the camera pins under their channels.
 Clock tree
 ----------
 
-``clk_core`` enters at the west pin, passes ``u_clk_core_mux`` and runs as a
-trunk of clkinv_16 pairs along the middle of the band on met3 with double
-width and spacing. The trunk is shared for 2.71 mm to the middle of the strip
-and splits there into a west and an east arm of 2.2 mm each, so the outer
-channel taps are equally deep. Seven taps hang off the arms, one per channel,
-one for the matcher, one for the tracker and an always-on tap at the centre.
-Each regional gate sits at its tap with the flop that launches its enable
-beside it. Below a gate the tree builder grows at most two buffer levels, and
-leaf gates of more than 16 flops are copied so that each copy drives a
-cluster of 16 with a clkbuf_16. Our own padding step then delays every tree
-up to the latest one with delay cells at its top.
+``clk_core`` enters at the west pin and passes ``u_clk_core_mux``, two NAND
+stages (nand2_4, then nand2_8) that select ``clk_core`` or ``scan_clk``. The
+trunk is a chain of single clkinv_16 along the middle of the band on met3,
+at default width, at most 1250 um apart. It is shared for 2.71 mm to the
+middle of the strip and splits there into a west and an east arm of 2.23 mm
+each, which start with an inverter at the split, so the outer channels are
+equally deep and part only at the middle. Taps of either polarity hang on
+it: every tap but the arms' far ends has a cell of its own (a clkbuf_8, or a
+clkinv_8 on an inverted segment), so that no gate's clock pin sits on a long
+trunk net. Each regional gate sits at its tap with the flop that launches
+its enable beside it.
 
-Budgets at ss with 5% OCV, from the plan's first estimate, against what the
-routed layouts measure (see the run records):
+Below each regional gate and each always-on tap runs the same
+distribution: clkbuf_16 drives at the tap, one level of clkinv_16 at the
+middles of up to 8 branches, clkinv_8 branches of up to 16 leaves within
+500 um, and the leaves. A leaf gate is copied for every 12 flops and drives
+them directly; other flops get one clkbuf_8 for each cluster of up to 20
+within 120 um. Every sink is thus four stages below its gate or tap. Delay
+cells pad each distribution up to the latest one of its clock, ahead of its
+drives, and then the early leaves, ahead of their leaf cell, so the padding
+of a gated region is gated with it.
+
+Budget per segment at ss with 5% OCV, for the latest sink of the far
+channel, which the own clock table measures segment by segment:
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - ``clk_core`` (ns)
+     - ``clk_cam`` (ns)
+   * - selection, port to the root select's output
+     - 0.45
+     - 0.45
+   * - trunk, 4.9 mm for ``clk_core`` and 3.0 mm for ``clk_cam``
+     - 1.45
+     - 0.95
+   * - tap cell
+     - 0
+     - 0.20
+   * - regional gate
+     - 0.35
+     -
+   * - distribution, drives to branches
+     - 1.00
+     - 1.00
+   * - leaf cell to the clock pin
+     - 0.35
+     - 0.35
+   * - insertion
+     - 3.60
+     - 2.95
+
+The trunk figure assumes 0.3 ns/mm. The routed layouts measure 0.35 to
+0.41 ns/mm for a clean trunk at ss (runs 013 to 015), and the distribution
+across a channel's 1.1 mm2 about 1.0 to 1.1 ns, so ``clk_core`` misses its
+insertion target; see the run records.
+
+Other budgets:
 
 .. list-table::
    :header-rows: 1
@@ -442,25 +492,20 @@ routed layouts measure (see the run records):
    * - item
      - budget
      - limit
-   * - clk_core insertion, far sink
-     - 3.20 ns nominal, 3.36 ns late-derated
-     - 3.6 ns
    * - clk_core skew with OCV
-     - 0.2 ns of derates on 2 ns unshared, nominal spread 0.3 ns
+     - 0.2 ns of derates on 2 ns after the split, nominal spread 0.3 ns
      - 0.6 ns
-   * - clk_cam insertion
-     - 2.3 ns late-derated
-     - 3.0 ns
    * - clk_cam skew with OCV
      - as clk_core
      - 0.5 ns
    * - regional enable, one cycle flop to gate
-     - 12.0 ns less about 2 ns of subtree latency
+     - 12.0 ns less about 2 ns of distribution latency
      - met with propagated clocks
 
-``clk_cam`` enters at the south centre and runs east and west along the
-south side of the band to a tap above each input unit, where the FIFO rows'
-leaf gates hang.
+``clk_cam`` enters at the south centre, passes ``u_clk_cam_mux`` and rises to
+the south side of the band, where it splits into a west and an east arm with
+a tap above each input unit, whose FIFO rows' leaf gates hang on the same
+kind of distribution.
 
 Power grid
 ----------

@@ -1,15 +1,26 @@
 # CLOCK TREE
-# Our own trunk of inverter pairs joins the root mux to the taps that the
-# floorplan fixed. The tree builder grows only the trees below the taps, and
-# our padding step then evens out their latencies.
+# Our own trunk of single inverters joins the root select to the taps that
+# the floorplan fixed, and our own distribution runs below every tap and
+# regional gate. The padding step then evens out their latencies.
 export PRE_CTS_TCL             = $(FLOW_DIR)/clock_trunk.tcl
 export POST_CTS_TCL            = $(FLOW_DIR)/cts_repair.tcl
-export CLOCK_TRUNK_INVERTER    = sky130_fd_sc_hd__clkinv_16
-export CLOCK_TAP_DRIVER        = sky130_fd_sc_hd__clkbuf_16
-export CLOCK_TRUNK_PAIR_LENGTH = 1300
-export CLOCK_LEAF_GATE_SINKS   = 16
-export CLOCK_LEAF_DRIVER       = sky130_fd_sc_hd__clkbuf_16
-export CTS_ARGS                = -apply_ndr none -sink_clustering_size 24 -sink_clustering_max_diameter 100 -max_slew 0.13
+export CLOCK_TRUNK_INVERTER     = sky130_fd_sc_hd__clkinv_16
+export CLOCK_TRUNK_STAGE_LENGTH = 1250
+export CLOCK_TAP_INVERTER       = sky130_fd_sc_hd__clkinv_8
+export CLOCK_TAP_BUFFER         = sky130_fd_sc_hd__clkbuf_8
+export CLOCK_DRIVE_CELL         = sky130_fd_sc_hd__clkbuf_16
+export CLOCK_DRIVE_SINKS        = 8
+# Each level: name, cell, most loads and widest span (um, width plus height)
+# of one cell's loads.
+export CLOCK_LEVELS             = branch sky130_fd_sc_hd__clkinv_8 16 500 mid sky130_fd_sc_hd__clkinv_16 8 1e6
+export CLOCK_CLUSTER_CELL       = sky130_fd_sc_hd__clkbuf_8
+export CLOCK_CLUSTER_SINKS      = 20
+export CLOCK_CLUSTER_SPAN       = 120
+export CLOCK_LEAF_GATE_SINKS    = 12
+
+# The whole network is our own by now, so the tree builder only keeps it and
+# propagates the clocks.
+export CTS_ARGS                 = -keep_tree -apply_ndr none
 
 # Timing repair after the tree runs in POST_CTS_TCL, once the SDC has been
 # read again against the built tree. The flow unsets SDC_FILE by then.

@@ -1,10 +1,9 @@
 # LEAF GATE COPIES
-# A leaf gate is the last level of its tree, so a gate with more flops than
-# CLOCK_LEAF_GATE_SINKS is copied, one copy for each cluster of its flops,
-# standing at the cluster's middle. Every copy takes the same clock, enable
-# and scan enable as the original. The gate cell's own output is too weak
-# for a cluster (0.8 ns of slew at ss for 32 flops), so a clock buffer beside
-# each copy drives the flops.
+# Below a regional gate a leaf gate is the last stage of its tree and drives
+# its flops directly, so a gate with more flops than CLOCK_LEAF_GATE_SINKS is
+# copied, one copy for each cluster of its flops, standing at the cluster's
+# middle. Every copy takes the same clock, enable and scan enable as the
+# original.
 
 proc split_cluster {items limit} {
   if {[llength $items] <= $limit} {
@@ -32,10 +31,10 @@ proc cluster_middle {items} {
 }
 
 set leaf_limit $::env(CLOCK_LEAF_GATE_SINKS)
-set leaf_driver [[ord::get_db] findMaster $::env(CLOCK_LEAF_DRIVER)]
 set scan_driver [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
 set leaf_copies 0
 set leaf_gates_split 0
+set always_on_gates {}
 foreach inst [$block getInsts] {
   if {![regexp {__sdlclkp_[0-9]+$} [[$inst getMaster] getName]] || [regexp {^u_gate_} [$inst getName]]} {
     continue
@@ -48,6 +47,20 @@ foreach inst [$block getInsts] {
       lappend items [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
     }
   }
+  # A leaf gate of an always-on part is not copied, since every copy's clock
+  # pin would toggle with the cameras stopped. The clock trunk step builds a
+  # distribution behind it instead, which stops with the gate.
+  set feed_driver ""
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set feed_driver [[$iterm getInst] getName]
+    }
+  }
+  if {![regexp {^u_gate_} $feed_driver] && [llength $items] > $leaf_limit} {
+    lappend always_on_gates $inst
+    continue
+  }
+
   set clusters [split_cluster $items $leaf_limit]
   set group [$inst getGroup]
   set index 0
@@ -64,7 +77,7 @@ foreach inst [$block getInsts] {
     [$inst findITerm SCE] connect $scan_net_local
     set scan_net $scan_net_local
     lassign [cluster_middle $items] x y
-    place_on_row $scan_buffer [expr {$x / $dbu}] [expr {$y / $dbu}] PLACED
+    place_near $scan_buffer [expr {$x / $dbu}] [expr {$y / $dbu}]
   }
   foreach cluster $clusters {
     if {$index == 0} {
@@ -84,23 +97,20 @@ foreach inst [$block getInsts] {
       }
       incr leaf_copies
     }
-    set buffer [odb::dbInst_create $block $leaf_driver "[$copy getName]_drive"]
-    set drive_net [odb::dbNet_create $block "[$copy_net getName]_drive"]
-    $drive_net setSigType CLOCK
-    foreach item $cluster {
-      set iterm [lindex $item 2]
-      $iterm disconnect
-      $iterm connect $drive_net
+    if {$index > 0} {
+      foreach item $cluster {
+        set iterm [lindex $item 2]
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
     }
-    [$buffer findITerm A] connect $copy_net
-    [$buffer findITerm X] connect $drive_net
     lassign [cluster_middle $cluster] x y
-    place_on_row $copy [expr {$x / $dbu}] [expr {$y / $dbu}] PLACED
-    place_on_row $buffer [expr {$x / $dbu}] [expr {$y / $dbu}] PLACED
+    place_near $copy [expr {$x / $dbu}] [expr {$y / $dbu}]
     incr index
   }
   if {[llength $clusters] > 1} {
     incr leaf_gates_split
   }
 }
-puts "Leaf gates: $leaf_gates_split gates over $leaf_limit flops split, $leaf_copies copies added, each with its driver"
+puts "Leaf gates: $leaf_gates_split gates over $leaf_limit flops split, $leaf_copies copies added,\
+  [llength $always_on_gates] always-on gates kept whole"

@@ -1,7 +1,7 @@
-# The tree builder balances each tree on its own, not one region against
-# another, so this step pads every tree top up to the latest one of its clock.
-# The delay cells go in right ahead of the top's driver, so each one drives a
-# single clock pin, and a cell is kept only if it does not overshoot.
+# Each distribution is padded up to the latest one of its clock, with delay
+# cells ahead of its drives, and then each early leaf net within it. A cell is
+# kept only if it does not overshoot. The padding of a gated region stands
+# below its regional gate, so it stops with the region.
 source $::env(FLOW_DIR)/clock_regions.tcl
 
 # At the tree the parasitics are the placement's estimates. After global
@@ -25,11 +25,21 @@ proc tree_middle {net clock} {
   return [expr {([dict get $figures nominal_min] + [dict get $figures nominal_max]) / 2.0}]
 }
 
+# The clock input of a repeater or a leaf gate. A pad ahead of a leaf gate
+# stands below its regional gate too.
+proc clock_input {inst} {
+  set input [$inst findITerm A]
+  if {$input eq "NULL"} {
+    set input [$inst findITerm CLK]
+  }
+  return $input
+}
+
 proc insert_pad {driver cell name} {
   set box [[$driver getInst] getBBox]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
-  set input [[$driver getInst] findITerm A]
+  set input [clock_input [$driver getInst]]
   set inst [insert_buffer -buffer_cell $cell -load_pins [get_pins [iterm_name $input]] -location $location \
     -buffer_name $name -net_name ${name}_net]
   return [get_full_name $inst]
@@ -67,7 +77,7 @@ proc pad_net {net clock target middle pad_cells tolerance parasitics resize {qui
   set name [$net getName]
   set driver [driver_iterm $net]
   set driver_name [[$driver getInst] getName]
-  set feed_name [[[[$driver getInst] findITerm A] getNet] getName]
+  set feed_name [[[clock_input [$driver getInst]] getNet] getName]
   unset_dont_touch [get_cells $driver_name]
   unset_dont_touch [get_nets $feed_name]
   set before $middle
@@ -145,36 +155,91 @@ proc pad_net {net clock target middle pad_cells tolerance parasitics resize {qui
   return [llength $added]
 }
 
-set pad_tops(clk_core) {}
-foreach tap {chan0 chan1 chan2 chan3 matcher tracker} {
-  lappend pad_tops(clk_core) [$block findNet clk_region_$tap]
+# Pads a distribution ahead of its drive cells, which stand together at the
+# tap and share one input net, up to the target. Each pad cell takes all the
+# drives as its load.
+proc pad_group {name clock target pad_cells tolerance parasitics} {
+  global pad_delay
+  set drives [distribution_drives $name]
+  set tops [distribution_tops $name]
+  set pins [lmap inst $drives {iterm_name [$inst findITerm A]}]
+  set box [[lindex $drives 0] getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+  set feed [[[lindex $drives 0] findITerm A] getNet]
+  unset_dont_touch [get_nets [$feed getName]]
+  foreach inst $drives {
+    unset_dont_touch [get_cells [$inst getName]]
+  }
+  set middle [tree_middle_of $tops $clock]
+  set before $middle
+  set added {}
+  set count 0
+  while {$target - $middle > $tolerance} {
+    set kept 0
+    foreach cell [pad_order $pad_cells] {
+      if {[info exists pad_delay($cell)] && $pad_delay($cell) > $target + $tolerance - $middle + 0.05} {
+        continue
+      }
+      set pad_name clk_pad_${name}_$count
+      incr count
+      set inst [insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] -location $location \
+        -buffer_name $pad_name -net_name ${pad_name}_net]
+      if {$parasitics ne ""} {
+        estimate_parasitics $parasitics
+      }
+      set trial [tree_middle_of $tops $clock]
+      set pad_delay($cell) [expr {$trial - $middle}]
+      if {$trial <= $target + $tolerance} {
+        set middle $trial
+        lappend added $cell
+        set_dont_touch $inst
+        set kept 1
+        break
+      }
+      remove_buffers [get_cells $inst]
+    }
+    if {!$kept} {
+      break
+    }
+  }
+  foreach net [get_nets -quiet clk_pad_${name}_*_net] {
+    set_dont_touch $net
+  }
+  foreach inst $drives {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+  puts [format "Clock padding: %-14s %.3f -> %.3f ns, %s" $name $before $middle \
+    [expr {[llength $added] > 0 ? [join $added " "] : "none"}]]
 }
-foreach tap {chan0 chan1 chan2 chan3 centre} {
-  lappend pad_tops(clk_core) [$block findNet clk_leaf_$tap]
+
+proc tree_middle_of {tops clock} {
+  set figures [tree_figures $tops $clock]
+  return [expr {([dict get $figures nominal_min] + [dict get $figures nominal_max]) / 2.0}]
 }
-set pad_tops(clk_cam) {}
-foreach tap {cam0 cam1 cam2 cam3 camcentre} {
-  lappend pad_tops(clk_cam) [$block findNet clk_leaf_$tap]
-}
+
+set distributions(clk_core) {chan0 chan1 chan2 chan3 matcher tracker chan0_aon chan1_aon chan2_aon chan3_aon centre_aon}
+set distributions(clk_cam) {cam0 cam1 cam2 cam3 camcentre}
 
 if {$pad_parasitics ne ""} {
   estimate_parasitics $pad_parasitics
 }
 foreach clock {clk_core clk_cam} {
   set target -1e9
-  foreach top $pad_tops($clock) {
-    set middle([$top getName]) [tree_middle $top $clock]
-    set target [expr {max($target, $middle([$top getName]))}]
+  set pad_tops($clock) {}
+  foreach name $distributions($clock) {
+    set target [expr {max($target, [tree_middle_of [distribution_tops $name] $clock])}]
+    set pad_tops($clock) [concat $pad_tops($clock) [distribution_tops $name]]
   }
-  puts [format "Clock padding: %s target %.3f ns (nominal middle of the latest tree)" $clock $target]
+  puts [format "Clock padding: %s target %.3f ns (nominal middle of the latest distribution)" $clock $target]
 
   if {"region" in $pad_levels} {
-    foreach top $pad_tops($clock) {
-      pad_net $top $clock $target $middle([$top getName]) $pad_cells $tolerance $pad_parasitics 0
+    foreach name $distributions($clock) {
+      pad_group $name $clock $target $pad_cells $tolerance $pad_parasitics
     }
   }
 
-  # Within a tree the builder leaves its branches up to 0.25 ns apart. Each
+  # Within a distribution the leaves differ by their loads and wires. Each
   # net that drives sinks and lies early by more than the leaf tolerance is
   # padded towards the same target.
   if {"leaf" ni $pad_levels} {
@@ -192,12 +257,15 @@ foreach clock {clk_core clk_cam} {
       }
     }
   }
+  # On the routed database the leaves are padded up to the mean arrival of
+  # the latest distribution. The latest leaf nets stay above it: padding the
+  # whole clock up to its single latest leaf would only add insertion delay.
   if {"region" ni $pad_levels} {
     set target -1e9
-    foreach net $leaf_nets {
-      set target [expr {max($target, [tree_middle $net $clock])}]
+    foreach name $distributions($clock) {
+      set target [expr {max($target, [dict get [tree_figures [distribution_tops $name] $clock] nominal_mean])}]
     }
-    puts [format "Clock padding: %s leaf target %.3f ns (nominal middle of the latest leaf net)" $clock $target]
+    puts [format "Clock padding: %s leaf target %.3f ns (nominal mean of the latest distribution)" $clock $target]
   }
   # A padded net loads its parent less than the driver that it feeds, so its
   # siblings move too. A few passes settle them.
@@ -212,7 +280,7 @@ foreach clock {clk_core clk_cam} {
         }
         set net [dict get $node net]
         set driver [driver_iterm $net]
-        if {$driver eq "" || [[$driver getInst] findITerm A] eq "NULL"} {
+        if {$driver eq "" || [clock_input [$driver getInst]] eq "NULL"} {
           continue
         }
         set early [tree_middle $net $clock]

@@ -17,6 +17,38 @@ proc clock_cell_kind {master} {
   return other
 }
 
+# The net that a root select drives, from its last NAND.
+proc clock_root_net {mux} {
+  set block [ord::get_db_block]
+  return [[[find_one $block "^${mux}\[./\]u_cell\$"] findITerm Y] getNet]
+}
+
+# A distribution's drive cells stand at its tap and share one input net.
+proc distribution_drives {name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp "^clk_drive_${name}_\[0-9\]+\$" [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] == 0} {
+    utl::error FLW 956 "No drive cells for the clock distribution $name."
+  }
+  return $found
+}
+
+proc distribution_tops {name} {
+  set tops {}
+  foreach inst [distribution_drives $name] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend tops [$iterm getNet]
+      }
+    }
+  }
+  return $tops
+}
+
 proc driver_iterm {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -199,7 +231,7 @@ proc keep_clock_network {} {
   set kept 0
   foreach mux {u_clk_core_mux u_clk_cam_mux} {
     set nodes {}
-    walk_clock_tree [[[find_one $block "^${mux}\[./\]"] findITerm X] getNet] nodes
+    walk_clock_tree [clock_root_net $mux] nodes
     dict for {name node} $nodes {
       set driver [driver_iterm [dict get $node net]]
       if {$driver ne ""} {

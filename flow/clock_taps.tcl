@@ -9,15 +9,22 @@ proc pin_centre {block name} {
 }
 
 # CLOCK ROOTS
-# Each root mux stands inside the core right at its clock pin, so the trunk
-# starts at the west edge and the camera tree at the south centre.
-set core_mux [find_one $block {^u_clk_core_mux[./]}]
+# Each root select stands inside the core right at its clock pin, so the
+# trunk starts at the west edge and the camera clock at the south centre.
+# The last NAND drives the trunk; its inputs' NANDs and the mode inverter
+# stand beside it.
+proc place_root {block mux x y dx dy} {
+  set step 0
+  foreach cell {u_cell u_func u_test u_mode} {
+    set inst [find_one $block "^${mux}\[./\]${cell}\$"]
+    place_on_row $inst [expr {$x + $step * $dx}] [expr {$y + $step * $dy}] FIRM
+    incr step
+  }
+}
 lassign [pin_centre $block clk_core] pin_x pin_y
-place_on_row $core_mux [expr {$core_llx + 1}] $pin_y FIRM
-
-set cam_mux [find_one $block {^u_clk_cam_mux[./]}]
+place_root $block u_clk_core_mux [expr {$core_llx + 1}] $pin_y 6 0
 lassign [pin_centre $block clk_cam] pin_x pin_y
-place_on_row $cam_mux $pin_x [expr {$core_lly + 1}] FIRM
+place_root $block u_clk_cam_mux $pin_x [expr {$core_lly + 1}] 6 0
 
 # TAP POSITIONS
 # Channel taps sit at the middle of their columns and the three centre taps

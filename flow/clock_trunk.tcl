@@ -19,65 +19,233 @@ proc centre_of {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
-# Nets and cells of the trunk never share a name, since the parasitics of a
-# net named like a cell are lost when sign-off reads the SPEF back.
-
-# A leg is a chain of inverter pairs from (x0, y0) to (x1, y1), spaced evenly
-# with the last inverter at the far end, or with the first one at the near end
-# too where a weak driver starts it. It returns the net at the far end, which
-# carries the clock in its own polarity again.
-proc build_leg {name from_net x0 y0 x1 y1 pair_length master {first_at_start 0}} {
-  upvar trunk_cells trunk_cells trunk_nets trunk_nets
-  set block [ord::get_db_block]
-  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  set stages [expr {2 * max(1, round($length / $pair_length))}]
-  set net $from_net
-  for {set stage 1} {$stage <= $stages} {incr stage} {
-    set inst [odb::dbInst_create $block $master "clk_trunk_${name}_$stage"]
-    [$inst findITerm A] connect $net
-    set net [odb::dbNet_create $block "clk_trunk_${name}_${stage}_out"]
-    $net setSigType CLOCK
-    [$inst findITerm Y] connect $net
-    set share [expr {$first_at_start ? ($stage - 1) / double($stages - 1) : $stage / double($stages)}]
-    place_on_row $inst [expr {$x0 + ($x1 - $x0) * $share}] [expr {$y0 + ($y1 - $y0) * $share}] FIRM
-    lappend trunk_cells $inst
-    lappend trunk_nets $net
-  }
-  puts [format "Clock trunk %-14s %7.1f um, %2d inverters" $name $length $stages]
-  return $net
-}
-
-# A tap's always-on sinks hang on a leaf net of their own, whose driver
-# stands at the tap. The tree builder grows the leaves from it.
-proc leaf_driver {name tap_net x y master} {
-  upvar trunk_cells trunk_cells
-  set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block $master "clk_tap_${name}"]
-  [$inst findITerm A] connect $tap_net
-  set net [odb::dbNet_create $block "clk_leaf_${name}"]
-  $net setSigType CLOCK
-  [$inst findITerm X] connect $net
-  place_on_row $inst $x $y FIRM
-  lappend trunk_cells $inst
-  return $net
-}
-
 proc move_load {iterm net} {
   $iterm disconnect
   $iterm connect $net
 }
 
-set trunk_cells {}
+# Nets and cells of the clock network never share a name, since the
+# parasitics of a net named like a cell are lost when sign-off reads the SPEF
+# back.
+proc clock_cell {master name input_net x y status} {
+  upvar #0 clock_cells clock_cells
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  [$inst findITerm A] connect $input_net
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    }
+  }
+  if {$status eq "NEAR"} {
+    place_near $inst $x $y
+  } else {
+    place_on_row $inst $x $y $status
+  }
+  lappend clock_cells $inst
+  return $net
+}
+
+# TRUNK
+# Single inverters spaced evenly from (x0, y) to (x1, y), the last one at the
+# far end. With first_at_start the first one stands at the near end, where a
+# branch starts. Each segment is returned as its net, span and polarity, so
+# that a tap can pick the segment that passes it.
+proc build_trunk {name from_net polarity x0 x1 y stages first_at_start} {
+  upvar #0 trunk_nets trunk_nets
+  set master $::env(CLOCK_TRUNK_INVERTER)
+  set segments {}
+  set net $from_net
+  set start $x0
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set share [expr {$first_at_start ? ($stage - 1) / double(max(1, $stages - 1)) : $stage / double($stages)}]
+    set x [expr {$x0 + ($x1 - $x0) * $share}]
+    lappend segments [list $net $start $x $polarity]
+    set net [clock_cell $master "clk_trunk_${name}_$stage" $net $x $y FIRM]
+    lappend trunk_nets $net
+    set polarity [expr {!$polarity}]
+    set start $x
+  }
+  lappend segments [list $net $start [expr {$x1 + ($x1 > $x0 ? 1e6 : -1e6)}] $polarity]
+  puts [format "Clock trunk %-10s %7.1f um, %d inverters, %.0f um apart" $name [expr {abs($x1 - $x0)}] $stages \
+    [expr {abs($x1 - $x0) / max(1, $stages - $first_at_start)}]]
+  return $segments
+}
+
+# The same with the inverters at the given x positions, in order along the
+# run. The last segment ends at x_end.
+proc build_trunk_at {name from_net polarity positions x_end y} {
+  upvar #0 trunk_nets trunk_nets
+  set segments {}
+  set net $from_net
+  set start [lindex $positions 0]
+  set stage 0
+  foreach x $positions {
+    incr stage
+    lappend segments [list $net $start $x $polarity]
+    set net [clock_cell $::env(CLOCK_TRUNK_INVERTER) "clk_trunk_${name}_$stage" $net $x $y FIRM]
+    lappend trunk_nets $net
+    set polarity [expr {!$polarity}]
+    set start $x
+  }
+  lappend segments [list $net $start $x_end $polarity]
+  puts [format "Clock trunk %-10s %d inverters from %.1f to %.1f um" $name $stage [lindex $positions 0] \
+    [lindex $positions end]]
+  return $segments
+}
+
+# The segment count along a run: at least its length over the stage length,
+# and even or odd as the polarity at its far end needs.
+proc trunk_stages {length parity} {
+  set stages [expr {max(1, int(ceil($length / $::env(CLOCK_TRUNK_STAGE_LENGTH))))}]
+  if {$stages % 2 != $parity} {
+    incr stages
+  }
+  return $stages
+}
+
+# A tap takes the segment that passes it, through a cell of its own: an
+# inverter on a segment of inverted polarity, a buffer otherwise. The router
+# keeps a clock net to the clock layers only while no gate or register clock
+# pin is on it, so no long trunk segment carries a gate. Only the last
+# segment, which ends at its tap, feeds the tap's loads directly.
+proc tap_net {segments name x y} {
+  set last [lindex $segments end 0]
+  foreach segment $segments {
+    lassign $segment net start end polarity
+    if {($x - $start) * ($x - $end) <= 0 && $x != $end} {
+      if {$polarity && $net eq $last} {
+        return $net
+      }
+      set master [expr {$polarity ? $::env(CLOCK_TAP_BUFFER) : $::env(CLOCK_TAP_INVERTER)}]
+      return [clock_cell $master "clk_tap_$name" $net $x $y FIRM]
+    }
+  }
+  utl::error FLW 952 "No trunk segment passes the tap $name at $x um."
+}
+
+# DISTRIBUTION BELOW A TAP
+# Drive inverters at the tap or gate, one level of branch inverters and the
+# leaves, so that every sink is three stages below its tap. Leaf gates drive their flops
+# directly; other sinks get a clock buffer for each cluster. A cluster is
+# split until it holds few enough sinks and spans little enough of the die.
+proc load_point {iterm} {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    set box [$iterm getBBox]
+  } else {
+    set box [$inst getBBox]
+  }
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+}
+
+proc split_spread {items limit span} {
+  # span in database units
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] <= $limit && $width + $height <= $span} {
+    return [list $items]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_spread [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [split_spread [lrange $sorted $half end] $limit $span]]
+}
+
+# One level of drivers: each cluster of loads gets a cell at its middle, and
+# the cells' input pins are returned as the loads of the level above.
+proc drive_level {name level master loads limit span} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inputs {}
+  set index 0
+  foreach cluster [split_spread $loads $limit [expr {$span * $dbu}]] {
+    lassign [cluster_middle $cluster] cluster_x cluster_y
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] "clk_${level}_${name}_$index"]
+    set net [odb::dbNet_create $block "clk_${level}_${name}_${index}_net"]
+    $net setSigType CLOCK
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $iterm connect $net
+      }
+    }
+    foreach item $cluster {
+      [lindex $item 2] connect $net
+    }
+    place_near $inst [expr {$cluster_x / $dbu}] [expr {$cluster_y / $dbu}]
+    upvar #0 clock_cells clock_cells
+    lappend clock_cells $inst
+    lappend inputs [list [expr {round($cluster_x)}] [expr {round($cluster_y)}] [$inst findITerm A]]
+    incr index
+  }
+  return $inputs
+}
+
+proc distribute {name input_net iterms x y {levels ""}} {
+  if {[llength $iterms] == 0} {
+    utl::error FLW 954 "The clock distribution $name has no sinks."
+  }
+  set gates {}
+  set direct {}
+  foreach iterm $iterms {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[regexp {__sdlclkp_[0-9]+$} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend gates [load_point $iterm]
+    } else {
+      lappend direct [load_point $iterm]
+    }
+    $iterm disconnect
+  }
+  set loads [concat $gates [drive_level $name cluster $::env(CLOCK_CLUSTER_CELL) $direct \
+    $::env(CLOCK_CLUSTER_SINKS) $::env(CLOCK_CLUSTER_SPAN)]]
+  set counts [list [expr {[llength $loads] - [llength $gates]}]]
+  # A small distribution whose leaves one branch could take needs neither
+  # inverter level, and its drives take the leaves directly.
+  if {$levels eq ""} {
+    set levels $::env(CLOCK_LEVELS)
+  }
+  if {$levels ne "none" && [llength [split_spread $loads [lindex $levels 2] \
+      [expr {[lindex $levels 3] * [[ord::get_db_block] getDbUnitsPerMicron]}]]] == 1} {
+    set levels none
+  }
+  if {$levels eq "none"} {
+    set levels {}
+  }
+  foreach {level master limit span} $levels {
+    set loads [drive_level $name $level $master $loads $limit $span]
+    lappend counts [llength $loads]
+  }
+
+  # The drives all stand at the tap, so that their input net stays short and
+  # the padding can go ahead of them as one cell.
+  set drives 0
+  foreach cluster [split_spread $loads $::env(CLOCK_DRIVE_SINKS) 1e12] {
+    set net [clock_cell $::env(CLOCK_DRIVE_CELL) "clk_drive_${name}_$drives" $input_net $x $y FIRM]
+    foreach item $cluster {
+      [lindex $item 2] connect $net
+    }
+    incr drives
+  }
+  lappend counts $drives
+  puts [format "Clock distribution %-12s %5d sinks, %3d leaf gates; clusters and levels up to the drives: %s" $name \
+    [llength $iterms] [llength $gates] [join $counts " "]]
+}
+
+# The hook runs inside a procedure, and the procedures above share these.
+global clock_cells trunk_nets
+set clock_cells {}
 set trunk_nets {}
-set inverter [$db findMaster $::env(CLOCK_TRUNK_INVERTER)]
-set driver [$db findMaster $::env(CLOCK_TAP_DRIVER)]
-set pair_length $::env(CLOCK_TRUNK_PAIR_LENGTH)
+set stage_length $::env(CLOCK_TRUNK_STAGE_LENGTH)
 
 # CLOCK_CORE TAPS
 # The taps were fixed at the floorplan: each regional gate stands at its tap
 # with the flop that launches its enable beside it.
-set core_mux [find_one $block {^u_clk_core_mux[./]}]
-set core_net [output_net $core_mux]
+set core_root [[[find_one $block {^u_clk_core_mux[./]u_cell$}] findITerm Y] getNet]
 foreach tap {chan0 chan1 chan2 chan3 matcher tracker} {
   set gate($tap) [find_one $block "^u_gate_${tap}\[./\]"]
 }
@@ -89,79 +257,70 @@ foreach tap [array names enable_bit] {
 }
 
 # CLOCK_CORE TRUNK
-# Shared from the root mux to the middle of the strip, then one arm each way,
-# so that the two outer channel taps are equally deep.
-lassign [centre_of $core_mux] mux_x mux_y
-set trunk_y $mux_y
+# Shared from the root select at the west pin to the middle of the strip,
+# then one arm each way, so that the outer channels are equally deep and part
+# only at the middle, where the derates' credit ends. The shared run's last
+# segment ends at the split without an inverter, and each arm starts with an
+# inverter there, so that the split net carries no arm's wire.
+lassign [centre_of [find_one $block {^u_clk_core_mux[./]u_cell$}]] root_x trunk_y
 set split_x [expr {$centre_x + $centre_width / 2}]
-set split_net [build_leg shared $core_net $mux_x $trunk_y $split_x $trunk_y $pair_length $inverter 1]
-
-set tap_net(centre) $split_net
-set tap_net(matcher) $split_net
-set tap_net(tracker) $split_net
-set from_net $split_net
-set from_x $split_x
-foreach tap {chan1 chan0} arm {west_1 west_0} {
-  lassign [centre_of $gate($tap)] tap_x
-  set tap_net($tap) [build_leg $arm $from_net $from_x $trunk_y $tap_x $trunk_y $pair_length $inverter]
-  set from_net $tap_net($tap)
-  set from_x $tap_x
-}
-set from_net $split_net
-set from_x $split_x
-foreach tap {chan2 chan3} arm {east_2 east_3} {
-  lassign [centre_of $gate($tap)] tap_x
-  set tap_net($tap) [build_leg $arm $from_net $from_x $trunk_y $tap_x $trunk_y $pair_length $inverter]
-  set from_net $tap_net($tap)
-  set from_x $tap_x
-}
-
-# CLOCK_CORE LEAVES
 foreach tap {chan0 chan1 chan2 chan3} {
-  lassign [centre_of $gate($tap)] tap_x
-  set leaf_net($tap) [leaf_driver $tap $tap_net($tap) [expr {$tap_x - 10}] [expr {$trunk_y + $row_height}] $driver]
+  lassign [centre_of $gate($tap)] tap_x($tap)
 }
-set leaf_net(centre) [leaf_driver centre $split_net [expr {$split_x - 10}] [expr {$trunk_y + $row_height}] $driver]
+set tap_x(centre) $split_x
 
-# REGION DRIVERS
-# A strong buffer beside each regional gate drives the region's tree, so the
-# gate itself sees one short load. The tree builder starts from its output,
-# and the padding step later widens the gap here.
-foreach tap [array names gate] {
-  set gate_net [output_net $gate($tap)]
-  set inst [odb::dbInst_create $block $driver "clk_drive_${tap}"]
-  set region_net($tap) [odb::dbNet_create $block "clk_region_${tap}"]
-  $region_net($tap) setSigType CLOCK
-  foreach iterm [$gate_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      move_load $iterm $region_net($tap)
-    }
+set shared_start [expr {$root_x + 5}]
+set shared_count [expr {max(1, int(ceil(($split_x - $shared_start) / $stage_length)))}]
+set positions {}
+for {set index 0} {$index < $shared_count} {incr index} {
+  lappend positions [expr {$shared_start + ($split_x - $shared_start) * $index / double($shared_count)}]
+}
+set shared_segments [build_trunk_at shared $core_root 1 $positions [expr {$split_x + 1}] $trunk_y]
+set split_net [lindex $shared_segments end 0]
+set split_polarity [lindex $shared_segments end 3]
+
+# After the arm's first inverter the far tap needs the true clock again.
+foreach arm {west east} far {chan0 chan3} {
+  set length [expr {abs($tap_x($far) - $split_x)}]
+  set count [trunk_stages $length $split_polarity]
+  set positions [list $split_x]
+  for {set index 1} {$index <= $count} {incr index} {
+    lappend positions [expr {$split_x + ($tap_x($far) - $split_x) * $index / double($count)}]
   }
-  [$inst findITerm A] connect $gate_net
-  [$inst findITerm X] connect $region_net($tap)
-  lassign [centre_of $gate($tap)] gate_x gate_y
-  place_on_row $inst $gate_x $gate_y FIRM
-  lappend trunk_cells $inst
+  set arm_segments($arm) [lrange [build_trunk_at $arm $split_net $split_polarity $positions \
+    [expr {$tap_x($far) + ($tap_x($far) > $split_x ? 1e6 : -1e6)}] $trunk_y] 1 end]
 }
 
-# Every load of the root moves to its tap: a regional gate onto the trunk,
-# any other sink onto the always-on leaves of the region that it stands in.
-array set moved {}
-foreach iterm [$core_net getITerms] {
-  if {[$iterm isOutputSignal] || [lsearch -exact $trunk_cells [$iterm getInst]] >= 0} {
+set tap_y [expr {$trunk_y + $row_height}]
+set tap_net(chan0) [tap_net $arm_segments(west) chan0 $tap_x(chan0) $tap_y]
+set tap_net(chan1) [tap_net $arm_segments(west) chan1 $tap_x(chan1) $tap_y]
+set tap_net(chan2) [tap_net $arm_segments(east) chan2 $tap_x(chan2) $tap_y]
+set tap_net(chan3) [tap_net $arm_segments(east) chan3 $tap_x(chan3) $tap_y]
+set tap_net(centre) [tap_net [lrange $shared_segments end end] centre $tap_x(centre) $tap_y]
+set gate_tap(chan0) chan0
+set gate_tap(chan1) chan1
+set gate_tap(chan2) chan2
+set gate_tap(chan3) chan3
+set gate_tap(matcher) centre
+set gate_tap(tracker) centre
+
+# Every load of the root moves to its tap: a regional gate onto the tap net,
+# any other sink into the always-on part of the tap in whose column it stands.
+array set always_on {chan0 {} chan1 {} chan2 {} chan3 {} centre {}}
+foreach iterm [$core_root getITerms] {
+  if {[$iterm isOutputSignal] || [lsearch -exact $clock_cells [$iterm getInst]] >= 0} {
     continue
   }
   set inst [$iterm getInst]
   set name [$inst getName]
-  set tap ""
-  foreach gate_tap [array names gate] {
-    if {$inst eq $gate($gate_tap)} {
-      set tap $gate_tap
+  set is_gate ""
+  foreach tap [array names gate] {
+    if {$inst eq $gate($tap)} {
+      set is_gate $tap
     }
   }
-  if {$tap ne ""} {
-    move_load $iterm $tap_net($tap)
-    incr moved(gate)
+  if {$is_gate ne ""} {
+    move_load $iterm $tap_net($gate_tap($is_gate))
     continue
   }
   if {[info exists enable_flop($name)]} {
@@ -173,70 +332,84 @@ foreach iterm [$core_net getITerms] {
       set tap chan$channel
     }
   }
-  move_load $iterm $leaf_net($tap)
-  incr moved($tap)
+  lappend always_on($tap) $iterm
 }
-foreach key [lsort [array names moved]] {
-  puts [format "Clock trunk: %5d loads moved to %s" $moved($key) $key]
+
+foreach tap {chan0 chan1 chan2 chan3 centre} {
+  distribute ${tap}_aon $tap_net($tap) $always_on($tap) [expr {$tap_x($tap) - 10}] $tap_y
+}
+# Behind each always-on leaf gate its drives take the cluster buffers
+# directly, since the gate itself stands two inverter levels down already.
+set index 0
+foreach inst $always_on_gates {
+  set gated_net [output_net $inst]
+  set loads {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  lassign [centre_of $inst] gate_x gate_y
+  distribute leaf$index $gated_net $loads $gate_x $gate_y none
+  incr index
+}
+foreach tap [array names gate] {
+  set gated_net [output_net $gate($tap)]
+  set loads {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  lassign [centre_of $gate($tap)] gate_x gate_y
+  distribute $tap $gated_net $loads $gate_x $gate_y
 }
 
 # CLOCK_CAM
-# The camera clock runs from its mux at the south centre up to the south side
-# of the band and then east and west, with a tap above each input unit.
-set cam_mux [find_one $block {^u_clk_cam_mux[./]}]
-set cam_net [output_net $cam_mux]
-lassign [centre_of $cam_mux] cam_x cam_y
+# The camera clock rises from its root select at the south centre to the
+# south side of the band and runs east and west, with a tap above each input
+# unit. Both arms start with an inverter at the corner.
+set cam_cell [find_one $block {^u_clk_cam_mux[./]u_cell$}]
+set cam_root [[$cam_cell findITerm Y] getNet]
+lassign [centre_of $cam_cell] cam_x cam_y
 set cam_trunk_y [expr {$south_top + $keepout + $row_height}]
-set cam_root [build_leg cam_rise $cam_net $cam_x $cam_y $cam_x $cam_trunk_y $pair_length $inverter 1]
 foreach channel {0 1 2 3} {
   lassign $input_box($channel) box_x0 box_y0 box_x1 box_y1
   set cam_tap_x($channel) [expr {($box_x0 + $box_x1) / 2}]
 }
-set from_net $cam_root
-set from_x $cam_x
-foreach channel {1 0} {
-  set cam_tap($channel) [build_leg cam_west_$channel $from_net $from_x $cam_trunk_y $cam_tap_x($channel) \
-    $cam_trunk_y $pair_length $inverter]
-  set from_net $cam_tap($channel)
-  set from_x $cam_tap_x($channel)
+set west_stages [trunk_stages [expr {$cam_x - $cam_tap_x(0)}] 1]
+set east_stages [trunk_stages [expr {$cam_tap_x(3) - $cam_x}] 1]
+set west_segments [build_trunk cam_west $cam_root 1 $cam_x $cam_tap_x(0) $cam_trunk_y [expr {$west_stages + 1}] 1]
+set east_segments [build_trunk cam_east $cam_root 1 $cam_x $cam_tap_x(3) $cam_trunk_y [expr {$east_stages + 1}] 1]
+if {$west_stages % 2 != 1 || $east_stages % 2 != 1} {
+  utl::error FLW 953 "The camera arms need an odd count of inverters after the corner."
 }
-set from_net $cam_root
-set from_x $cam_x
-foreach channel {2 3} {
-  set cam_tap($channel) [build_leg cam_east_$channel $from_net $from_x $cam_trunk_y $cam_tap_x($channel) \
-    $cam_trunk_y $pair_length $inverter]
-  set from_net $cam_tap($channel)
-  set from_x $cam_tap_x($channel)
-}
-foreach channel {0 1 2 3} {
-  set cam_leaf($channel) [leaf_driver cam$channel $cam_tap($channel) $cam_tap_x($channel) \
-    [expr {$cam_trunk_y + $row_height}] $driver]
-}
-set cam_leaf(centre) [leaf_driver camcentre $cam_root [expr {$cam_x + 10}] [expr {$cam_trunk_y + $row_height}] $driver]
+set cam_tap_y [expr {$cam_trunk_y + $row_height}]
+set cam_tap(0) [tap_net [lrange $west_segments 1 end] cam0 $cam_tap_x(0) $cam_tap_y]
+set cam_tap(1) [tap_net [lrange $west_segments 1 end] cam1 $cam_tap_x(1) $cam_tap_y]
+set cam_tap(2) [tap_net [lrange $east_segments 1 end] cam2 $cam_tap_x(2) $cam_tap_y]
+set cam_tap(3) [tap_net [lrange $east_segments 1 end] cam3 $cam_tap_x(3) $cam_tap_y]
 
-array unset moved
-foreach iterm [$cam_net getITerms] {
-  if {[$iterm isOutputSignal] || [lsearch -exact $trunk_cells [$iterm getInst]] >= 0} {
+array set cam_loads {0 {} 1 {} 2 {} 3 {} centre {}}
+foreach iterm [$cam_root getITerms] {
+  if {[$iterm isOutputSignal] || [lsearch -exact $clock_cells [$iterm getInst]] >= 0} {
     continue
   }
-  set inst [$iterm getInst]
-  set group [$inst getGroup]
+  set group [[$iterm getInst] getGroup]
   set channel centre
   if {$group ne "NULL"} {
     regexp {^(channel|input)([0-3])$} [$group getName] -> kind channel
   }
-  move_load $iterm $cam_leaf($channel)
-  incr moved(cam$channel)
+  lappend cam_loads($channel) $iterm
 }
-foreach key [lsort [array names moved]] {
-  puts [format "Clock trunk: %5d loads moved to %s" $moved($key) $key]
+foreach channel {0 1 2 3} {
+  distribute cam$channel $cam_tap($channel) $cam_loads($channel) $cam_tap_x($channel) $cam_tap_y
 }
+distribute camcentre $cam_root $cam_loads(centre) [expr {$cam_x + 10}] [expr {$cam_y + $row_height}]
 
 # REGIONS
-# The tree builder keeps its new cells out of every region that they do not
-# belong to, which put the buffers of the channel trees into the lanes between
-# the columns, up to 600 um from their sinks. The cells are placed by now, so
-# the regions have served and are removed before the trees are built.
+# The regions have served once the cells are placed. New clock cells belong
+# to none of them, and legalisation would push them out into the lanes.
 foreach group [$block getGroups] {
   odb::dbGroup_destroy $group
 }
@@ -245,46 +418,23 @@ foreach region [$block getRegions] {
 }
 
 # SUPPLIES AND KEEPING
+# The stock step before the tree copies clock inverters out to their loads,
+# and repair would resize them; every cell of the network is kept.
 global_connect
-foreach inst $trunk_cells {
+foreach inst $clock_cells {
   set_dont_touch [get_cells [$inst getName]]
 }
-foreach net $trunk_nets {
-  set_dont_touch [get_nets [$net getName]]
-}
-
-# TRUNK RULE
-# Double width and double spacing on the trunk's own wires.
-create_ndr -name clock_trunk -width {met3:met4 *2} -spacing {met3:met4 *2}
-foreach net $trunk_nets {
-  assign_ndr -ndr clock_trunk -net [$net getName]
-}
-
-# TREES BELOW THE TAPS
-# The tree builder grows a tree on each leaf net, on each region driver and
-# on any gated net with more flops than a leaf gate drives by itself. A gated
-# net left off this list gets no tree, which is what the leaf gates want.
-set tree_nets {}
-foreach tap [array names leaf_net] {
-  lappend tree_nets [$leaf_net($tap) getName]
-}
-foreach tap [array names region_net] {
-  lappend tree_nets [$region_net($tap) getName]
-}
-foreach channel [array names cam_leaf] {
-  lappend tree_nets [$cam_leaf($channel) getName]
-}
-set regional_gates {}
-foreach tap [array names gate] {
-  lappend regional_gates $gate($tap)
-}
-foreach inst [$block getInsts] {
-  if {[regexp {__sdlclkp_[0-9]+$} [[$inst getMaster] getName]] && [lsearch -exact $regional_gates $inst] < 0} {
-    set gated_net [output_net $inst]
-    if {[llength [$gated_net getITerms]] - 1 > $leaf_limit} {
-      lappend tree_nets [$gated_net getName]
+foreach inst $clock_cells {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set_dont_touch [get_nets [[$iterm getNet] getName]]
     }
   }
 }
-set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $tree_nets]]
-puts "Clock trunk: [llength $trunk_cells] trunk and tap cells, trees on [llength $tree_nets] nets"
+
+# TRUNK RULE
+# The trunk keeps the default width and spacing. A stage's delay is mostly
+# its inverter driving the wire's capacitance, which a wider wire raises, and
+# a wider spacing pushed the wire off its track at every via stack of the
+# grid.
+puts "Clock network: [llength $clock_cells] cells placed, [llength $trunk_nets] trunk nets"

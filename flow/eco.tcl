@@ -8,7 +8,7 @@ set output $::env(ECO_OUTPUT)
 set ::clock_tree_built 1
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $input.odb $::env(ECO_SDC)
-source $::env(FLOW_DIR)/conb_padding.tcl
+source $::env(FLOW_DIR)/global_route_setup.tcl
 source $::env(FLOW_DIR)/geometry.tcl
 source $::env(FLOW_DIR)/clock_regions.tcl
 
@@ -39,7 +39,7 @@ puts [format "ECO %s: extracted worst setup slack %.3f ns, worst hold slack %.3f
 set skew_over 0
 foreach {clock limit} [expr {$mode eq "func" ? $::env(ECO_SKEW_LIMITS) : {}}] {
   set mux [expr {$clock eq "clk_core" ? "u_clk_core_mux" : "u_clk_cam_mux"}]
-  set root [[[find_one $block "^${mux}\[./\]"] findITerm X] getNet]
+  set root [clock_root_net $mux]
   set skew [tree_skew $root $clock]
   puts [format "ECO %s: %s skew %.3f ns against %.3f ns" $mode $clock $skew $limit]
   if {$skew > $limit - $::env(ECO_SKEW_MARGIN)} {

@@ -1,6 +1,12 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(EXTRACT_STAGE).odb $::env(EXTRACT_SDC)
 
+# The kit's resistance of one cut of each via layer, in ohms, which the
+# technology LEF gives far lower for via3 and via4.
+foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+
 # Both corners from the kit's rules, as sign-off extracts them: the max model
 # for the slow corner and the min model for the fast one. Extraction drops
 # the router's patches, so this session writes no database.

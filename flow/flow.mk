@@ -40,7 +40,8 @@ CTS_SCRIPTS       = $(addprefix flow/,clock.mk geometry.tcl conb_padding.tcl clo
 	clock_pad.tcl clock_regions.tcl cts_repair.tcl report_clock.tcl)
 ROUTE_SCRIPTS     = $(addprefix flow/,route.mk clock.mk conb_padding.tcl global_route_setup.tcl global_route_post.tcl \
 	clock_pad.tcl clock_regions.tcl report_clock.tcl geometry.tcl)
-ECO_SCRIPTS       = $(addprefix flow/,route.mk clock.mk eco.tcl extract.tcl conb_padding.tcl geometry.tcl clock_regions.tcl \
+ECO_SCRIPTS       = $(addprefix flow/,route.mk clock.mk eco.tcl extract.tcl conb_padding.tcl global_route_setup.tcl \
+	geometry.tcl clock_regions.tcl \
 	clock_pad.tcl)
 REPORT_SCRIPTS    = $(addprefix flow/,extract.tcl report_route.tcl report_clock.tcl clock_regions.tcl geometry.tcl)
 FINISH_SCRIPTS    = $(addprefix flow/,route.mk gds_pins.py)

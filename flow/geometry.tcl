@@ -182,3 +182,27 @@ proc place_on_row {inst x y status} {
   }
   utl::error FLW 931 "No free sites near the place asked for [$inst getName]."
 }
+
+# A clock cell stands at the middle of its loads. Where that lies on a macro
+# it takes the nearest row that reaches under the same x.
+proc place_near {inst x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set best ""
+  set best_distance 1e12
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$x * $dbu < [$box xMin] || $x * $dbu >= [$box xMax] - [[$inst getMaster] getWidth]} {
+      continue
+    }
+    set row_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    if {abs($row_y - $y) < $best_distance} {
+      set best_distance [expr {abs($row_y - $y)}]
+      set best $row_y
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 955 "No row near $x $y for [$inst getName]."
+  }
+  place_on_row $inst $x $best PLACED
+}

@@ -1,7 +1,7 @@
 # Sign-off wants a cell of its own at every port that switches, and the
 # placer's port buffering left some inputs bare. Each input that does not
 # drive exactly one buffer gets a buf_2 at its pin, kept from later repairs.
-# The clock ports feed the root muxes, which are their cells.
+# The clock ports feed the root selects, which are their cells.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set clock_ports {clk_core clk_cam scan_clk}

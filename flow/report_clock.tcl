@@ -28,22 +28,25 @@ puts $report [format "%-10s %-10s %6s %5s %8s %8s %9s %6s %8s %8s" region tree s
 
 # REGIONS OF CLK_CORE
 foreach tap {chan0 chan1 chan2 chan3 matcher tracker centre} {
-  set tops {}
+  set names {}
   set kinds {}
   if {$tap ne "centre"} {
-    lappend tops [$block findNet clk_region_$tap]
+    lappend names $tap
     lappend kinds gated
   }
   if {$tap ni {matcher tracker}} {
-    lappend tops [$block findNet clk_leaf_$tap]
+    lappend names ${tap}_aon
     lappend kinds always-on
   }
   set skew -1e9
   set figure_list {}
-  foreach top $tops kind $kinds {
-    set figures [tree_figures [list $top] clk_core]
+  foreach name $names kind $kinds {
+    set tops [distribution_tops $name]
+    set figures [tree_figures $tops clk_core]
     lappend figure_list $figures
-    set skew [expr {max($skew, [tree_skew $top clk_core])}]
+    foreach top $tops {
+      set skew [expr {max($skew, [tree_skew $top clk_core])}]
+    }
     set cells ""
     if {$kind eq "gated"} {
       set cells [tree_depth [[[$block findInst u_gate_${tap}.u_cell] findITerm GCLK] getNet]]
@@ -52,10 +55,10 @@ foreach tap {chan0 chan1 chan2 chan3 matcher tracker centre} {
       [dict get $figures nominal_min] [dict get $figures nominal_max] [dict get $figures late_max] "" "" ""]
   }
 
-  # The gated and always-on trees of a channel part at the tap, so that pair
+  # The gated and always-on parts of a channel part at the tap, so that pair
   # gets the credit of the trunk up to the gate's clock pin.
   if {[llength $figure_list] == 2} {
-    set pin [expr {$tap eq "centre" ? "clk_tap_centre/A" : "u_gate_${tap}.u_cell/CLK"}]
+    set pin [expr {$tap eq "centre" ? "[[lindex [distribution_drives centre_aon] 0] getName]/A" : "u_gate_${tap}.u_cell/CLK"}]
     set credit [tap_credit $pin clk_core]
     lassign $figure_list first second
     set skew [expr {max($skew, [dict get $first late_max] - [dict get $second early_min] - $credit, \
@@ -67,25 +70,28 @@ foreach tap {chan0 chan1 chan2 chan3 matcher tracker centre} {
     set setup [enable_slack u_gate_${tap}.u_cell/GATE max]
     set hold [enable_slack u_gate_${tap}.u_cell/GATE min]
   }
-  set all [tree_figures $tops clk_core]
+  set all [tree_figures [concat {*}[lmap name $names {distribution_tops $name}]] clk_core]
   puts $report [format "%-10s %-10s %6d %5s %8.3f %8.3f %9.3f %6.3f %8s %8s" $tap region [dict get $all count] "" \
     [dict get $all nominal_min] [dict get $all nominal_max] [dict get $all late_max] $skew $setup $hold]
 }
 
 # CLK_CAM TAPS
 foreach tap {cam0 cam1 cam2 cam3 camcentre} {
-  set top [$block findNet clk_leaf_$tap]
-  set figures [tree_figures [list $top] clk_cam]
+  set tops [distribution_tops $tap]
+  set figures [tree_figures $tops clk_cam]
+  set skew -1e9
+  foreach top $tops {
+    set skew [expr {max($skew, [tree_skew $top clk_cam])}]
+  }
   puts $report [format "%-10s %-10s %6d %5s %8.3f %8.3f %9.3f %6.3f %8s %8s" $tap always-on [dict get $figures count] "" \
-    [dict get $figures nominal_min] [dict get $figures nominal_max] [dict get $figures late_max] \
-    [tree_skew $top clk_cam] "" ""]
+    [dict get $figures nominal_min] [dict get $figures nominal_max] [dict get $figures late_max] $skew "" ""]
 }
 
 # WHOLE CLOCKS
 puts $report ""
 puts $report [format "%-10s %6s %8s %8s %9s %6s %7s" clock sinks "nom min" "nom max" insertion skew spread]
 foreach clock {clk_core clk_cam} mux {u_clk_core_mux u_clk_cam_mux} {
-  set root [[[find_one $block "^${mux}\[./\]"] findITerm X] getNet]
+  set root [clock_root_net $mux]
   set figures [tree_figures [list $root] $clock]
   puts $report [format "%-10s %6d %8.3f %8.3f %9.3f %6.3f %7.3f" $clock [dict get $figures count] \
     [dict get $figures nominal_min] [dict get $figures nominal_max] [dict get $figures late_max] \

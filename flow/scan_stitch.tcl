@@ -11,7 +11,7 @@ set sync_first_stage {[./]stage1_q(\\?\[[0-9]+\\?\])?([$.]|$)}
 
 # CLOCK ROOT
 # Follows the clock pin back through buffers, inverters, gates and the root
-# muxes (functional input A0) to a port.
+# selects' NANDs (functional input A) to a port.
 proc clock_root {inst} {
   set iterm [$inst findITerm CLK]
   if {$iterm eq "NULL"} {
@@ -39,8 +39,8 @@ proc clock_root {inst} {
     set master [[$driver getMaster] getName]
     if {[regexp {dlclkp|sdlclkp} $master]} {
       set iterm [$driver findITerm CLK]
-    } elseif {[regexp {__mux2} $master]} {
-      set iterm [$driver findITerm A0]
+    } elseif {[regexp {__nand2} $master]} {
+      set iterm [$driver findITerm A]
     } elseif {[regexp {__(clk)?(buf|inv)|__clkdlybuf} $master]} {
       set iterm [$driver findITerm A]
     } else {

@@ -107,3 +107,48 @@ uncertainty; area is the standard-cell area without macros.
      - 0
      - 0
      - 0.727
+   * - 011 clock decomposition of run 010
+     - 6122749
+     - analysis of the run 010 layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 012 own clock network, straight trunk
+     - working tree on c1ccc22
+     - GDS, own clock table
+     - +0.335
+     - 0
+     - +0.474 ss, +0.101 ff
+     - 0 (2034 tracks over the adjusted capacity)
+     - 0
+     - 0.788 (with taps)
+   * - 013 trunk kept on the clock layers
+     - working tree on c1ccc22
+     - GDS, own clock table and power ratio
+     - +0.388
+     - 0
+     - +0.380 ss, +0.111 ff
+     - 0 (2436 tracks over the adjusted capacity)
+     - 0
+     - 0.790 (with taps)
+   * - 014 balanced trunk
+     - working tree on 00dfef7
+     - GDS, own clock table and power ratio
+     - +0.552
+     - 0
+     - +0.405 ss, +0.108 ff
+     - 0 (2511 tracks over the adjusted capacity)
+     - 0
+     - 0.789 (with taps)
+   * - 015 always-on leaf gates kept whole
+     - working tree on 64d9c47 (netlist before it)
+     - GDS, own clock table and power ratio
+     - +0.522
+     - 0
+     - +0.479 ss, +0.107 ff
+     - 0 (2049 tracks over the adjusted capacity)
+     - 0
+     - 0.784 (with taps)

@@ -466,7 +466,7 @@ class Netlist:
         return re.search(r"__(clk)?(buf|inv|dlygate)", self.master(inst)) is not None
 
     def trace_back(self, net, limit=64):
-        """Follows a net back through buffers, inverters, clock gates and root muxes."""
+        """Follows a net back through buffers, inverters, clock gates and the root selects."""
         for _ in range(limit):
             driver = self.driver.get(net)
             if driver is None or driver[0] == "PIN":
@@ -477,8 +477,8 @@ class Netlist:
                 net = self.pins_of[inst].get("A")
             elif "dlclkp" in master:
                 net = self.pins_of[inst].get("CLK")
-            elif "__mux2" in master:
-                net = self.pins_of[inst].get("A0")
+            elif "__nand2" in master:
+                net = self.pins_of[inst].get("A")
             else:
                 return driver
             if net is None:

@@ -36,7 +36,7 @@ set walk_through {
   {__(clk)?inv(lp)?_|__bufinv_}                           A    1
   {__(clk)?buf_|__bufbuf_|__clkdlybuf|__dly(gate|metal)}  A    0
   {__s?dlclkp_}                                           CLK  0
-  {__mux2_}                                               A0   0
+  {__nand2_}                                              A    1
 }
 
 proc driver_of {pin_name} {

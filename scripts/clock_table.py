@@ -15,6 +15,26 @@ CHANNEL_NAME = re.compile(r"^u_(chan[0-3])\.")
 TIED_SRAM_CLOCK = re.compile(r"\.u_macro/clk1$")
 RISE, FALL = 0, 1
 
+# SEGMENTS
+# A clock path is cut where the kind of its driving pins changes. Each
+# segment's figure is the late arrival at its last pin less that at the last
+# pin before it, so the wire into a cell counts with that cell's segment.
+SEGMENTS = [
+    ("selection", re.compile(r"^u_clk_(core|cam)_mux\.")),
+    ("trunk", re.compile(r"^clk_trunk_")),
+    ("tap cell", re.compile(r"^clk_tap_")),
+    ("regional gate", REGION_GATE),
+    ("padding", re.compile(r"^clk_pad_")),
+    ("distribution", re.compile(r"^clk_(drive|mid|branch)_|^clkbuf_")),
+    ("leaf", re.compile(r"^clk_cluster_|\.u_cell(_leaf[0-9]+)?(_drive)?/(GCLK|X)$")),
+]
+SEGMENT_BUDGET = {
+    "clk_core": {"selection": 0.45, "trunk": 1.45, "tap cell": 0.0, "regional gate": 0.35, "padding": 0.0,
+                 "distribution": 1.0, "leaf": 0.35},
+    "clk_cam": {"selection": 0.45, "trunk": 0.95, "tap cell": 0.2, "regional gate": 0.0, "padding": 0.0,
+                "distribution": 1.0, "leaf": 0.35},
+}
+
 
 class Unreadable(Exception):
     pass
@@ -199,6 +219,23 @@ def best_pair(lates, earlies):
     return best
 
 
+def segments_of(dump, path):
+    """Late arrival gained in each segment along a path, with the sink's clock pin last."""
+    gained = collections.OrderedDict((name, 0.0) for name, _ in SEGMENTS)
+    gained["unlisted"] = 0.0
+    previous = 0.0
+    for pin, transition in path[1:]:
+        if pin in dump["sinks"]:
+            arrival = dump["sinks"][pin]["late"]
+            label = "leaf"
+        else:
+            arrival = dump["nodes"][pin]["late"][transition]
+            label = next((name for name, pattern in SEGMENTS if pattern.search(pin)), "unlisted")
+        gained[label] += arrival - previous
+        previous = arrival
+    return gained
+
+
 # TABLE
 
 def measure(slow, fast):
@@ -228,7 +265,10 @@ def measure(slow, fast):
             skew = worst[clock][region]
         else:
             skew = max(worst[clock].values(), default=0.0)
+        latest = max(members, key=lambda name: slow["sinks"][name]["late"])
         row = {
+            "latest": latest,
+            "segments": segments_of(slow, paths[latest]),
             "region": region,
             "clock": clock,
             "flops": sum(1 for sink in sinks if not sink["sram"]),
@@ -275,6 +315,23 @@ def write_table(rows, slow, fast, unclocked, path):
     rule = "  ".join("=" * width for width in widths)
     lines = [rule, "  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip(), rule]
     lines += ["  ".join(text.ljust(width) for text, width in zip(line, widths)).rstrip() for line in body]
+    lines.append(rule)
+
+    segment_names = [name for name, _ in SEGMENTS] + ["unlisted"]
+    segment_header = ["region"] + segment_names
+    segment_body = []
+    for row in rows:
+        if row["region"].startswith("clk_core,"):
+            continue
+        segment_body.append([row["region"]] + ["%.3f" % row["segments"][name] for name in segment_names])
+    for clock in ("clk_core", "clk_cam"):
+        segment_body.append(["budget, %s" % clock] + ["%.2f" % SEGMENT_BUDGET[clock].get(name, 0.0)
+                                                       for name in segment_names])
+    widths = [max(len(line[i]) for line in [segment_header] + segment_body) for i in range(len(segment_header))]
+    rule = "  ".join("=" * width for width in widths)
+    lines += ["", "Segments of the latest sink's path, late arrival gained in ns:", "", rule,
+              "  ".join(text.ljust(width) for text, width in zip(segment_header, widths)).rstrip(), rule]
+    lines += ["  ".join(text.ljust(width) for text, width in zip(line, widths)).rstrip() for line in segment_body]
     lines.append(rule)
 
     notes = [
