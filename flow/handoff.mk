@@ -9,12 +9,13 @@ HANDOFF_LOGS       = $(HANDOFF_WORK)/logs
 HANDOFF_FINAL      = $(HANDOFF_WORK)/final
 HANDOFF_CHECK_EXE ?= openroad
 HANDOFF_CORNERS    = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_MODES      = func shift
 
 HANDOFF_SPEFS  = $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(TOP)_%.spef)
 HANDOFF_MODELS = $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(TOP)_%.lib)
-HANDOFF_SDCS   = $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/shift.sdc
+HANDOFF_SDCS   = $(HANDOFF_MODES:%=$(HANDOFF_DIR)/%.sdc)
 HANDOFF_VIEWS  = $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v \
-	$(HANDOFF_MODELS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
+	$(HANDOFF_MODELS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_DIR)/$(TOP)_scan_chains.txt
 
 .PHONY: handoff
 
@@ -42,8 +43,8 @@ handoff_liberty = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(1).lib \
 # The final files are copied in one step, so that every view comes from the
 # same layout while the flow may run again. The snapshot's stamp holds their
 # checksums and stands for the copies in the later stamps.
-HANDOFF_SOURCES = $(addprefix $(FLOW_RESULTS)/6_final.,odb gds v sdc)
-HANDOFF_COPIES  = $(addprefix $(HANDOFF_FINAL)/6_final.,odb gds v sdc)
+HANDOFF_SOURCES = $(addprefix $(FLOW_RESULTS)/6_final.,odb gds v sdc) $(FLOW_RESULTS)/scan_chains.txt
+HANDOFF_COPIES  = $(addprefix $(HANDOFF_FINAL)/6_final.,odb gds v sdc) $(HANDOFF_FINAL)/scan_chains.txt
 
 $(HANDOFF_STAMPS)/final.sha256: $(FLOW_FINAL) $(FLOW_RESULTS)/6_final.v FORCE
 	$(call stamp,$(HANDOFF_SOURCES),)
@@ -62,7 +63,7 @@ $(HANDOFF_DIR)/$(TOP).v: $(HANDOFF_FINAL)/6_final.v
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_SDCS): $(HANDOFF_DIR)/%.sdc: constraints/%.sdc
+$(HANDOFF_DIR)/$(TOP)_scan_chains.txt: $(HANDOFF_FINAL)/scan_chains.txt
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -109,10 +110,41 @@ $(HANDOFF_MODELS): $(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_STAMPS)/lib_%.sha256 |
 	    HANDOFF_LIBRARY=$(TOP)_$* HANDOFF_TIMING_MODEL=$@ \
 	    $(call handoff_run,$(OPENROAD_EXE),handoff_timing.tcl,timing_$*)
 
+# PORT CLOCKS
+# The port budgets count from the mean clock arrival at the registers, which
+# only the extracted layout gives. Each mode is measured in a session of its
+# own at every corner, and the hand-off SDC, which must stand alone, sets the
+# slow corner's figures and lists the others.
+HANDOFF_ARRIVALS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/arrivals/$(mode).%.txt))
+
+$(HANDOFF_CORNERS:%=$(HANDOFF_STAMPS)/arrivals_%.sha256): $(HANDOFF_STAMPS)/arrivals_%.sha256: \
+		$(HANDOFF_STAMPS)/final.sha256 $(HANDOFF_DIR)/$(TOP)_%.spef $(SRAM_VIEW_FILES) FORCE
+	$(call stamp,$(HANDOFF_STAMPS)/final.sha256 $(HANDOFF_DIR)/$(TOP)_$*.spef $(HANDOFF_MODES:%=constraints/%.sdc) \
+	    flow/handoff_latency.tcl $(call handoff_liberty,$*),)
+
+$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/arrivals/$(mode).%.txt): $(HANDOFF_STAMPS)/arrivals_%.sha256 | $(HANDOFF_COPIES)
+	mkdir -p $(@D)
+	$(foreach mode,$(HANDOFF_MODES),$(call handoff_arrivals,$(mode),$*))
+
+define handoff_arrivals
+	env HANDOFF_LIBERTY="$(call handoff_liberty,$(2))" HANDOFF_DATABASE=$(HANDOFF_FINAL)/6_final.odb \
+	    HANDOFF_SPEF=$(HANDOFF_DIR)/$(TOP)_$(2).spef HANDOFF_MODE_SDC=constraints/$(1).sdc \
+	    HANDOFF_LATENCY=$(HANDOFF_WORK)/arrivals/$(1).$(2).txt \
+	    $(call handoff_run,$(OPENROAD_EXE),handoff_latency.tcl,arrivals_$(1)_$(2))
+
+endef
+
+$(HANDOFF_SDCS): $(HANDOFF_DIR)/%.sdc: constraints/%.sdc flow/handoff_sdc.py $(HANDOFF_ARRIVALS)
+	mkdir -p $(@D)
+	$(PYTHON) flow/handoff_sdc.py --sdc $< --output $@ \
+	    $(foreach corner,$(HANDOFF_CORNERS),--arrivals $(corner)=$(HANDOFF_WORK)/arrivals/$*.$(corner).txt)
+
 # READ-BACK CHECKS
 # The abstract's pins, on their layers, against each timing model, and then
 # the routed netlist, linked with the cells' and SRAMs' LEF, against the
-# abstract's pins and both modes' SDC.
+# abstract's pins and both modes' SDC. The SDC is read once more on each
+# timing model, in a netlist that holds only the block's cell, as the top
+# level sees it.
 HANDOFF_TECH_LEF = $(PLATFORM_LEF)/sky130_fd_sc_hd.tlef
 HANDOFF_LEFS     = $(HANDOFF_TECH_LEF) $(PLATFORM_LEF)/sky130_fd_sc_hd_merged.lef \
 	$(foreach name,$(SRAM_NAMES),$(FLOW_VIEWS)/$(name).lef)
@@ -129,10 +161,11 @@ $(HANDOFF_WORK)/abstract.passed: $(HANDOFF_STAMPS)/abstract_check.sha256
 	@tail -n 1 $(HANDOFF_LOGS)/check_abstract.log
 	touch $@
 
-$(HANDOFF_STAMPS)/netlist_check.sha256: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_SDCS) $(HANDOFF_WORK)/abstract.passed \
-		$(SRAM_VIEW_FILES) FORCE
-	$(call stamp,$(HANDOFF_DIR)/$(TOP).v $(HANDOFF_SDCS) $(HANDOFF_WORK)/pins.txt $(HANDOFF_LEFS) \
-	    $(call handoff_liberty,ss_100C_1v60) flow/handoff_check_netlist.tcl,)
+$(HANDOFF_STAMPS)/netlist_check.sha256: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_SDCS) $(HANDOFF_MODELS) \
+		$(HANDOFF_WORK)/abstract.passed $(SRAM_VIEW_FILES) FORCE
+	$(call stamp,$(HANDOFF_DIR)/$(TOP).v $(HANDOFF_SDCS) $(HANDOFF_MODELS) $(HANDOFF_DIR)/$(TOP).lef \
+	    $(HANDOFF_WORK)/pins.txt $(HANDOFF_LEFS) $(call handoff_liberty,ss_100C_1v60) \
+	    flow/handoff_check_netlist.tcl flow/handoff_check_model.tcl,)
 
 $(HANDOFF_WORK)/netlist.passed: $(HANDOFF_STAMPS)/netlist_check.sha256
 	rm -f $@
@@ -140,4 +173,14 @@ $(HANDOFF_WORK)/netlist.passed: $(HANDOFF_STAMPS)/netlist_check.sha256
 	    HANDOFF_NETLIST=$(HANDOFF_DIR)/$(TOP).v HANDOFF_SDCS="$(HANDOFF_SDCS)" HANDOFF_PINS=$(HANDOFF_WORK)/pins.txt \
 	    $(call handoff_run,$(HANDOFF_CHECK_EXE),handoff_check_netlist.tcl,check_netlist)
 	@tail -n 1 $(HANDOFF_LOGS)/check_netlist.log
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_check_model,$(corner)))
 	touch $@
+
+define handoff_check_model
+	env HANDOFF_TOP=$(TOP) HANDOFF_TECH_LEF=$(HANDOFF_TECH_LEF) HANDOFF_LEF=$(HANDOFF_DIR)/$(TOP).lef \
+	    HANDOFF_LIBERTY=$(firstword $(call handoff_liberty,$(1))) HANDOFF_TIMING_MODEL=$(HANDOFF_DIR)/$(TOP)_$(1).lib \
+	    HANDOFF_LIBRARY=$(TOP)_$(1) HANDOFF_SOCKET=$(HANDOFF_WORK)/socket_$(1).v HANDOFF_SDCS="$(HANDOFF_SDCS)" \
+	    $(call handoff_run,$(HANDOFF_CHECK_EXE),handoff_check_model.tcl,check_model_$(1))
+	@tail -n 1 $(HANDOFF_LOGS)/check_model_$(1).log
+
+endef

@@ -22,18 +22,26 @@ if {$ports ne $abstract_pins} {
 
 # CONSTRAINTS
 # Both modes are read into one session only to show that every object they
-# name exists in the netlist.
+# name exists in the netlist. The top level has no copy of the sign-off
+# helper, so the files must source nothing, and any warning fails.
 foreach sdc $::env(HANDOFF_SDCS) {
+  set file [open $sdc]
+  set text [read $file]
+  close $file
+  if {[regexp -line {^\s*source\s} $text]} {
+    error "$sdc sources another file"
+  }
+
   sta::redirect_string_begin
   set failed [catch {read_sdc $sdc} message]
-  set text [sta::redirect_string_end]
-  puts $text
+  set report [sta::redirect_string_end]
+  puts $report
   if {$failed} {
     error "$sdc: $message"
   }
-  if {[regexp -line {not found|matches nothing|no objects} $text]} {
-    error "$sdc names objects that the netlist lacks"
+  if {[regexp -nocase -line {^.*warning.*$} $report warning]} {
+    error "$sdc reads with a warning: $warning"
   }
 }
 
-puts "Netlist links with [llength [[ord::get_db_block] getInsts]] instances and matches the abstract's [llength $ports] pins"
+puts "Netlist links with [llength [[ord::get_db_block] getInsts]] instances, matches the abstract's [llength $ports] pins and reads [llength $::env(HANDOFF_SDCS)] SDC files cleanly"
