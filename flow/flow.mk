@@ -95,6 +95,9 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan.sha256
 	$(if $(OPENROAD_EXE),,$(error OPENROAD_EXE is not set; the tools include names the router))
 	$(FLOW_MAKE) do-1_synth do-floorplan
 
+# The power grid step writes the supply feed points beside the floorplan.
+$(FLOW_POWER_SOURCES): $(FLOW_RESULTS)/2_floorplan.odb ;
+
 $(FLOW_RESULTS)/2_floorplan.def: $(FLOW_RESULTS)/2_floorplan.odb
 	$(call FLOW_SCRIPT,export_def.tcl,2_export_def) EXPORT_STAGE=2_floorplan
 
