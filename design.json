@@ -27,7 +27,7 @@
   "clocks": [
     {"port": "clk_core", "period_ns": 12.0, "target_ns": 12.0},
     {"port": "clk_cam", "period_ns": 16.0, "target_ns": 16.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 40.0}
+    {"port": "scan_clk", "period_ns": 40.0, "target_ns": 40.0}
   ],
   "reset": {"port": "rst_core_n", "active": "low", "sync": false},
   "more_resets": [
@@ -51,7 +51,8 @@
       "+test=regs +seed=9 +verilator+rand+reset+2",
       "+test=idle +seed=10",
       "+test=boundary +seed=11",
-      "+test=acceptance +seed=12"
+      "+test=acceptance +seed=12",
+      "+test=testclock +seed=13"
     ]
   },
   "spec": "doc/plan.rst",

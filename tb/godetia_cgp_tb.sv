@@ -158,6 +158,7 @@ module godetia_cgp_tb;
   bit window_pulses = 1'b0;
   bit final_camera_reset = 1'b0;
   bit acceptance_sweep = 1'b0;
+  bit test_clock = 1'b0;                // test_mode high, scan_clk carries both clocks
 
   // RESULTS
 
@@ -417,6 +418,12 @@ module godetia_cgp_tb;
       end
     join_none
   endtask
+
+  // In the testclock run the root selects pass scan_clk to both clock trees, so
+  // scan_clk follows clk_core and all three run at the scan clock's 40 ns.
+  always @(clk_core)
+    if (test_clock)
+      scan_clk = clk_core;
 
   // Moves a delay off any rising clk_core edge, so that a reset edge and a clock edge never share a time step.
   function automatic real clear_of_core_edge(real delay_ns);
@@ -1633,6 +1640,14 @@ module godetia_cgp_tb;
       "acceptance": begin
         case_name = "workload";
         acceptance_sweep = 1'b1;
+      end
+      "testclock": begin
+        case_name = "crossing";
+        test_clock = 1'b1;
+        test_mode = 1'b1;
+        core_period_ns = 40.0;
+        cam_period_ns = 40.0;
+        cam_phase_ns = 0.0;
       end
       "idle": begin
         case_name = "stop";
