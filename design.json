@@ -49,7 +49,6 @@
       "+test=skew +seed=7",
       "+test=resets +seed=8 +verilator+rand+reset+2",
       "+test=regs +seed=9 +verilator+rand+reset+2",
-      "+test=idle +seed=10",
       "+test=boundary +seed=11",
       "+test=acceptance +seed=12",
       "+test=testclock +seed=13"

@@ -73,7 +73,7 @@ own-clock-table: $(OWN_WORK)/clock/$(OWN_SLOW_CORNER).tsv $(OWN_WORK)/clock/$(OW
 
 # IDLE-TO-FULL POWER RATIO
 # A first pass of each run finds its window, and a second pass of the same run writes the activity there.
-OWN_POWER_RUN_idle := +test=idle +seed=10
+OWN_POWER_RUN_idle := +test=stop +seed=6
 OWN_POWER_RUN_full := +test=workload +seed=1
 OWN_POWER := $(OWN_WORK)/power
 

@@ -1614,6 +1614,7 @@ module godetia_cgp_tb;
         case_name = "stop";
         idle_access_wanted = 1'b1;
         mid_line_restarts = 1'b1;
+        idle_window_wanted = 1'b1;
       end
       "skew": begin
         case_name = "skew";
