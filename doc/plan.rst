@@ -441,9 +441,10 @@ its enable beside it.
 Below each regional gate and each always-on tap runs the same
 distribution: clkbuf_16 drives at the tap, one level of clkinv_16 at the
 middles of up to 8 branches, clkinv_8 branches of up to 16 leaves within
-500 um, and the leaves. A leaf gate is copied for every 12 flops and drives
-them directly; other flops get one clkbuf_8 for each cluster of up to 20
-within 120 um. Every sink is thus four stages below its gate or tap. Delay
+500 um, and the leaves. A leaf gate is copied for every 8 flops, or for flops
+spread over more than 80 um, and drives them directly, which keeps the slew
+at the flops within 150 ps at tt; other flops get one clkbuf_8 for each
+cluster of up to 16 within 100 um. Every sink is thus four stages below its gate or tap. Delay
 cells pad each distribution up to the latest one of its clock, ahead of its
 drives, and then the early leaves, ahead of their leaf cell, so the padding
 of a gated region is gated with it.

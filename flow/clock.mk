@@ -14,9 +14,11 @@ export CLOCK_DRIVE_SINKS        = 8
 # of one cell's loads.
 export CLOCK_LEVELS             = branch sky130_fd_sc_hd__clkinv_8 16 500 mid sky130_fd_sc_hd__clkinv_16 8 1e6
 export CLOCK_CLUSTER_CELL       = sky130_fd_sc_hd__clkbuf_8
-export CLOCK_CLUSTER_SINKS      = 20
-export CLOCK_CLUSTER_SPAN       = 120
-export CLOCK_LEAF_GATE_SINKS    = 12
+export CLOCK_CLUSTER_SINKS      = 16
+export CLOCK_CLUSTER_SPAN       = 100
+export CLOCK_LEAF_GATE_SINKS    = 8
+export CLOCK_LEAF_GATE_SPAN     = 80
+export CLOCK_WHOLE_GATE_SINKS   = 32
 
 # The whole network is our own by now, so the tree builder only keeps it and
 # propagates the clocks.

@@ -1,24 +1,10 @@
 # LEAF GATE COPIES
 # Below a regional gate a leaf gate is the last stage of its tree and drives
-# its flops directly, so a gate with more flops than CLOCK_LEAF_GATE_SINKS is
-# copied, one copy for each cluster of its flops, standing at the cluster's
-# middle. Every copy takes the same clock, enable and scan enable as the
+# its flops directly, so a gate with more flops than CLOCK_LEAF_GATE_SINKS, or
+# flops spread wider than CLOCK_LEAF_GATE_SPAN, is copied, one copy for each
+# cluster of its flops, standing at the cluster's middle. The span keeps the
+# slew at the flops within sign-off's 150 ps at tt. Every copy takes the same clock, enable and scan enable as the
 # original.
-
-proc split_cluster {items limit} {
-  if {[llength $items] <= $limit} {
-    return [list $items]
-  }
-  set xs [lmap item $items {lindex $item 0}]
-  set ys [lmap item $items {lindex $item 1}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set axis [expr {$width >= $height ? 0 : 1}]
-  set sorted [lsort -integer -index $axis $items]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_cluster [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [split_cluster [lrange $sorted $half end] $limit]]
-}
 
 proc cluster_middle {items} {
   set x 0.0
@@ -47,8 +33,9 @@ foreach inst [$block getInsts] {
       lappend items [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
     }
   }
-  # A leaf gate of an always-on part is not copied, since every copy's clock
-  # pin would toggle with the cameras stopped. The clock trunk step builds a
+  # A leaf gate of an always-on part with more than CLOCK_WHOLE_GATE_SINKS
+  # flops is not copied, since every copy's clock pin would toggle with the
+  # cameras stopped. The clock trunk step builds a
   # distribution behind it instead, which stops with the gate.
   set feed_driver ""
   foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
@@ -56,12 +43,12 @@ foreach inst [$block getInsts] {
       set feed_driver [[$iterm getInst] getName]
     }
   }
-  if {![regexp {^u_gate_} $feed_driver] && [llength $items] > $leaf_limit} {
+  if {![regexp {^u_gate_} $feed_driver] && [llength $items] > $::env(CLOCK_WHOLE_GATE_SINKS)} {
     lappend always_on_gates $inst
     continue
   }
 
-  set clusters [split_cluster $items $leaf_limit]
+  set clusters [split_spread $items $leaf_limit [expr {$::env(CLOCK_LEAF_GATE_SPAN) * $dbu}]]
   set group [$inst getGroup]
   set index 0
 

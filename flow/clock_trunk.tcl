@@ -141,22 +141,6 @@ proc load_point {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
 }
 
-proc split_spread {items limit span} {
-  # span in database units
-  set xs [lmap item $items {lindex $item 0}]
-  set ys [lmap item $items {lindex $item 1}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $items] <= $limit && $width + $height <= $span} {
-    return [list $items]
-  }
-  set axis [expr {$width >= $height ? 0 : 1}]
-  set sorted [lsort -integer -index $axis $items]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_spread [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
-    [split_spread [lrange $sorted $half end] $limit $span]]
-}
-
 # One level of drivers: each cluster of loads gets a cell at its middle, and
 # the cells' input pins are returned as the loads of the level above.
 proc drive_level {name level master loads limit span} {

@@ -206,3 +206,21 @@ proc place_near {inst x y} {
   }
   place_on_row $inst $x $best PLACED
 }
+
+# Splits a list of {x y item} in two along its longer side until each part
+# holds at most limit items and spans at most span (width plus height, in
+# database units).
+proc split_spread {items limit span} {
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] <= $limit && $width + $height <= $span} {
+    return [list $items]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_spread [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [split_spread [lrange $sorted $half end] $limit $span]]
+}
