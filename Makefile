@@ -85,10 +85,11 @@ early: $(EARLY_INPUT)
 	$(SIGNOFF) --early $(EARLY_INPUT) --out build/signoff-early
 
 # The sign-off command and the project's own checks both run, so that one failure does not hide the other.
+# The own utilization check reads the floorplan's and the placement's DEF, which the flow writes only on request.
 # The whole run writes its figures to runs/signoff.csv; SIGNOFF_RECORD= leaves the record alone.
 SIGNOFF_RECORD ?= --record
 # Because the recipe calls make, 'make -n signoff' runs it too.
-signoff: $(SYNTH_NETLIST) layout-views signoff/$(TOP).power.toml $(FLOW_FINAL)
+signoff: $(SYNTH_NETLIST) layout-views signoff/$(TOP).power.toml $(FLOW_FINAL) $(FLOW_RESULTS)/2_floorplan.def $(PLACED_DEF)
 	$(SIGNOFF) --out build/signoff-all $(SIGNOFF_RECORD); status=$$?; $(MAKE) own || status=1; exit $$status
 
 ci: bench equiv early $(if $(FLOW_RESULTS),check-place check-floorplan)

@@ -86,11 +86,11 @@ estimates, while the ``clk_cam`` figures do not depend on the SRAM views.
 The worst slacks that the timing-view logs report include SRAM access paths
 and are estimates too.
 
-The SPEF and the timing views come from the router's extraction, which
-gives 3% (ff) to 7% (ss) more wire capacitance than the sign-off's own
-extraction of the same layout. The mean ``clk_core`` arrival at ss is
-5.31 ns on the hand-off SPEF against 5.13 ns in sign-off, so the views are
-slower than the block as it was signed off.
+The SPEF and the timing views come from the router's extraction with the
+kit's rules and, as in sign-off, the kit's resistance of each via cut. On the
+development layout, before the cut resistances were set, it gave 3% (ff) to
+7% (ss) more wire capacitance than the sign-off's own extraction; the two
+were not compared again on the release layout.
 
 Placement and supply
 --------------------
@@ -245,17 +245,18 @@ latency is the early and late arrival, derated, at the register nearest the
 mean. Timed with the netlist, the SPEF and the derates that the SDC lists as
 comments, the input budgets give the block's own slacks to within 1 ps. The
 output budgets come out tighter by the clock reconvergence credit that a
-virtual clock cannot take. On the development layout at ss that is 0.23 ns
-on ``rec_*`` in functional mode and at most 0.42 ns on the outputs in
-shift.
+virtual clock cannot take. On the development layout at ss that was
+0.23 ns on ``rec_*`` in functional mode and at most 0.42 ns on the outputs
+in shift; it was not measured again on the release layout.
 
 ``make handoff`` measures the arrivals below on the release layout and
 writes them into both SDC files, where each clock carries a table of all
-three corners. The figures given here are those of the development layout
-at ss. The port mean is taken over the registers that the budgeted ports
-reach, and it is the arrival the chip balances its clock against.
+three corners. The figures here are those of the release layout (run 017)
+at ss, on the hand-off SPEF. The port mean is taken over the registers that
+the budgeted ports reach, and it is the arrival the chip balances its clock
+against.
 
-.. list-table:: Arrivals after the clock pin at ss, measured by the build
+.. list-table:: Arrivals after the clock pin at ss, release layout
    :header-rows: 1
 
    * - clock
@@ -264,20 +265,20 @@ reach, and it is the arrival the chip balances its clock against.
      - port mean
      - port registers
    * - ``clk_core``
-     - 5.313 ns
-     - 5.047 / 5.579 ns
-     - 5.395 ns
-     - 73, 5.345 to 5.414 ns
+     - 4.593 ns
+     - 4.363 / 4.822 ns
+     - 4.591 ns
+     - 73, 4.537 to 4.655 ns
    * - ``clk_cam``
-     - 3.076 ns
-     - 2.922 / 3.230 ns
-     - 3.112 ns
-     - 40, 3.040 to 3.180 ns
+     - 2.659 ns
+     - 2.526 / 2.792 ns
+     - 2.689 ns
+     - 40, 2.591 to 2.753 ns
    * - ``scan_clk``, shift
-     - 6.616 ns
-     - 6.285 / 6.947 ns
-     - 6.616 ns
-     - 2021, 6.429 to 6.748 ns
+     - 5.620 ns
+     - 5.339 / 5.901 ns
+     - 5.632 ns
+     - 2019, 5.503 to 5.958 ns
 
 Resets
 ------

@@ -152,3 +152,21 @@ uncertainty; area is the standard-cell area without macros.
      - 0 (2049 tracks over the adjusted capacity)
      - 0
      - 0.784 (with taps)
+   * - 016 first release run
+     - 0fe1477
+     - GDS, whole sign-off stopped before DRC and LVS
+     - sign-off slack passed
+     - 0
+     - sign-off slack passed
+     - 0
+     - not run
+     - n/a
+   * - 017 release 1.0, whole sign-off and own checks
+     - 3d0cac4
+     - GDS, whole sign-off (SIGNOFF PASS, 29 checks), own checks, hand-off
+     - +0.60
+     - 0
+     - +0.42 ss, +0.10 ff; shift +0.10
+     - 0
+     - 0
+     - 0.740
