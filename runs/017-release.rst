@@ -82,3 +82,7 @@ then written from the release's own floorplan database and
 
 Not run: the release bars of the sign-off command (``--release``), which
 fail on any open item, and this run has three.
+
+CI (``.ci/run``, which calls ``make ci``) passed on a fresh clone of the
+release commit's successor 9d482d4 with an empty HOME, in 10.4 minutes; that
+clone had no lock folder beside it, so the lock step showed N/A.
