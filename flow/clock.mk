@@ -8,8 +8,16 @@ export CLOCK_TRUNK_INVERTER     = sky130_fd_sc_hd__clkinv_16
 export CLOCK_TRUNK_STAGE_LENGTH = 1250
 export CLOCK_TAP_INVERTER       = sky130_fd_sc_hd__clkinv_8
 export CLOCK_TAP_BUFFER         = sky130_fd_sc_hd__clkbuf_8
-export CLOCK_DRIVE_CELL         = sky130_fd_sc_hd__clkbuf_16
-export CLOCK_DRIVE_SINKS        = 8
+# The drives at a tap are buffers while the levels below them invert an
+# even number of times, and inverters otherwise. Each drive takes two loads,
+# so that its wire to them stays short; the gate ahead of them sees only the
+# buffers' small inputs. The whole gates of the always-on parts get buffer
+# drives of their own, and a gate with few clusters drives them itself.
+export CLOCK_DRIVE_CELL         = sky130_fd_sc_hd__clkinv_16
+export CLOCK_DRIVE_BUFFER       = sky130_fd_sc_hd__clkbuf_16
+export CLOCK_DRIVE_SINKS        = 2
+export CLOCK_WHOLE_GATE_DRIVE_SINKS = 8
+export CLOCK_GATE_DIRECT_LOADS  = 4
 # Each level: name, cell, most loads and widest span (um, width plus height)
 # of one cell's loads.
 export CLOCK_LEVELS             = branch sky130_fd_sc_hd__clkinv_8 16 500 mid sky130_fd_sc_hd__clkinv_16 8 1e6

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/conb_padding.tcl
 source $::env(FLOW_DIR)/geometry.tcl
+global always_on_gates
 source $::env(FLOW_DIR)/clock_leaf_gates.tcl
 set db [ord::get_db]
 set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
@@ -127,10 +128,12 @@ proc tap_net {segments name x y} {
 }
 
 # DISTRIBUTION BELOW A TAP
-# Drive inverters at the tap or gate, one level of branch inverters and the
-# leaves, so that every sink is three stages below its tap. Leaf gates drive their flops
-# directly; other sinks get a clock buffer for each cluster. A cluster is
-# split until it holds few enough sinks and spans little enough of the die.
+# Drive cells at the tap or gate, the inverter levels of CLOCK_LEVELS and the
+# leaves. Leaf gates drive their flops directly; other sinks get a clock
+# buffer for each cluster. A cluster is split until it holds few enough sinks
+# and spans little enough of the die. The drives are buffers where the levels
+# below them invert an even number of times and inverters otherwise, so that
+# every sink gets the true clock.
 proc load_point {iterm} {
   set inst [$iterm getInst]
   if {[[$inst getMaster] isBlock]} {
@@ -170,54 +173,105 @@ proc drive_level {name level master loads limit span} {
   return $inputs
 }
 
-proc distribute {name input_net iterms x y {levels ""}} {
+proc inverting {master} {
+  return [regexp {__clkinv_[0-9]+$} $master]
+}
+
+# Drive cells at (x, y) on the input net, each taking up to limit of the
+# loads, numbered on from first.
+proc drive_cells {name input_net master loads limit x y first} {
+  set index $first
+  foreach cluster [split_spread $loads $limit 1e12] {
+    set net [clock_cell $master "clk_drive_${name}_$index" $input_net $x $y FIRM]
+    foreach item $cluster {
+      [lindex $item 2] connect $net
+    }
+    incr index
+  }
+  return [expr {$index - $first}]
+}
+
+# levels "none" builds no inverter level. With direct, a distribution whose
+# clusters are few is driven by its input net alone: behind an always-on leaf
+# gate, which then drives its cluster buffers itself.
+proc distribute {name input_net iterms x y {levels ""} {direct 0}} {
+  global always_on_gates
   if {[llength $iterms] == 0} {
     utl::error FLW 954 "The clock distribution $name has no sinks."
   }
   set gates {}
-  set direct {}
+  set whole {}
+  set plain {}
   foreach iterm $iterms {
-    set master [[[$iterm getInst] getMaster] getName]
-    if {[regexp {__sdlclkp_[0-9]+$} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[lsearch -exact $always_on_gates $inst] >= 0} {
+      lappend whole [load_point $iterm]
+    } elseif {[regexp {__sdlclkp_[0-9]+$} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
       lappend gates [load_point $iterm]
     } else {
-      lappend direct [load_point $iterm]
+      lappend plain [load_point $iterm]
     }
     $iterm disconnect
   }
-  set loads [concat $gates [drive_level $name cluster $::env(CLOCK_CLUSTER_CELL) $direct \
-    $::env(CLOCK_CLUSTER_SINKS) $::env(CLOCK_CLUSTER_SPAN)]]
+  set loads $gates
+  if {[llength $plain] > 0} {
+    set loads [concat $loads [drive_level $name cluster $::env(CLOCK_CLUSTER_CELL) $plain \
+      $::env(CLOCK_CLUSTER_SINKS) $::env(CLOCK_CLUSTER_SPAN)]]
+  }
   set counts [list [expr {[llength $loads] - [llength $gates]}]]
-  # A small distribution whose leaves one branch could take needs neither
+
+  if {$direct && [llength $whole] == 0 && [llength $loads] <= $::env(CLOCK_GATE_DIRECT_LOADS)} {
+    foreach item $loads {
+      [lindex $item 2] connect $input_net
+    }
+    puts [format "Clock distribution %-12s %5d sinks, %3d clusters on the gate itself" $name \
+      [llength $iterms] [llength $loads]]
+    return
+  }
+
+  # A small distribution whose leaves one branch could take needs no
   # inverter level, and its drives take the leaves directly.
   if {$levels eq ""} {
     set levels $::env(CLOCK_LEVELS)
   }
-  if {$levels ne "none" && [llength [split_spread $loads [lindex $levels 2] \
+  if {$levels ne "none" && [llength $loads] > 0 && [llength [split_spread $loads [lindex $levels 2] \
       [expr {[lindex $levels 3] * [[ord::get_db_block] getDbUnitsPerMicron]}]]] == 1} {
     set levels none
   }
   if {$levels eq "none"} {
     set levels {}
   }
+  set inversions 0
   foreach {level master limit span} $levels {
     set loads [drive_level $name $level $master $loads $limit $span]
     lappend counts [llength $loads]
+    incr inversions [inverting $master]
   }
 
   # The drives all stand at the tap, so that their input net stays short and
-  # the padding can go ahead of them as one cell.
+  # the padding can go ahead of them as one cell. The leaves take the true
+  # clock: the drives invert where the levels invert an odd number of times.
+  set drive_master [expr {$inversions % 2 ? $::env(CLOCK_DRIVE_CELL) : $::env(CLOCK_DRIVE_BUFFER)}]
+  if {[inverting $drive_master] != $inversions % 2} {
+    utl::error FLW 957 "The drive cell $drive_master leaves the distribution $name inverted."
+  }
   set drives 0
-  foreach cluster [split_spread $loads $::env(CLOCK_DRIVE_SINKS) 1e12] {
-    set net [clock_cell $::env(CLOCK_DRIVE_CELL) "clk_drive_${name}_$drives" $input_net $x $y FIRM]
-    foreach item $cluster {
-      [lindex $item 2] connect $net
-    }
-    incr drives
+  if {[llength $loads] > 0} {
+    set drives [drive_cells $name $input_net $drive_master $loads $::env(CLOCK_DRIVE_SINKS) $x $y 0]
+  }
+  # An always-on leaf gate that is kept whole takes the clock from a buffer
+  # drive of its own at the tap, one stage below it, so that its flops stand
+  # no deeper than the others.
+  set whole_drives 0
+  if {[llength $whole] > 0} {
+    set whole_drives [drive_cells $name $input_net $::env(CLOCK_DRIVE_BUFFER) $whole \
+      $::env(CLOCK_WHOLE_GATE_DRIVE_SINKS) $x $y $drives]
   }
   lappend counts $drives
-  puts [format "Clock distribution %-12s %5d sinks, %3d leaf gates; clusters and levels up to the drives: %s" $name \
-    [llength $iterms] [llength $gates] [join $counts " "]]
+  puts [format "Clock distribution %-12s %5d sinks, %3d leaf gates, %2d kept whole; clusters and levels up to the drives: %s; %s drives, %d for whole gates" \
+    $name [llength $iterms] [llength $gates] [llength $whole] [join $counts " "] \
+    [regsub {^sky130_fd_sc_hd__} $drive_master ""] $whole_drives]
 }
 
 # The hook runs inside a procedure, and the procedures above share these.
@@ -263,12 +317,17 @@ set shared_segments [build_trunk_at shared $core_root 1 $positions [expr {$split
 set split_net [lindex $shared_segments end 0]
 set split_polarity [lindex $shared_segments end 3]
 
-# After the arm's first inverter the far tap needs the true clock again.
+# Each arm starts with an inverter at the split and spaces its inverters
+# evenly, so that no stage is a stub: the last segment runs to the far tap
+# and feeds its loads. The far tap needs the true clock again.
 foreach arm {west east} far {chan0 chan3} {
   set length [expr {abs($tap_x($far) - $split_x)}]
-  set count [trunk_stages $length $split_polarity]
-  set positions [list $split_x]
-  for {set index 1} {$index <= $count} {incr index} {
+  set count [expr {max(1, int(ceil($length / $stage_length)))}]
+  if {($split_polarity + $count) % 2 != 1} {
+    incr count
+  }
+  set positions {}
+  for {set index 0} {$index < $count} {incr index} {
     lappend positions [expr {$split_x + ($tap_x($far) - $split_x) * $index / double($count)}]
   }
   set arm_segments($arm) [lrange [build_trunk_at $arm $split_net $split_polarity $positions \
@@ -314,6 +373,20 @@ foreach iterm [$core_root getITerms] {
     set tap centre
     if {$group ne "NULL" && [regexp {^(channel|input)([0-3])$} [$group getName] -> kind channel]} {
       set tap chan$channel
+    } else {
+      # A sink of no channel that the placer put beyond the inner channel
+      # taps, such as a reset synchronizer near its pin, takes the nearest
+      # channel tap's always-on part.
+      lassign [centre_of $inst] sink_x
+      if {$sink_x < $tap_x(chan1) || $sink_x > $tap_x(chan2)} {
+        set nearest 1e12
+        foreach channel_tap {chan0 chan1 chan2 chan3} {
+          if {abs($sink_x - $tap_x($channel_tap)) < $nearest} {
+            set nearest [expr {abs($sink_x - $tap_x($channel_tap))}]
+            set tap $channel_tap
+          }
+        }
+      }
     }
   }
   lappend always_on($tap) $iterm
@@ -322,8 +395,8 @@ foreach iterm [$core_root getITerms] {
 foreach tap {chan0 chan1 chan2 chan3 centre} {
   distribute ${tap}_aon $tap_net($tap) $always_on($tap) [expr {$tap_x($tap) - 10}] $tap_y
 }
-# Behind each always-on leaf gate its drives take the cluster buffers
-# directly, since the gate itself stands two inverter levels down already.
+# Behind each always-on leaf gate kept whole, the gate drives its cluster
+# buffers itself where they are few, and clock buffers take them otherwise.
 set index 0
 foreach inst $always_on_gates {
   set gated_net [output_net $inst]
@@ -334,7 +407,7 @@ foreach inst $always_on_gates {
     }
   }
   lassign [centre_of $inst] gate_x gate_y
-  distribute leaf$index $gated_net $loads $gate_x $gate_y none
+  distribute leaf$index $gated_net $loads $gate_x $gate_y none 1
   incr index
 }
 foreach tap [array names gate] {
