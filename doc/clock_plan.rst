@@ -35,13 +35,15 @@ Structure
 - Each clock passes a root select of two NAND stages at its pin.
 - ``clk_core`` runs as a trunk of single clkinv_16 along the middle of the
   band on met3, shared for 2.71 mm to the middle of the strip and then split
-  into a west and an east arm of 2.23 mm.
+  into a west and an east arm of 2.23 mm, three evenly spaced inverters each.
 - Seven taps: channels 0 to 3 at the middles of their columns, and the
   matcher, the tracker and the always-on centre at the split. Each
   regional gate (sdlclkp, test enable on ``scan_en``) sits at its tap.
 - Below every gate and tap: clkbuf_16 drives, a clkinv_16 and a clkinv_8
   level, and the leaves (leaf gates of up to 8 flops, clusters of up to 16).
-  Delay cells below each gate pad the regions to one arrival.
+  The always-on leaf gates of more than 32 flops (the output unit's rows and
+  the register bank) are kept whole on drives of their own at the centre
+  tap. Delay cells below each gate pad the regions to one arrival.
 - ``clk_cam`` rises from its pin and splits into two arms with a tap above
   each input unit.
 

@@ -367,7 +367,10 @@ Six regional gates (``cgp_clock_gate`` around sky130_fd_sc_hd__sdlclkp, SCE on
 unit, the register block and ``cgp_phase`` sit on the always-on centre tap.
 The FIFO write-pointer synchronizers, read pointers, not-empty flags and
 line-start detectors sit on always-on leaves of their channel tap, and the
-reset and ``reg_req`` synchronizers on always-on leaves at the centre.
+``reg_req`` synchronizer on always-on leaves at the centre. The reset
+synchronizers sit on always-on leaves too, of the channel tap nearest to
+where the placer puts them: between the west pins and the centre, on
+channel 0's tap in run 018.
 
 ``cgp_phase`` drives each regional enable from one flop beside its gate:
 
@@ -431,23 +434,29 @@ stages (nand2_4, then nand2_8) that select ``clk_core`` or ``scan_clk``. The
 trunk is a chain of single clkinv_16 along the middle of the band on met3,
 at default width, at most 1250 um apart. It is shared for 2.71 mm to the
 middle of the strip and splits there into a west and an east arm of 2.23 mm
-each, which start with an inverter at the split, so the outer channels are
-equally deep and part only at the middle. Taps of either polarity hang on
-it: every tap but the arms' far ends has a cell of its own (a clkbuf_8, or a
-clkinv_8 on an inverted segment), so that no gate's clock pin sits on a long
-trunk net. Each regional gate sits at its tap with the flop that launches
-its enable beside it.
+each, which start with an inverter at the split and space their three
+inverters evenly, so the outer channels are equally deep and part only at
+the middle. Taps of either polarity hang on it: every tap but the arms' far
+ends has a cell of its own (a clkbuf_8, or a clkinv_8 on an inverted
+segment), so that no gate's clock pin sits on a long trunk net. Each
+regional gate sits at its tap with the flop that launches its enable beside
+it.
 
 Below each regional gate and each always-on tap runs the same
-distribution: clkbuf_16 drives at the tap, one level of clkinv_16 at the
-middles of up to 8 branches, clkinv_8 branches of up to 16 leaves within
-500 um, and the leaves. A leaf gate is copied for every 8 flops, or for flops
-spread over more than 80 um, and drives them directly, which keeps the slew
-at the flops within 150 ps at tt; other flops get one clkbuf_8 for each
-cluster of up to 16 within 100 um. Every sink is thus four stages below its gate or tap. Delay
-cells pad each distribution up to the latest one of its clock, ahead of its
-drives, and then the early leaves, ahead of their leaf cell, so the padding
-of a gated region is gated with it.
+distribution: clkbuf_16 drives at the tap (two loads each below a regional
+gate, eight in the always-on parts), one level of clkinv_16 at the middles
+of up to 8 branches, clkinv_8 branches of up to 16 leaves within 500 um, and
+the leaves. A leaf gate is copied for every 8 flops, or for flops spread over
+more than 80 um, and drives them directly, which keeps the slew at the flops
+within 150 ps at tt; other flops get one clkbuf_8 for each cluster of up to
+16 within 100 um. Every sink is thus four stages below its gate or tap. An
+always-on leaf gate of more than 32 flops is kept whole, so that only its
+own clock pin toggles while its flops rest; the whole gates of a tap hang on
+buffer drives of their own at the tap and are padded apart from the tap's
+other flops, and each drives its cluster buffers, directly or through
+clkbuf_16 drives of eight. Delay cells pad each distribution up to the
+latest one of its clock, ahead of its drives, and then the early leaves,
+ahead of their leaf cell, so the padding of a gated region is gated with it.
 
 Budget per segment at ss with 5% OCV, for the latest sink of the far
 channel, which the own clock table measures segment by segment:

@@ -12,11 +12,17 @@ export CLOCK_TAP_BUFFER         = sky130_fd_sc_hd__clkbuf_8
 # even number of times, and inverters otherwise. Each drive takes two loads,
 # so that its wire to them stays short; the gate ahead of them sees only the
 # buffers' small inputs. The whole gates of the always-on parts get buffer
-# drives of their own, and a gate with few clusters drives them itself.
+# drives of their own, four gates to a drive, and a gate with few clusters
+# drives them itself; behind a larger one each drive takes eight clusters.
 export CLOCK_DRIVE_CELL         = sky130_fd_sc_hd__clkinv_16
 export CLOCK_DRIVE_BUFFER       = sky130_fd_sc_hd__clkbuf_16
 export CLOCK_DRIVE_SINKS        = 2
-export CLOCK_WHOLE_GATE_DRIVE_SINKS = 8
+# The always-on parts and the camera clock run with the cameras stopped and
+# are padded up to the regions anyway: their drives take eight loads, for
+# fewer cells that toggle in idle.
+export CLOCK_ALWAYS_ON_DRIVE_SINKS = 8
+export CLOCK_WHOLE_GATE_DRIVE_SINKS = 4
+export CLOCK_LEAF_DRIVE_SINKS   = 8
 export CLOCK_GATE_DIRECT_LOADS  = 4
 # Each level: name, cell, most loads and widest span (um, width plus height)
 # of one cell's loads.

@@ -218,8 +218,8 @@ proc tree_middle_of {tops clock} {
   return [expr {([dict get $figures nominal_min] + [dict get $figures nominal_max]) / 2.0}]
 }
 
-set distributions(clk_core) {chan0 chan1 chan2 chan3 matcher tracker chan0_aon chan1_aon chan2_aon chan3_aon centre_aon}
-set distributions(clk_cam) {cam0 cam1 cam2 cam3 camcentre}
+set distributions(clk_core) [clock_distributions clk_core]
+set distributions(clk_cam) [clock_distributions clk_cam]
 
 if {$pad_parasitics ne ""} {
   estimate_parasitics $pad_parasitics

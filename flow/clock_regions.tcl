@@ -37,6 +37,23 @@ proc distribution_drives {name} {
   return $found
 }
 
+# The distributions of a clock that the trunk step built, each always-on tap
+# with its part of whole leaf gates where it has one.
+proc clock_distributions {clock} {
+  if {$clock eq "clk_cam"} {
+    return {cam0 cam1 cam2 cam3 camcentre}
+  }
+  set names {chan0 chan1 chan2 chan3 matcher tracker}
+  set block [ord::get_db_block]
+  foreach tap {chan0 chan1 chan2 chan3 centre} {
+    lappend names ${tap}_aon
+    if {[$block findInst clk_drive_${tap}_aon_whole_0] ne "NULL"} {
+      lappend names ${tap}_aon_whole
+    }
+  }
+  return $names
+}
+
 proc distribution_tops {name} {
   set tops {}
   foreach inst [distribution_drives $name] {

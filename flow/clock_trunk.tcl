@@ -193,8 +193,9 @@ proc drive_cells {name input_net master loads limit x y first} {
 
 # levels "none" builds no inverter level. With direct, a distribution whose
 # clusters are few is driven by its input net alone: behind an always-on leaf
-# gate, which then drives its cluster buffers itself.
-proc distribute {name input_net iterms x y {levels ""} {direct 0}} {
+# gate, which then drives its cluster buffers itself. drive_limit, where
+# given, is the most loads of one drive.
+proc distribute {name input_net iterms x y {levels ""} {direct 0} {drive_limit ""}} {
   global always_on_gates
   if {[llength $iterms] == 0} {
     utl::error FLW 954 "The clock distribution $name has no sinks."
@@ -235,7 +236,7 @@ proc distribute {name input_net iterms x y {levels ""} {direct 0}} {
   if {$levels eq ""} {
     set levels $::env(CLOCK_LEVELS)
   }
-  if {$levels ne "none" && [llength $loads] > 0 && [llength [split_spread $loads [lindex $levels 2] \
+  if {[llength $loads] == 0 || $levels ne "none" && [llength [split_spread $loads [lindex $levels 2] \
       [expr {[lindex $levels 3] * [[ord::get_db_block] getDbUnitsPerMicron]}]]] == 1} {
     set levels none
   }
@@ -256,9 +257,14 @@ proc distribute {name input_net iterms x y {levels ""} {direct 0}} {
   if {[inverting $drive_master] != $inversions % 2} {
     utl::error FLW 957 "The drive cell $drive_master leaves the distribution $name inverted."
   }
+  # Behind a whole gate the drives take more loads each, so that the gate
+  # itself sees few of them.
+  if {$drive_limit eq ""} {
+    set drive_limit [expr {$direct ? $::env(CLOCK_LEAF_DRIVE_SINKS) : $::env(CLOCK_DRIVE_SINKS)}]
+  }
   set drives 0
   if {[llength $loads] > 0} {
-    set drives [drive_cells $name $input_net $drive_master $loads $::env(CLOCK_DRIVE_SINKS) $x $y 0]
+    set drives [drive_cells $name $input_net $drive_master $loads $drive_limit $x $y 0]
   }
   # An always-on leaf gate that is kept whole takes the clock from a buffer
   # drive of its own at the tap, one stage below it, so that its flops stand
@@ -392,8 +398,24 @@ foreach iterm [$core_root getITerms] {
   lappend always_on($tap) $iterm
 }
 
+# The always-on leaf gates kept whole form a distribution of their own at
+# the tap, with its own padding, since their flops stand deeper than the
+# tap's other flops.
 foreach tap {chan0 chan1 chan2 chan3 centre} {
-  distribute ${tap}_aon $tap_net($tap) $always_on($tap) [expr {$tap_x($tap) - 10}] $tap_y
+  set whole_gates {}
+  set others {}
+  foreach iterm $always_on($tap) {
+    if {[lsearch -exact $always_on_gates [$iterm getInst]] >= 0} {
+      lappend whole_gates $iterm
+    } else {
+      lappend others $iterm
+    }
+  }
+  distribute ${tap}_aon $tap_net($tap) $others [expr {$tap_x($tap) - 10}] $tap_y "" 0 \
+    $::env(CLOCK_ALWAYS_ON_DRIVE_SINKS)
+  if {[llength $whole_gates] > 0} {
+    distribute ${tap}_aon_whole $tap_net($tap) $whole_gates [expr {$tap_x($tap) + 10}] $tap_y
+  }
 }
 # Behind each always-on leaf gate kept whole, the gate drives its cluster
 # buffers itself where they are few, and clock buffers take them otherwise.
@@ -460,9 +482,11 @@ foreach iterm [$cam_root getITerms] {
   lappend cam_loads($channel) $iterm
 }
 foreach channel {0 1 2 3} {
-  distribute cam$channel $cam_tap($channel) $cam_loads($channel) $cam_tap_x($channel) $cam_tap_y
+  distribute cam$channel $cam_tap($channel) $cam_loads($channel) $cam_tap_x($channel) $cam_tap_y "" 0 \
+    $::env(CLOCK_ALWAYS_ON_DRIVE_SINKS)
 }
-distribute camcentre $cam_root $cam_loads(centre) [expr {$cam_x + 10}] [expr {$cam_y + $row_height}]
+distribute camcentre $cam_root $cam_loads(centre) [expr {$cam_x + 10}] [expr {$cam_y + $row_height}] "" 0 \
+  $::env(CLOCK_ALWAYS_ON_DRIVE_SINKS)
 
 # REGIONS
 # The regions have served once the cells are placed. New clock cells belong

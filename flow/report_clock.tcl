@@ -37,6 +37,10 @@ foreach tap {chan0 chan1 chan2 chan3 matcher tracker centre} {
   if {$tap ni {matcher tracker}} {
     lappend names ${tap}_aon
     lappend kinds always-on
+    if {"${tap}_aon_whole" in [clock_distributions clk_core]} {
+      lappend names ${tap}_aon_whole
+      lappend kinds whole-gates
+    }
   }
   set skew -1e9
   set figure_list {}
@@ -55,14 +59,19 @@ foreach tap {chan0 chan1 chan2 chan3 matcher tracker centre} {
       [dict get $figures nominal_min] [dict get $figures nominal_max] [dict get $figures late_max] "" "" ""]
   }
 
-  # The gated and always-on parts of a channel part at the tap, so that pair
-  # gets the credit of the trunk up to the gate's clock pin.
-  if {[llength $figure_list] == 2} {
-    set pin [expr {$tap eq "centre" ? "[[lindex [distribution_drives centre_aon] 0] getName]/A" : "u_gate_${tap}.u_cell/CLK"}]
+  # The parts of a tap part at its tap, so each pair of them gets the credit
+  # of the trunk up to the point where they part: the regional gate's clock
+  # pin, or the centre's tap cell.
+  if {[llength $figure_list] >= 2} {
+    set pin [expr {$tap eq "centre" ? "clk_tap_centre/Y" : "u_gate_${tap}.u_cell/CLK"}]
     set credit [tap_credit $pin clk_core]
-    lassign $figure_list first second
-    set skew [expr {max($skew, [dict get $first late_max] - [dict get $second early_min] - $credit, \
-      [dict get $second late_max] - [dict get $first early_min] - $credit)}]
+    foreach first $figure_list {
+      foreach second $figure_list {
+        if {$first ne $second} {
+          set skew [expr {max($skew, [dict get $first late_max] - [dict get $second early_min] - $credit)}]
+        }
+      }
+    }
   }
   set setup ""
   set hold ""

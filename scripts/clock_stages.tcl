@@ -1,4 +1,4 @@
-# Usage: openroad -exit scripts/clock_stages.tcl, with STAGE_ODB, STAGE_LIBS, STAGE_SDC, STAGE_SPEF,
+# Usage: $OPENROAD_EXE -exit scripts/clock_stages.tcl, the router that the tools include names, since it reads the flow's databases; with STAGE_ODB, STAGE_LIBS, STAGE_SDC, STAGE_SPEF,
 # STAGE_CELLS (driver instances) and STAGE_OUTPUT set.
 
 # DESIGN
@@ -8,9 +8,7 @@ foreach liberty $::env(STAGE_LIBS) {
 read_db $::env(STAGE_ODB)
 read_sdc $::env(STAGE_SDC)
 if {$::env(STAGE_SPEF) ne ""} {
-  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(STAGE_SPEF)] 1]
   read_spef $::env(STAGE_SPEF)
-  sta::set_path_divider /
 } else {
   source $::env(STAGE_RC_SETTINGS)
   estimate_parasitics -placement
