@@ -50,7 +50,7 @@ Structure
 Regions
 -------
 
-Measured on the release layout (run 017, commit 3d0cac4) at ss with 5% OCV
+Measured on the release layout (run 019, commit 9a59e88) at ss with 5% OCV
 on the sign-off extraction, in ns. SRAM figures are estimates.
 
 .. list-table::
@@ -64,66 +64,65 @@ on the sign-off extraction, in ns. SRAM figures are estimates.
      - enable setup ss / hold ff
    * - channel 0
      - 1578 + 2 SRAM
-     - 5.020
-     - 0.283
-     - 0.712
-     - 7.951 / 1.042
+     - 4.578
+     - 0.184
+     - 0.538
+     - 8.454 / 0.884
    * - channel 1
      - 1544 + 2 SRAM
-     - 4.989
-     - 0.215
-     - 0.676
-     - 7.251 / 1.281
+     - 4.584
+     - 0.210
+     - 0.544
+     - 7.550 / 1.206
    * - channel 2
      - 1544 + 2 SRAM
-     - 4.961
-     - 0.205
-     - 0.692
-     - 7.742 / 1.142
+     - 4.564
+     - 0.233
+     - 0.544
+     - 8.010 / 1.047
    * - channel 3
      - 1578 + 2 SRAM
-     - 4.981
-     - 0.211
-     - 0.679
-     - 8.084 / 1.002
+     - 4.562
+     - 0.203
+     - 0.517
+     - 8.403 / 0.903
    * - matcher
      - 3493
-     - 4.962
-     - 0.199
-     - 0.664
-     - 7.188 / 1.288
+     - 4.550
+     - 0.202
+     - 0.527
+     - 7.582 / 1.197
    * - tracker
      - 2572 + 1 SRAM
-     - 4.951
-     - 0.177
-     - 0.652
-     - 7.218 / 1.278
+     - 4.541
+     - 0.173
+     - 0.508
+     - 7.672 / 1.157
    * - centre, always-on
      - 1667
-     - 5.115
-     - 0.299
-     - 0.712
-     -
+     - 4.563
+     - 0.194
+     - 0.523
+     - 
    * - ``clk_core``
      - 13976 + 9 SRAM
-     - 5.115 (limit 3.6)
-     - 0.374
-     - 0.712 (limit 0.6)
-     -
+     - 4.584 (limit 3.6)
+     - 0.252
+     - 0.544 (limit 0.6)
+     - 
    * - ``clk_cam``
      - 702
-     - 2.926 (limit 3.0)
-     - 0.189
-     - 0.407 (limit 0.5)
-     -
+     - 2.925 (limit 3.0)
+     - 0.184
+     - 0.403 (limit 0.5)
+     - 
 
-A region's skew is its worst pair with any other sink of the clock. Both
-``clk_core`` targets are missed. Channel 3's latest sink takes 0.50 ns to
-the select, 1.87 ns of trunk, 0.30 ns of regional gate, 1.03 ns of padding,
-1.03 ns of distribution and 0.25 ns of leaf. The padding follows the
-centre's always-on part, whose leaf-gated flops sit two stages deeper and
-spread by 0.30 ns. The run records give the budget per segment and the
-attempts.
+A region's skew is its worst pair with any other sink of the clock. Skew is
+met and ``clk_core`` insertion is not. Channel 3's latest sink takes
+0.50 ns to the select, 1.84 ns of trunk, 0.37 ns of regional gate, 0.67 ns
+of padding, 0.86 ns of distribution and 0.32 ns of leaf. The trunk's
+clkinv_16 stages cost 0.37 ns/mm late on the extracted met3, against 0.3 in
+the budget; the run records give the budget per segment and the attempts.
 
 Rules for the top level
 -----------------------

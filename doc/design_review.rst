@@ -26,8 +26,9 @@ First review
      - Trunk of strong inverter pairs, at most two buffer levels under a
        regional gate, leaf gates as the last level; new ss budget 3.36 ns
        derated.
-     - Own clock table per region at ss on the routed layout (run 010):
-       5.49 to 5.53 ns against 3.6 ns, still missed and listed as pending.
+     - Own clock table per region at ss on the routed layout (run 019):
+       4.54 to 4.58 ns against 3.6 ns, still missed and listed as pending
+       (5.49 to 5.53 ns in run 010).
    * - R2
      - A channel 0 flop against a matcher flop with only the root shared gave
        0.71 to 0.88 ns of skew with OCV, against 0.6 ns.
@@ -35,8 +36,9 @@ First review
      - Trunk shared to the centre before it splits; nominal arrivals balanced
        to 0.3 ns; every gate output listed for the tree builder; our own
        padding step per region.
-     - Own clock table with derates and shared-path credit (run 010):
-       0.579 ns against 0.6 ns, nominal spread 0.273 ns.
+     - Own clock table with derates and shared-path credit (run 019):
+       0.544 ns against 0.6 ns, nominal spread 0.252 ns (0.579 ns in
+       run 010, 0.712 ns in run 017).
    * - R3
      - With the cameras stopped and the channel regions closed, nothing woke
        a channel when its camera restarted, and the FIFO overflowed.

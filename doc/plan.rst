@@ -490,9 +490,14 @@ channel, which the own clock table measures segment by segment:
      - 2.95
 
 The trunk figure assumes 0.3 ns/mm. The routed layouts measure 0.35 to
-0.41 ns/mm for a clean trunk at ss (runs 013 to 015), and the distribution
-across a channel's 1.1 mm2 about 1.0 to 1.1 ns, so ``clk_core`` misses its
-insertion target; see the run records.
+0.41 ns/mm for a clean trunk at ss (runs 013 to 019), and a clkinv_16 stage
+cannot do much better on met3: its delay is almost all its drive into the
+wire, about 1.4 ns/pF, and the extracted wire carries 0.155 to 0.22 fF/um,
+which gives 0.27 to 0.36 ns/mm at any stage length from 900 to 1250 um
+(``scripts/trunk_model.py``, run 018). With the distribution across a
+channel's 1.1 mm2 at 1.2 to 1.4 ns, leaf included, and the padding that
+balances the regions, ``clk_core`` misses its insertion target; see the run
+records.
 
 Other budgets:
 

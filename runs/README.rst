@@ -170,3 +170,21 @@ uncertainty; area is the standard-cell area without macros.
      - 0
      - 0
      - 0.740
+   * - 018 distribution below the taps, trials A to I
+     - 067c660 and its working tree (9a59e88)
+     - clock tree (A to G), GDS (D, H, I), own clock table and power ratio
+     - +0.445 (I, flow extraction)
+     - 0
+     - +0.39 ss, +0.12 ff (I, flow extraction)
+     - not read
+     - 0 (I, router)
+     - not read
+   * - 019 release 1.1, whole sign-off and own checks
+     - 9a59e88
+     - GDS, whole sign-off (SIGNOFF PASS, 29 checks), own checks, hand-off
+     - +0.55
+     - 0
+     - +0.37 ss, +0.11 ff; shift +0.11
+     - 0
+     - 0
+     - 0.743

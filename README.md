@@ -18,38 +18,37 @@ sky130 SRAM macros, and a gated `clk_core` trunk at 83.33 MHz beside a
 
 ## Status
 
-Release 1.0 is the layout built by run 017 from commit `3d0cac4` in an empty
+Release 1.1 is the layout built by run 019 from commit `9a59e88` in an empty
 build folder with one `make signoff`; `make handoff` then wrote the hand-off
-views from the same database. The whole sign-off ends
+views from the same database. It replaces release 1.0 (run 017), whose
+`clk_core` skew missed its target. The whole sign-off ends
 `SIGNOFF PASS godetia_cgp: 29 passed` in both modes at all three corners
-(recorded in `runs/signoff.csv`). The project's own checks miss three
-targets of the specification: the `clk_core` insertion delay and skew and
-the idle power ratio. The block is therefore **not signed off** at every
-target; those items stand open in `signoff/pending` with their best
-figures. The utilization check passed on a second call, after its input DEF
-was written (run 017).
+(recorded in `runs/signoff.csv`). The project's own checks miss two targets
+of the specification: the `clk_core` insertion delay and the idle power
+ratio. The block is therefore **not signed off** at every target; those
+items stand open in `signoff/pending` with their best figures.
 
 | target | limit | measured | source | status |
 |---|---|---|---|---|
-| setup, functional, ss / tt / ff | >= 0 | +0.60 / +3.40 / +4.47 ns | sign-off, run 017 | met |
-| hold, functional, ss / tt / ff | >= 0 | +0.42 / +0.20 / +0.10 ns | sign-off, run 017 | met |
-| setup and hold, shift | >= 0 | setup +6.31 ns at ss, hold +0.10 ns at ff | sign-off, run 017 | met |
-| clock-pin slew at tt | <= 150 ps | 131.9 ps | sign-off, run 017 | met |
-| clk_core insertion, every sink | <= 3.6 ns | 5.115 ns | own clock table, run 017 | **missed** |
-| clk_core skew with OCV | <= 0.6 ns | 0.712 ns | own clock table, run 017 | **missed** |
-| clk_cam insertion | <= 3.0 ns | 2.926 ns | own clock table, run 017 | met |
-| clk_cam skew with OCV | <= 0.5 ns | 0.407 ns | own clock table, run 017 | met |
-| regional gate enables, propagated clocks | met | setup >= 7.19 ns at ss, hold >= 1.00 ns at ff | own clock table, run 017 | met |
-| idle standard-cell power, cameras stopped | <= 15% of full | 19.2% (5.99 of 31.20 mW at ss) | own power ratio, run 017 | **missed** |
-| static IR drop, worst rail | <= 2% | 0.67% (10.8 mV) | sign-off, run 017 | met |
-| line cycles, workload | <= 2,048 (budget 2,040) | 1379 | testbench, run 017 | met |
-| size | 51,000 cells planned, 76,500 allowed | 51178 logic cells | sign-off size, run 017 | met |
-| die area | <= 6,608,821 um2 | 6608821 um2 | sign-off goals, run 017 | met |
-| utilization, routed | 45% at the floorplan | 49.1% routed | sign-off, run 017 | met |
-| DRC, LVS, routing, antennas | clean | 0 DRC markers, LVS clean | sign-off, run 017 | met |
-| mutants, all / control | 85% / 70% | 86.7% / 90% | sign-off, run 017 | met |
-| four-state, scan shift, utilization | pass | no unknown control output; every chain shifts; 45.0% at the floorplan | own checks, run 017 | met |
-| coverage, lines / branches | 90% | 99.4% / 98.8% | sign-off, run 017 | met |
+| setup, functional, ss / tt / ff | >= 0 | +0.55 / +3.32 / +4.42 ns | sign-off, run 019 | met |
+| hold, functional, ss / tt / ff | >= 0 | +0.37 / +0.18 / +0.11 ns | sign-off, run 019 | met |
+| setup and hold, shift | >= 0 | setup +6.80 ns at ss, hold +0.11 ns at ff | sign-off, run 019 | met |
+| clock-pin slew at tt | <= 150 ps | 132.8 ps | sign-off, run 019 | met |
+| clk_core insertion, every sink | <= 3.6 ns | 4.584 ns | own clock table, run 019 | **missed** |
+| clk_core skew with OCV | <= 0.6 ns | 0.544 ns | own clock table, run 019 | met |
+| clk_cam insertion | <= 3.0 ns | 2.925 ns | own clock table, run 019 | met |
+| clk_cam skew with OCV | <= 0.5 ns | 0.403 ns | own clock table, run 019 | met |
+| regional gate enables, propagated clocks | met | setup >= 7.55 ns at ss, hold >= 0.88 ns at ff | own clock table, run 019 | met |
+| idle standard-cell power, cameras stopped | <= 15% of full | 19.4% (6.07 of 31.30 mW at ss) | own power ratio, run 019 | **missed** |
+| static IR drop, worst rail | <= 2% | 0.67% (10.8 mV) | sign-off, run 019 | met |
+| line cycles, workload | <= 2,048 (budget 2,040) | 1379 | testbench, run 019 | met |
+| size | 51,000 cells planned, 76,500 allowed | 51178 logic cells | sign-off size, run 019 | met |
+| die area | <= 6,608,821 um2 | 6608821 um2 | sign-off goals, run 019 | met |
+| utilization | outline sized for 45%, at most 10 points more after the floorplan | 47.6% at the floorplan with scan flops and taps, 49.1% routed | own utilization and sign-off, run 019 | met |
+| DRC, LVS, routing, antennas | clean | 0 DRC markers, LVS clean | sign-off, run 019 | met |
+| mutants, all / control | 85% / 70% | 86.7% / 90% | sign-off, run 019 | met |
+| four-state, scan shift | pass | no unknown control output; every chain shifts | own checks, run 019 | met |
+| coverage, lines / branches | 90% | 99.4% / 98.8% | sign-off, run 019 | met |
 
 Figures that touch the SRAMs rest on their typical-only timing views and are
 estimates. The block is one flat level, so flat timing across a hierarchy does
@@ -57,22 +56,22 @@ not apply. The run records in `runs/` give each figure's run, and
 `runs/README.rst` the table of runs.
 
 What is closed: the RTL, its testbench and reference model, the constraints
-of both modes, synthesis, floorplan, power grid, scan, our own clock network,
-routing, the GDS, the whole sign-off and the hand-off views. What is open:
+of both modes, synthesis, floorplan, power grid, scan, our own clock network
+with its skew, routing, the GDS, the whole sign-off and the hand-off views.
+What is open:
 
-- `clk_core` insertion delay, 5.115 ns against 3.6. The far channel's latest
-  sink takes 0.50 ns to select, 1.87 ns for 4.9 mm of trunk (0.38 ns/mm at
-  ss), 0.30 ns of regional gate, 1.28 ns to spread over its column and 1.03 ns
-  of padding up to the centre's always-on part. Four structures were tried
-  after the decomposition of run 011 (runs 012 to 015); the best reached
-  4.84 ns.
-- `clk_core` skew, 0.712 ns against 0.6. Run 015 met it at 0.586 ns; the
-  release's leaves, resized for the clock-pin slew after run 016, spread the
-  centre's always-on part by 0.30 ns.
-- Idle power, 19.2% of full load against 15%. The always-on distributions,
-  the registers that keep their clock with the cameras stopped and the trunk
-  hold it there; gating the trunk arms while their regions are closed would
-  change the architecture and was not started.
+- `clk_core` insertion delay, 4.584 ns against 3.6. The outer channels'
+  latest sinks take 0.50 ns to select, 1.79 to 1.84 ns for 4.93 mm of trunk
+  (0.37 ns/mm late at ss), 0.37 to 0.39 ns of regional gate, 1.2 to 1.4 ns
+  of distribution and leaf, and 0.47 to 0.67 ns of padding that balances the
+  regions. A single clkinv_16 stage cannot drive the extracted met3 much
+  faster (run 018); two inverters per stage were refused by the router.
+  Structures tried after the decomposition of run 011: runs 012 to 015 and
+  run 018, whose best layout reached 4.53 ns.
+- Idle power, 19.4% of full load against 15%. With the cameras stopped the
+  centre's always-on network, the camera clock network, which keeps running,
+  the input units and `cgp_phase` draw most of it; gating the trunk arms
+  would save 0.26 mW (about 18.4%) and was not made (run 018).
 
 ## Use
 
