@@ -88,20 +88,77 @@ distribution of run 018. The sign-off's check lines are in
      - 47.6% at the floorplan, 48.0% placed, 49.1% routed
      - met, on the first call
 
-The release 1.0 documents gave the floorplan's utilization as 45.0%, which
-is the outline's sizing target, not a measurement: the same check on run
-017's floorplan DEF gives 47.6% (+2.6 points), with the scan flops and the
-taps, as here.
+Utilization is measured two ways. The floorplan check, which CI runs,
+counts the cells before scan and the macros and gives 45.02% at the
+floorplan, as the outline was sized. The own utilization check counts the
+scan flops and the taps too and gives 47.6% at the floorplan, 48.0% placed
+and 49.1% routed; run 017's floorplan DEF gives the same 47.6%. Release
+1.0's documents gave only the first figure. (The message of commit b8756ec
+called the 45.0% a sizing target and not a measurement; that was wrong.)
 
 The per-region table is in the clock plan. Per region the latest sinks take
 4.541 to 4.584 ns, of which 0.47 to 1.11 ns is padding; the outer channels'
 latest sinks spend 1.79 to 1.84 ns in the trunk (run 018 gives the cause).
-Idle power by group: always-on distribution 2.25 mW, registers that keep
-their clock 1.68 mW, padding 0.65 mW, trunk 0.69 mW, leaf gates' clock pins
-0.27 mW, leakage 0.42 mW.
+Power by group at ss (own power ratio, sign-off extraction; internal plus
+switching plus leakage, in mW; the trunk's switching is that of its wire and
+the pins on it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - cells
+     - idle
+     - full load
+   * - root selects
+     - 8
+     - 0.05
+     - 0.05
+   * - trunk
+     - 23
+     - 0.69
+     - 0.69
+   * - padding
+     - 2,065
+     - 0.65
+     - 4.17
+   * - regional gates
+     - 6
+     - 0.01
+     - 0.03
+   * - always-on distribution
+     - 164
+     - 2.25
+     - 2.24
+   * - gated distribution
+     - 1,447
+     - 0.02
+     - 7.46
+   * - leaf gates
+     - 743
+     - 0.27
+     - 1.06
+   * - registers
+     - 14,678
+     - 1.68
+     - 13.24
+   * - other logic
+     - 499,335
+     - 0.44
+     - 2.38
+   * - standard cells
+     - 518,469
+     - 6.07
+     - 31.3
+
+Leakage is 0.42 mW of the idle figure.
 
 ``make handoff`` on the same database wrote the hand-off views and passed
 its read-back checks; the integration notes give its measured latencies.
 
 Not run: the release bars of the sign-off command (``--release``), which
 fail on any open item, and this run has two.
+
+CI (``.ci/run``, which calls ``make ci``) passed on a fresh clone of commit
+b8756ec with an empty HOME, in 8.9 minutes; that clone had no lock folder
+beside it, so the lock step showed N/A.
