@@ -65,6 +65,18 @@ the extractor. A full FIFO drops the incoming pixel, so the line arrives short
 and is dropped (see `Line acceptance`_). After a reset the write side stores
 nothing until it sees a pixel with ``line_start``.
 
+The write side runs on a clock gate of its own (see `Clock regions`_). The
+gate opens in the cycle in which a valid pixel arrives at the port, and it
+closes once the pixel register is empty and the read pointer, synchronized
+into ``clk_cam``, equals the write pointer. The FIFO is then empty, and the
+read pointer changes only on a pop, which an empty FIFO never gives, or on a
+reset, which clears the copy behind the gate as well. The synchronized read
+pointer held behind the closed gate therefore stays true, and the write side
+wakes with a correct fill count. The gate is also open while the write side's
+reset is held and in the first cycle after it. By then the read pointer is
+already 0, since either reset clears it within three ``clk_core`` cycles and
+the write side leaves reset two ``clk_cam`` edges after the 64 ns minimum.
+
 Edge extractor
 ~~~~~~~~~~~~~~
 
@@ -365,8 +377,10 @@ Clock regions
 Six regional gates (``cgp_clock_gate`` around sky130_fd_sc_hd__sdlclkp, SCE on
 ``scan_en``) serve the four channels, the matcher and the tracker. The output
 unit, the register block and ``cgp_phase`` sit on the always-on centre tap.
-The FIFO write-pointer synchronizers, read pointers, not-empty flags and
-line-start detectors sit on always-on leaves of their channel tap, and the
+The FIFO write-pointer synchronizers, not-empty flags and line-start
+detectors sit on always-on leaves of their channel tap, and the read pointers
+on a leaf gate there that opens on a pop, on the camera reset as synchronized
+into ``clk_core`` (``cam_clear``) and while the core reset is held. The
 ``reg_req`` synchronizer on always-on leaves at the centre. The reset
 synchronizers sit on always-on leaves too, of the channel tap nearest to
 where the placer puts them: between the west pins and the centre, on
@@ -383,6 +397,21 @@ channel 0's tap in run 018.
 A region is enabled one cycle before its first use and closed only when every
 valid output that it launches is empty. No port is driven from a region that
 can be closed.
+
+``clk_cam`` has one gate for each FIFO write side, at that channel's
+``clk_cam`` tap, with the storage rows' leaf gates below it. Its enable is the
+port's ``camK_valid``, a flop behind the gate that stays set while a pixel or
+a pointer update is still pending, and the write side's reset. The port's
+input delay of 7.2 ns leaves 8.8 ns to the gate's latch, which closes at the
+rising edge.
+
+Inside the always-on parts, registers that change only on an event sit on
+leaf gates of their own: the six cycle figures (the count of cycles that each
+extractor, the matcher and the tracker reports once at the end of its line,
+with its valid strobe), the merge candidate and the maximum of ``cgp_phase``,
+its line number and decided line number, and each channel's read pointer. The
+running counts themselves stay in their units. A gate in front of a reset flop is also open while its
+reset is held, so that the flop sees the reset in simulation too.
 
 Size
 ----
@@ -478,10 +507,10 @@ channel, which the own clock table measures segment by segment:
      - 0.20
    * - regional gate
      - 0.35
-     -
+     - 0.35
    * - distribution, drives to branches
      - 1.00
-     - 1.00
+     - 0.65
    * - leaf cell to the clock pin
      - 0.35
      - 0.35
@@ -519,8 +548,12 @@ Other budgets:
 
 ``clk_cam`` enters at the south centre, passes ``u_clk_cam_mux`` and rises to
 the south side of the band, where it splits into a west and an east arm with
-a tap above each input unit, whose FIFO rows' leaf gates hang on the same
-kind of distribution.
+a tap above each input unit. The write side's gate stands at its tap, and
+below it one clkinv_16 drive, clkinv_8 branches of up to 16 leaves within
+500 um and the leaves, so the gate takes the place of the level of clkinv_16
+that the regions have. The two ``clk_cam`` reset synchronizer flops are the
+only sinks ahead of the gates. They hang on a drive of their own at the root
+select and are padded up to the write sides like any always-on part.
 
 Power grid
 ----------

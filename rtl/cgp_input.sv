@@ -39,9 +39,38 @@ module cgp_input (
   logic                  start_reported_q;
   logic                  start_seen_q;
   logic                  start_next;
+  logic                  cam_enable;
+  logic                  cam_gclk;
+  logic                  awake_q;         // the write side still has work
+  logic                  read_enable;
+  logic                  read_gclk;
+
+  // CAMERA GATE
+  // The write side stops while its camera sends nothing. A valid pixel opens the
+  // gate in the cycle that it arrives, and the gate stays open until the
+  // synchronized read pointer equals the write pointer. The read side can then
+  // not move on, so the read pointer held behind the closed gate stays true.
+  // Both gates here are open while their reset is held, so that their flops
+  // see the reset in simulation too.
+  assign cam_enable = cam_valid | awake_q | ~rst_cam_wr_n;
+
+  cgp_clock_gate u_cam_gate (
+    .clk     (clk_cam),
+    .enable  (cam_enable),
+    .scan_en (scan_en),
+    .gclk    (cam_gclk)
+  );
+
+  always_ff @(posedge cam_gclk or negedge rst_cam_wr_n) begin
+    if (!rst_cam_wr_n) begin
+      awake_q <= 1'b1;
+    end else begin
+      awake_q <= cam_valid | in_valid_q | (rd_gray_cam != wr_gray_q);
+    end
+  end
 
   // INPUT REGISTER, CLK_CAM
-  always_ff @(posedge clk_cam or negedge rst_cam_wr_n) begin
+  always_ff @(posedge cam_gclk or negedge rst_cam_wr_n) begin
     if (!rst_cam_wr_n) begin
       in_valid_q      <= 1'b0;
       in_line_start_q <= 1'b0;
@@ -51,13 +80,13 @@ module cgp_input (
     end
   end
 
-  always_ff @(posedge clk_cam) begin
+  always_ff @(posedge cam_gclk) begin
     in_pixel_q <= cam_pixel;
   end
 
   // WRITE POINTER
   cgp_sync #(.WIDTH(5)) u_rd_sync (
-    .clk   (clk_cam),
+    .clk   (cam_gclk),
     .rst_n (rst_cam_wr_n),
     .d     (rd_gray_q),
     .q     (rd_gray_cam)
@@ -67,7 +96,7 @@ module cgp_input (
   assign write       = in_valid_q & (started_q | in_line_start_q) & ~full;
   assign wr_bin_next = wr_bin_q + 5'd1;
 
-  always_ff @(posedge clk_cam or negedge rst_cam_wr_n) begin
+  always_ff @(posedge cam_gclk or negedge rst_cam_wr_n) begin
     if (!rst_cam_wr_n) begin
       started_q <= 1'b0;
       wr_bin_q  <= '0;
@@ -93,7 +122,7 @@ module cgp_input (
     assign enable = write & (wr_bin_q[3:0] == 4'(row));
 
     cgp_clock_gate u_gate (
-      .clk     (clk_cam),
+      .clk     (cam_gclk),
       .enable  (enable),
       .scan_en (scan_en),
       .gclk    (gclk)
@@ -117,15 +146,23 @@ module cgp_input (
   );
 
   assign rd_bin_next = rd_bin_q + 5'd1;
+  assign read_enable = cam_clear | pop | ~rst_core_n;
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  cgp_clock_gate u_read_gate (
+    .clk     (clk_core),
+    .enable  (read_enable),
+    .scan_en (scan_en),
+    .gclk    (read_gclk)
+  );
+
+  always_ff @(posedge read_gclk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       rd_bin_q  <= '0;
       rd_gray_q <= '0;
     end else if (cam_clear) begin
       rd_bin_q  <= '0;
       rd_gray_q <= '0;
-    end else if (pop) begin
+    end else begin
       rd_bin_q  <= rd_bin_next;
       rd_gray_q <= rd_bin_next ^ (rd_bin_next >> 1);
     end

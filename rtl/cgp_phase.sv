@@ -3,6 +3,7 @@ module cgp_phase (
   input  logic        clk,               // always-on centre tap
   input  logic        rst_n,
   input  logic        cam_clear,
+  input  logic        scan_en,
 
   // CHANNEL EVENTS
   input  logic [3:0]  fifo_not_empty,
@@ -68,6 +69,15 @@ module cgp_phase (
   logic [15:0] candidate_q;
   logic        candidate_valid_q;
   logic [15:0] max_line_cycles_q;
+  logic [5:0]  figure_gclk;
+  logic        candidate_enable;
+  logic        candidate_gclk;
+  logic        maximum_enable;
+  logic        maximum_gclk;
+  logic        number_enable;
+  logic        number_gclk;
+  logic        decide_enable;
+  logic        decide_gclk;
 
   // EVENTS AGAINST THE OPEN GROUP
   // Done and cut pulses of a channel are matched to its oldest outstanding line: a line of a
@@ -127,7 +137,6 @@ module cgp_phase (
       joined_q     <= 4'b0000;
       done_q       <= 4'b0000;
       numbered_q   <= 1'b0;
-      line_number_q <= 16'd0;
     end else if (cam_clear) begin
       group_open_q <= 1'b0;
       joined_q     <= 4'b0000;
@@ -138,7 +147,6 @@ module cgp_phase (
         joined_q      <= start_seen;
         done_q        <= 4'b0000;
         numbered_q    <= 1'b1;
-        line_number_q <= numbered_q ? line_number_q + 16'd1 : 16'd0;
       end else if (accept | drop) begin
         group_open_q <= 1'b0;
         joined_q     <= 4'b0000;
@@ -153,6 +161,26 @@ module cgp_phase (
       end else if (window_open) begin
         window_q <= window_q - 8'd1;
       end
+    end
+  end
+
+  // Registers that change only on an event sit behind leaf gates of their own, since this
+  // controller runs with the cameras stopped. A gate in front of a reset flop is open while
+  // reset is held, so that the flop sees the reset in simulation too.
+  assign number_enable = opening | ~rst_n;
+
+  cgp_clock_gate u_number_gate (
+    .clk     (clk),
+    .enable  (number_enable),
+    .scan_en (scan_en),
+    .gclk    (number_gclk)
+  );
+
+  always_ff @(posedge number_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_number_q <= 16'd0;
+    end else begin
+      line_number_q <= numbered_q ? line_number_q + 16'd1 : 16'd0;
     end
   end
 
@@ -216,10 +244,19 @@ module cgp_phase (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign decide_enable = accept | ~rst_n;
+
+  cgp_clock_gate u_decide_gate (
+    .clk     (clk),
+    .enable  (decide_enable),
+    .scan_en (scan_en),
+    .gclk    (decide_gclk)
+  );
+
+  always_ff @(posedge decide_gclk or negedge rst_n) begin
     if (!rst_n) begin
       decide_line_q <= 16'd0;
-    end else if (accept) begin
+    end else begin
       decide_line_q <= line_number_q;
     end
   end
@@ -249,15 +286,46 @@ module cgp_phase (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 6; i++) begin
-      if (cycles_valid[i]) begin
-        figure_q[i] <= cycles[i];
-      end
-    end
+  for (genvar i = 0; i < 6; i++) begin : g_figure
+    cgp_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (cycles_valid[i]),
+      .scan_en (scan_en),
+      .gclk    (figure_gclk[i])
+    );
 
-    if (|figure_pending_q) begin
-      candidate_q <= candidate;
+    always_ff @(posedge figure_gclk[i]) begin
+      figure_q[i] <= cycles[i];
+    end
+  end
+
+  assign candidate_enable = |figure_pending_q;
+
+  cgp_clock_gate u_candidate_gate (
+    .clk     (clk),
+    .enable  (candidate_enable),
+    .scan_en (scan_en),
+    .gclk    (candidate_gclk)
+  );
+
+  always_ff @(posedge candidate_gclk) begin
+    candidate_q <= candidate;
+  end
+
+  assign maximum_enable = (candidate_valid_q & (candidate_q > max_line_cycles_q)) | ~rst_n;
+
+  cgp_clock_gate u_maximum_gate (
+    .clk     (clk),
+    .enable  (maximum_enable),
+    .scan_en (scan_en),
+    .gclk    (maximum_gclk)
+  );
+
+  always_ff @(posedge maximum_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      max_line_cycles_q <= 16'd0;
+    end else begin
+      max_line_cycles_q <= candidate_q;
     end
   end
 
@@ -265,13 +333,9 @@ module cgp_phase (
     if (!rst_n) begin
       figure_pending_q  <= 6'b000000;
       candidate_valid_q <= 1'b0;
-      max_line_cycles_q <= 16'd0;
     end else begin
       figure_pending_q  <= (figure_pending_q & ~figure_pick) | cycles_valid;
       candidate_valid_q <= |figure_pending_q;
-      if (candidate_valid_q && (candidate_q > max_line_cycles_q)) begin
-        max_line_cycles_q <= candidate_q;
-      end
     end
   end
 

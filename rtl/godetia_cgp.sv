@@ -466,6 +466,7 @@ module godetia_cgp #(
     .clk             (core_clk),
     .rst_n           (core_rst_n),
     .cam_clear       (cam_clear),
+    .scan_en         (scan_en),
     .fifo_not_empty  (fifo_not_empty),
     .start_seen      (start_seen),
     .line_done       (line_done),

@@ -15,6 +15,7 @@ module godetia_cgp_tb;
   localparam int LINE_CYCLES_LIMIT = 2048;
   localparam int LINE_CYCLES_BUDGET = 2040;
   localparam int STALL_CYCLES = 3000;
+  localparam int STOP_CYCLES = 3072;        // clk_cam cycles between two line starts that make a camera stop
   localparam int ACK_TIMEOUT_NS = 20000;
   localparam real RESET_MIN_NS = 64.0;
   localparam real CAMERA_OUTPUT_NS = 2.0;   // camera pins change this long after a rising clk_cam edge
@@ -149,6 +150,7 @@ module godetia_cgp_tb;
   bit idle_access_wanted = 1'b0;
   bit mid_line_restarts = 1'b0;
   bit idle_window_wanted = 1'b0;
+  bit staggered_restarts = 1'b0;
   bit register_tests_wanted = 1'b0;
   bit random_start = 1'b0;
   bit core_power_on = 1'b0;               // power-on reset of rst_core_n alone, at the minimum length
@@ -206,6 +208,7 @@ module godetia_cgp_tb;
   longint case_base = 0;
   int record_position [0:MAX_EXPECTED_WORDS-1];
   int restart_phase [0:MAX_LINES*4-1];
+  int restart_delay [0:MAX_LINES*4-1];      // clk_cam cycles added to a camera's start after a stop
   int epoch_count = 0;
   int epoch_first [0:MAX_EPOCHS-1];
   int epoch_end [0:MAX_EPOCHS-1];
@@ -247,7 +250,7 @@ module godetia_cgp_tb;
   endfunction
 
   function automatic longint camera_start(int line, int camera);
-    return case_cycle(line) + camera_delay(line, camera);
+    return case_cycle(line) + camera_delay(line, camera) + restart_delay[line*4 + camera];
   endfunction
 
   function automatic bit line_has_pixels(int line);
@@ -297,6 +300,47 @@ module godetia_cgp_tb;
           restart_phase[line*4 + camera] = 200 + next_random() % 800;
         if (camera_pixels(line, camera) != 0)
           last_count = camera_pixels(line, camera);
+      end
+    end
+  endtask
+
+  // A line from all four cameras whose start follows the previous line that any camera sent by STOP_CYCLES or
+  // more. Its group opens after the pause, so the warm-up starts again.
+  function automatic bit after_stop(int line);
+    int previous;
+    if (line == 0)
+      return 1'b0;
+    for (int camera = 0; camera < 4; camera++)
+      if (camera_pixels(line, camera) != 1024)
+        return 1'b0;
+    previous = line - 1;
+    while (previous > 0 && !line_has_pixels(previous))
+      previous--;
+    return line_has_pixels(previous) && line_start_cycle[line] - line_start_cycle[previous] >= STOP_CYCLES;
+  endfunction
+
+  // After a stop the cameras come back one after another in a random order, each 8 to 15 clk_cam cycles after
+  // the one before, so that every write side wakes in a cycle of its own. With the case's skew of at most 3
+  // cycles the last starts at most 48 cycles (64 core cycles) after the first, well inside LINE_WINDOW.
+  task automatic plan_wakes();
+    int order [4];
+    int swap;
+    int pick;
+    int delay;
+    for (int line = 0; line < line_count; line++) begin
+      if (!after_stop(line))
+        continue;
+      order = '{0, 1, 2, 3};
+      for (int i = 3; i > 0; i--) begin
+        pick = next_random() % (i + 1);
+        swap = order[i];
+        order[i] = order[pick];
+        order[pick] = swap;
+      end
+      delay = 0;
+      for (int i = 0; i < 4; i++) begin
+        restart_delay[line*4 + order[i]] = delay;
+        delay += 8 + next_random() % 8;
       end
     end
   endtask
@@ -361,6 +405,8 @@ module godetia_cgp_tb;
       if (reset_kind(line) == 1 || reset_kind(line) == 3)
         core_reset_events++;
     plan_restarts();
+    if (staggered_restarts)
+      plan_wakes();
 
     // Epochs and positions
     if (expected_count == 0 || expected_words[0] !== EPOCH_MARKER) begin
@@ -1418,6 +1464,72 @@ module godetia_cgp_tb;
     idle_access_done = 1'b1;
   endtask
 
+  // RESTARTS AFTER A STOP
+  // The group of the first line after a stop restarts the warm-up, so the first records that rest on its pixels
+  // are those of the group two later. The scoreboard compares them with the model as they come, and here they
+  // must all have come within a line period of that group's last pixel.
+
+  bit restarts_finished = 1'b0;
+
+  task automatic restart_checks();
+    int checked;
+    int group;
+    int first;
+    int last;
+    int later;
+    logic [31:0] accepted_before;
+    logic [31:0] accepted;
+    logic [31:0] number;
+    checked = 0;
+    for (int line = 0; line < line_count; line++) begin
+      if (!after_stop(line))
+        continue;
+      checked++;
+
+      // Counters while stopped
+      group = group_of(line);
+      wait (cam_cycle >= line_first(line) - 200);
+      register_read(REG_LINES_ACCEPTED, accepted_before);
+      $display("[%0.3f ns] line %0d after a stop: cameras 0 to 3 start %0d, %0d, %0d and %0d clk_cam cycles into the line",
+               $realtime, line, camera_start(line, 0) - case_cycle(line), camera_start(line, 1) - case_cycle(line),
+               camera_start(line, 2) - case_cycle(line), camera_start(line, 3) - case_cycle(line));
+
+      // Acceptance. A short line before the stop is only dropped at the next line_start, so LINES_DROPPED may
+      // also move here.
+      wait (cam_cycle >= line_end(line) + 64);
+      register_read(REG_LINE_NUMBER, number);
+      register_read(REG_LINES_ACCEPTED, accepted);
+      if (number != group || accepted != accepted_before + 1)
+        fail($sformatf("line %0d after a stop: LINE_NUMBER %0d, LINES_ACCEPTED %0d to %0d, expected %0d and one more accepted",
+                       line, number, accepted_before, accepted, group));
+
+      // First records from its pixels
+      first = epoch_first[epoch];
+      while (first < epoch_end[epoch] && record_line(expected_words[first]) < group + 2)
+        first++;
+      last = first;
+      while (last < epoch_end[epoch] && record_line(expected_words[last]) == group + 2)
+        last++;
+      later = line;
+      while (later < line_count && !(line_has_pixels(later) && group_of(later) == group + 2))
+        later++;
+      if (last == first || later == line_count) begin
+        fail($sformatf("case: no record of line number %0d, two groups after the stop at line %0d", group + 2, line));
+        continue;
+      end
+      wait (cam_cycle >= line_end(later) + 1536);
+      if (expected_next < last)
+        fail($sformatf("line %0d after a stop: %0d of the %0d records of line number %0d missing a line period after its last pixel",
+                       line, expected_next > first ? last - expected_next : last - first, last - first, group + 2));
+      else
+        $display("[%0.3f ns] line %0d after a stop was accepted, and the %0d records of line number %0d have arrived",
+                 $realtime, line, last - first, group + 2);
+    end
+    if (checked == 0)
+      fail("the case has no line from all cameras after a stop, so no restart was judged");
+    restarts_finished = 1'b1;
+  endtask
+
   task automatic drain();
     int quiet;
     int last_count;
@@ -1614,6 +1726,7 @@ module godetia_cgp_tb;
         case_name = "stop";
         idle_access_wanted = 1'b1;
         mid_line_restarts = 1'b1;
+        staggered_restarts = 1'b1;
         idle_window_wanted = 1'b1;
       end
       "skew": begin
@@ -1735,6 +1848,10 @@ module godetia_cgp_tb;
       fork
         idle_access();
       join_none
+    if (staggered_restarts)
+      fork
+        restart_checks();
+      join_none
     if (counter_sweeps)
       fork
         counter_sweep();
@@ -1756,6 +1873,7 @@ module godetia_cgp_tb;
     wait (resets_finished);
     wait (writes_finished);
     wait (sweeps_finished || !(counter_sweeps || threshold_pulses || window_pulses));
+    wait (restarts_finished || !staggered_restarts);
     drain();
 
     // Idle window
