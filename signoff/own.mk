@@ -140,6 +140,25 @@ $(OWN_WORK)/scan/shift.log: $(OWN_WORK)/scan/files.f $(OWN_WORK)/scan/chains.arg
 own-scan: $(OWN_WORK)/scan/shift.log
 	$(OWN_PYTHON) scripts/scan_chains.py judge --log $<
 
+# WRITE-SIDE GATES
+# The bench sees only the ports, where a write-side gate that never closes looks like one that works. A
+# monitor around the bench's stop run counts each gate's closed stretches and wakes on the RTL.
+OWN_WAKE_RUN := +test=stop +seed=6
+
+$(OWN_DIR)/wake/files.f: design.json $(RTL_FILES) $(OWN_BENCH_FILES) $(OWN_SRAM_MODELS) tb/wake/cgp_wake_tb.sv
+	@mkdir -p $(@D)
+	printf '%s\n' $(OWN_CELL_MODELS) $(OWN_SRAM_MODELS) $(RTL_FILES) $(OWN_BENCH_FILES) tb/wake/cgp_wake_tb.sv > $@
+
+$(OWN_DIR)/wake/stop.log: $(OWN_DIR)/wake/files.f tools/sim.mk
+	timeout $(OWN_SIM_TIMEOUT) $(call own_sim,$<,cgp_wake_tb,$(OWN_WAKE_RUN) $(OWN_PERIOD)) > $@ 2>&1; \
+	    echo "simulator exit $$?" >> $@
+
+own-wake: $(OWN_DIR)/wake/stop.log
+	@grep "write-side gate closed\|ERROR" $< | head -n 20
+	@if grep -q "^BENCH PASS" $< && grep -qx "simulator exit 0" $< && \
+	    [ "$$(grep -c '^FIGURE wake_count_ch[0-3] [1-9]' $<)" -eq 4 ]; then echo "WAKE PASS"; \
+	    else echo "WAKE FAIL, see $<"; exit 1; fi
+
 # UTILIZATION
 # The outline is compared with flow/outline.mk once it is frozen.
 OWN_GROWTH_MAX := 10
@@ -152,12 +171,12 @@ own-utilization: $(OWN_FLOORPLAN_DEF) $(sort $(OWN_PLACED_DEF) $(OWN_DEF)) scrip
 
 # ALL
 # Every check runs, and the target fails if any of them did.
-OWN_CHECKS := clock-table power fourstate scan utilization
+OWN_CHECKS := clock-table power fourstate scan wake utilization
 
 own:
 	@failed=""; for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-$$check || failed="$$failed $$check"; done; \
 	    if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; echo "OWN CHECKS PASS"
 
-.PHONY: own own-clock-table own-power own-fourstate own-scan own-utilization
+.PHONY: own own-clock-table own-power own-fourstate own-scan own-wake own-utilization
 .SECONDARY: $(foreach kind,idle full,$(addprefix $(OWN_POWER)/$(kind).,first.log window vcd))
