@@ -27,6 +27,13 @@ export CLOCK_GATE_DIRECT_LOADS  = 4
 # Each level: name, cell, most loads and widest span (um, width plus height)
 # of one cell's loads.
 export CLOCK_LEVELS             = branch sky130_fd_sc_hd__clkinv_8 16 500 mid sky130_fd_sc_hd__clkinv_16 8 1e6
+# Behind its gate a write side has a few dozen leaves close together, which
+# clkbuf_16 drives of twelve reach without an inverter level. With eight
+# drives of eight the gate itself took 0.6 ns, with four 0.47 ns. Its row
+# gates of nine flops are copied only where their flops spread.
+export CLOCK_CAM_LEVELS         = none
+export CLOCK_CAM_DRIVE_SINKS    = 12
+export CLOCK_CAM_LEAF_GATE_SINKS = 16
 export CLOCK_CLUSTER_CELL       = sky130_fd_sc_hd__clkbuf_8
 export CLOCK_CLUSTER_SINKS      = 16
 export CLOCK_CLUSTER_SPAN       = 100

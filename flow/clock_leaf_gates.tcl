@@ -22,7 +22,7 @@ set leaf_copies 0
 set leaf_gates_split 0
 set always_on_gates {}
 foreach inst [$block getInsts] {
-  if {![regexp {__sdlclkp_[0-9]+$} [[$inst getMaster] getName]] || [regexp {^u_gate_} [$inst getName]]} {
+  if {![regexp {__sdlclkp_[0-9]+$} [[$inst getMaster] getName]] || [regexp {^u_gate_|[./]u_cam_gate[./]} [$inst getName]]} {
     continue
   }
   set gated_net [[$inst findITerm GCLK] getNet]
@@ -48,7 +48,13 @@ foreach inst [$block getInsts] {
     continue
   }
 
-  set clusters [split_spread $items $leaf_limit [expr {$::env(CLOCK_LEAF_GATE_SPAN) * $dbu}]]
+  # A storage row behind a write-side gate keeps its gate whole: with its nine
+  # flops in two copies, the write side's drives saw twice the loads.
+  set limit $leaf_limit
+  if {[regexp {[./]u_cam_gate[./]} $feed_driver]} {
+    set limit $::env(CLOCK_CAM_LEAF_GATE_SINKS)
+  }
+  set clusters [split_spread $items $limit [expr {$::env(CLOCK_LEAF_GATE_SPAN) * $dbu}]]
   set group [$inst getGroup]
   set index 0
 

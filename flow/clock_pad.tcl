@@ -14,6 +14,9 @@ if {![info exists pad_parasitics]} {
 if {![info exists pad_levels]} {
   set pad_levels {region leaf}
 }
+if {![info exists pad_leaf_clocks]} {
+  set pad_leaf_clocks {clk_core clk_cam}
+}
 
 set block [ord::get_db_block]
 set tolerance $::env(CLOCK_PAD_TOLERANCE)
@@ -242,7 +245,7 @@ foreach clock {clk_core clk_cam} {
   # Within a distribution the leaves differ by their loads and wires. Each
   # net that drives sinks and lies early by more than the leaf tolerance is
   # padded towards the same target.
-  if {"leaf" ni $pad_levels} {
+  if {"leaf" ni $pad_levels || $clock ni $pad_leaf_clocks} {
     continue
   }
   set leaf_count 0

@@ -50,33 +50,9 @@ proc clock_cell {master name input_net x y status} {
 }
 
 # TRUNK
-# Single inverters spaced evenly from (x0, y) to (x1, y), the last one at the
-# far end. With first_at_start the first one stands at the near end, where a
-# branch starts. Each segment is returned as its net, span and polarity, so
-# that a tap can pick the segment that passes it.
-proc build_trunk {name from_net polarity x0 x1 y stages first_at_start} {
-  upvar #0 trunk_nets trunk_nets
-  set master $::env(CLOCK_TRUNK_INVERTER)
-  set segments {}
-  set net $from_net
-  set start $x0
-  for {set stage 1} {$stage <= $stages} {incr stage} {
-    set share [expr {$first_at_start ? ($stage - 1) / double(max(1, $stages - 1)) : $stage / double($stages)}]
-    set x [expr {$x0 + ($x1 - $x0) * $share}]
-    lappend segments [list $net $start $x $polarity]
-    set net [clock_cell $master "clk_trunk_${name}_$stage" $net $x $y FIRM]
-    lappend trunk_nets $net
-    set polarity [expr {!$polarity}]
-    set start $x
-  }
-  lappend segments [list $net $start [expr {$x1 + ($x1 > $x0 ? 1e6 : -1e6)}] $polarity]
-  puts [format "Clock trunk %-10s %7.1f um, %d inverters, %.0f um apart" $name [expr {abs($x1 - $x0)}] $stages \
-    [expr {abs($x1 - $x0) / max(1, $stages - $first_at_start)}]]
-  return $segments
-}
-
-# The same with the inverters at the given x positions, in order along the
-# run. The last segment ends at x_end.
+# Single inverters at the given x positions, in order along the run. Each
+# segment is returned as its net, span and polarity, so that a tap can pick
+# the segment that passes it. The last segment ends at x_end.
 proc build_trunk_at {name from_net polarity positions x_end y} {
   upvar #0 trunk_nets trunk_nets
   set segments {}
@@ -95,16 +71,6 @@ proc build_trunk_at {name from_net polarity positions x_end y} {
   puts [format "Clock trunk %-10s %d inverters from %.1f to %.1f um" $name $stage [lindex $positions 0] \
     [lindex $positions end]]
   return $segments
-}
-
-# The segment count along a run: at least its length over the stage length,
-# and even or odd as the polarity at its far end needs.
-proc trunk_stages {length parity} {
-  set stages [expr {max(1, int(ceil($length / $::env(CLOCK_TRUNK_STAGE_LENGTH))))}]
-  if {$stages % 2 != $parity} {
-    incr stages
-  }
-  return $stages
 }
 
 # A tap takes the segment that passes it, through a cell of its own: an
@@ -447,7 +413,9 @@ foreach tap [array names gate] {
 # CLOCK_CAM
 # The camera clock rises from its root select at the south centre to the
 # south side of the band and runs east and west, with a tap above each input
-# unit. Both arms start with an inverter at the corner.
+# unit. Each arm starts with an inverter at the corner and spaces an even
+# count of inverters evenly, so that its last segment runs to the outer tap
+# and feeds it with the true clock, as the arms of clk_core do.
 set cam_cell [find_one $block {^u_clk_cam_mux[./]u_cell$}]
 set cam_root [[$cam_cell findITerm Y] getNet]
 lassign [centre_of $cam_cell] cam_x cam_y
@@ -456,25 +424,48 @@ foreach channel {0 1 2 3} {
   lassign $input_box($channel) box_x0 box_y0 box_x1 box_y1
   set cam_tap_x($channel) [expr {($box_x0 + $box_x1) / 2}]
 }
-set west_stages [trunk_stages [expr {$cam_x - $cam_tap_x(0)}] 1]
-set east_stages [trunk_stages [expr {$cam_tap_x(3) - $cam_x}] 1]
-set west_segments [build_trunk cam_west $cam_root 1 $cam_x $cam_tap_x(0) $cam_trunk_y [expr {$west_stages + 1}] 1]
-set east_segments [build_trunk cam_east $cam_root 1 $cam_x $cam_tap_x(3) $cam_trunk_y [expr {$east_stages + 1}] 1]
-if {$west_stages % 2 != 1 || $east_stages % 2 != 1} {
-  utl::error FLW 953 "The camera arms need an odd count of inverters after the corner."
+foreach arm {west east} far {0 3} {
+  set far_x $cam_tap_x($far)
+  set count [expr {max(2, int(ceil(abs($far_x - $cam_x) / $stage_length)))}]
+  if {$count % 2 != 0} {
+    incr count
+  }
+  set positions {}
+  for {set index 0} {$index < $count} {incr index} {
+    lappend positions [expr {$cam_x + ($far_x - $cam_x) * $index / double($count)}]
+  }
+  set cam_segments($arm) [lrange [build_trunk_at cam_$arm $cam_root 1 $positions \
+    [expr {$far_x + ($far_x > $cam_x ? 1e6 : -1e6)}] $cam_trunk_y] 1 end]
 }
 set cam_tap_y [expr {$cam_trunk_y + $row_height}]
-set cam_tap(0) [tap_net [lrange $west_segments 1 end] cam0 $cam_tap_x(0) $cam_tap_y]
-set cam_tap(1) [tap_net [lrange $west_segments 1 end] cam1 $cam_tap_x(1) $cam_tap_y]
-set cam_tap(2) [tap_net [lrange $east_segments 1 end] cam2 $cam_tap_x(2) $cam_tap_y]
-set cam_tap(3) [tap_net [lrange $east_segments 1 end] cam3 $cam_tap_x(3) $cam_tap_y]
+set cam_tap(0) [tap_net $cam_segments(west) cam0 $cam_tap_x(0) $cam_tap_y]
+set cam_tap(1) [tap_net $cam_segments(west) cam1 $cam_tap_x(1) $cam_tap_y]
+set cam_tap(2) [tap_net $cam_segments(east) cam2 $cam_tap_x(2) $cam_tap_y]
+set cam_tap(3) [tap_net $cam_segments(east) cam3 $cam_tap_x(3) $cam_tap_y]
 
+# Each write side stops behind a gate of its own, which stands at its tap.
+# Nothing else of a channel may hang on the camera clock ahead of the gate.
+foreach channel {0 1 2 3} {
+  set cam_gate($channel) [find_one $block "^u_chan${channel}\[./\]u_input\[./\]u_cam_gate\[./\]u_cell\$"]
+  place_on_row $cam_gate($channel) [expr {$cam_tap_x($channel) + 5}] [expr {$cam_tap_y + $row_height}] FIRM
+}
 array set cam_loads {0 {} 1 {} 2 {} 3 {} centre {}}
 foreach iterm [$cam_root getITerms] {
   if {[$iterm isOutputSignal] || [lsearch -exact $clock_cells [$iterm getInst]] >= 0} {
     continue
   }
-  set group [[$iterm getInst] getGroup]
+  set inst [$iterm getInst]
+  set gated ""
+  foreach channel {0 1 2 3} {
+    if {$inst eq $cam_gate($channel)} {
+      set gated $channel
+    }
+  }
+  if {$gated ne ""} {
+    move_load $iterm $cam_tap($gated)
+    continue
+  }
+  set group [$inst getGroup]
   set channel centre
   if {$group ne "NULL"} {
     regexp {^(channel|input)([0-3])$} [$group getName] -> kind channel
@@ -482,8 +473,19 @@ foreach iterm [$cam_root getITerms] {
   lappend cam_loads($channel) $iterm
 }
 foreach channel {0 1 2 3} {
-  distribute cam$channel $cam_tap($channel) $cam_loads($channel) $cam_tap_x($channel) $cam_tap_y "" 0 \
-    $::env(CLOCK_ALWAYS_ON_DRIVE_SINKS)
+  if {[llength $cam_loads($channel)] > 0} {
+    utl::error FLW 958 "[llength $cam_loads($channel)] clock pins of channel $channel take clk_cam ahead of its gate."
+  }
+  set gated_net [output_net $cam_gate($channel)]
+  set loads {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  lassign [centre_of $cam_gate($channel)] gate_x gate_y
+  distribute cam$channel $gated_net $loads $gate_x $gate_y $::env(CLOCK_CAM_LEVELS) 0 \
+    $::env(CLOCK_CAM_DRIVE_SINKS)
 }
 distribute camcentre $cam_root $cam_loads(centre) [expr {$cam_x + 10}] [expr {$cam_y + $row_height}] "" 0 \
   $::env(CLOCK_ALWAYS_ON_DRIVE_SINKS)

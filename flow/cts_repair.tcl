@@ -1,3 +1,7 @@
+# The camera clock's leaves wait for the global routes. Padded against the
+# placement's estimates, the padded leaves ended 0.19 ns above the latest
+# unpadded one once routed, and 0.16 ns when padded against the routes.
+set pad_leaf_clocks {clk_core}
 source $::env(FLOW_DIR)/clock_pad.tcl
 
 # TIMING AGAINST THE BUILT TREE

@@ -23,7 +23,7 @@ SEGMENTS = [
     ("selection", re.compile(r"^u_clk_(core|cam)_mux\.")),
     ("trunk", re.compile(r"^clk_trunk_")),
     ("tap cell", re.compile(r"^clk_tap_")),
-    ("regional gate", REGION_GATE),
+    ("regional gate", re.compile(REGION_GATE.pattern + r"|^u_chan[0-3]\.u_input\.u_cam_gate\.u_cell/GCLK$")),
     ("padding", re.compile(r"^clk_pad_")),
     ("distribution", re.compile(r"^clk_(drive|mid|branch)_|^clkbuf_")),
     ("leaf", re.compile(r"^clk_cluster_|\.u_cell(_leaf[0-9]+)?(_drive)?/(GCLK|X)$")),
@@ -31,8 +31,8 @@ SEGMENTS = [
 SEGMENT_BUDGET = {
     "clk_core": {"selection": 0.45, "trunk": 1.45, "tap cell": 0.0, "regional gate": 0.35, "padding": 0.0,
                  "distribution": 1.0, "leaf": 0.35},
-    "clk_cam": {"selection": 0.45, "trunk": 0.95, "tap cell": 0.2, "regional gate": 0.0, "padding": 0.0,
-                "distribution": 1.0, "leaf": 0.35},
+    "clk_cam": {"selection": 0.45, "trunk": 0.95, "tap cell": 0.2, "regional gate": 0.35, "padding": 0.0,
+                "distribution": 0.65, "leaf": 0.35},
 }
 
 
