@@ -210,9 +210,22 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       utl::error FLW 922 "scan_out\[$chain\] is driven by $driver_master, not by a tie cell."
     }
   }
+  # The chain ends in a buffer of its own at the pin. Where the last flop
+  # also drives a port of its own, the placer's port buffering gives the
+  # flop's net one buffer, and scan_out stayed bare (run 021).
   set tie_net [$sink getNet]
   $sink disconnect
-  $sink connect $previous
+  set out_buffer [odb::dbInst_create $block $port_master "scan_out_${chain}_buffer"]
+  set out_net [odb::dbNet_create $block "scan_out_${chain}_buffered"]
+  [$out_buffer findITerm A] connect $previous
+  [$out_buffer findITerm X] connect $out_net
+  $sink connect $out_net
+  set pin_box [[lindex [$scan_out getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  $out_buffer setLocation [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [$port_master getWidth])}] \
+    [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [$port_master getHeight])}]
+  $out_buffer setPlacementStatus PLACED
+  set_dont_touch [get_cells [$out_buffer getName]]
   if {[llength [$tie_net getITerms]] == 1} {
     odb::dbNet_destroy $tie_net
   }
