@@ -420,6 +420,66 @@ set cam_cell [find_one $block {^u_clk_cam_mux[./]u_cell$}]
 set cam_root [[$cam_cell findITerm Y] getNet]
 lassign [centre_of $cam_cell] cam_x cam_y
 set cam_trunk_y [expr {$south_top + $keepout + $row_height}]
+
+# SCAN CLOCK TO THE CAMERA ROOT
+# scan_clk enters at the west edge, and the placer's repair had strung weak
+# buffers and inverters along its 2.9 mm to the camera root select. In
+# shift mode that put the camera registers 1.31 ns after the mean arrival of
+# the port registers, over the sign-off's 1.2 ns (run 022). The old string
+# goes, and an even count of trunk inverters runs below the trunk to the
+# middle of the strip and feeds the select's test input.
+set cam_test_pin [[find_one $block {^u_clk_cam_mux[./]u_test$}] findITerm A]
+set scan_net [[$block findBTerm scan_clk] getNet]
+set net [$cam_test_pin getNet]
+$cam_test_pin disconnect
+set removed 0
+while {$net ne "NULL" && [$net getName] ne [$scan_net getName] && [llength [$net getBTerms]] == 0} {
+  set driver ""
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      incr sinks
+    }
+  }
+  if {$sinks > 0 || $driver eq "" || \
+      ![regexp {__(clk)?(buf|inv)_[0-9]+$} [[[$driver getInst] getMaster] getName]]} {
+    break
+  }
+  set inst [$driver getInst]
+  set input [[$inst findITerm A] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  incr removed
+  set net $input
+}
+# The chain starts behind the port's own buffer, so that the port keeps a
+# single buffer as its load.
+set scan_feed $scan_net
+set port_loads {}
+foreach iterm [$scan_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend port_loads $iterm
+  }
+}
+if {[llength $port_loads] == 1} {
+  set scan_feed [output_net [[lindex $port_loads 0] getInst]]
+}
+set scan_y [expr {$trunk_y - 2 * $row_height}]
+set scan_x0 [expr {$root_x + 15}]
+set count [expr {max(2, int(ceil(($cam_x - $scan_x0) / $stage_length)))}]
+if {$count % 2 != 0} {
+  incr count
+}
+set positions {}
+for {set index 0} {$index < $count} {incr index} {
+  lappend positions [expr {$scan_x0 + ($cam_x - $scan_x0) * $index / double($count - 1)}]
+}
+set scan_segments [build_trunk_at scan $scan_feed 1 $positions $cam_x $scan_y]
+$cam_test_pin connect [lindex $scan_segments end 0]
+puts "Clock trunk scan: $removed repair cells removed"
+
 foreach channel {0 1 2 3} {
   lassign $input_box($channel) box_x0 box_y0 box_x1 box_y1
   set cam_tap_x($channel) [expr {($box_x0 + $box_x1) / 2}]
