@@ -21,7 +21,7 @@ of its own inside the outline.
    * - ``clk_cam``
      - south edge, centre
      - 62.5 MHz (16.0 ns)
-     - 702 flops
+     - 706 flops
      - the four FIFO write sides; asynchronous to ``clk_core``
    * - ``scan_clk``
      - west edge
@@ -43,14 +43,21 @@ Structure
   level, and the leaves (leaf gates of up to 8 flops, clusters of up to 16).
   The always-on leaf gates of more than 32 flops (the output unit's rows and
   the register bank) are kept whole on drives of their own at the centre
-  tap. Delay cells below each gate pad the regions to one arrival.
-- ``clk_cam`` rises from its pin and splits into two arms with a tap above
-  each input unit.
+  tap. Registers of the always-on parts that change only on an event (the
+  line-phase controller's figures and line numbers, each FIFO's read
+  pointer) sit on leaf gates too. Delay cells below each gate pad the
+  regions to one arrival.
+- ``clk_cam`` rises from its pin and splits into two arms of four evenly
+  spaced clkinv_16, whose last segments feed the outer taps, with a tap above
+  each input unit. Each FIFO write side has a gate at its tap (sdlclkp, open
+  on the port's valid, while the FIFO's write side has work, and in reset),
+  and clkbuf_16 drives of up to twelve leaves below it. Only the ``clk_cam``
+  reset synchronizer hangs ahead of the gates, padded up to them.
 
 Regions
 -------
 
-Measured on the release layout (run 019, commit 9a59e88) at ss with 5% OCV
+Measured on the release layout (run 023, commit b37d03c) at ss with 5% OCV
 on the sign-off extraction, in ns. SRAM figures are estimates.
 
 .. list-table::
@@ -64,65 +71,68 @@ on the sign-off extraction, in ns. SRAM figures are estimates.
      - enable setup ss / hold ff
    * - channel 0
      - 1578 + 2 SRAM
-     - 4.578
-     - 0.184
-     - 0.538
-     - 8.454 / 0.884
+     - 4.537
+     - 0.247
+     - 0.571
+     - 8.587 / 0.848
    * - channel 1
      - 1544 + 2 SRAM
-     - 4.584
-     - 0.210
-     - 0.544
-     - 7.550 / 1.206
+     - 4.492
+     - 0.229
+     - 0.549
+     - 8.301 / 0.945
    * - channel 2
      - 1544 + 2 SRAM
-     - 4.564
-     - 0.233
-     - 0.544
-     - 8.010 / 1.047
+     - 4.512
+     - 0.263
+     - 0.571
+     - 8.342 / 0.929
    * - channel 3
      - 1578 + 2 SRAM
-     - 4.562
-     - 0.203
-     - 0.517
-     - 8.403 / 0.903
+     - 4.503
+     - 0.220
+     - 0.538
+     - 8.281 / 0.987
    * - matcher
      - 3493
-     - 4.550
-     - 0.202
-     - 0.527
-     - 7.582 / 1.197
+     - 4.496
+     - 0.197
+     - 0.530
+     - 7.309 / 1.268
    * - tracker
      - 2572 + 1 SRAM
-     - 4.541
-     - 0.173
-     - 0.508
-     - 7.672 / 1.157
+     - 4.466
+     - 0.167
+     - 0.521
+     - 7.684 / 1.138
    * - centre, always-on
      - 1667
-     - 4.563
-     - 0.194
-     - 0.523
+     - 4.529
+     - 0.251
+     - 0.563
      - 
    * - ``clk_core``
      - 13976 + 9 SRAM
-     - 4.584 (limit 3.6)
-     - 0.252
-     - 0.544 (limit 0.6)
+     - 4.537 (limit 3.6)
+     - 0.287
+     - 0.571 (limit 0.6)
      - 
    * - ``clk_cam``
-     - 702
-     - 2.925 (limit 3.0)
-     - 0.184
-     - 0.403 (limit 0.5)
+     - 706
+     - 3.286 (limit 3.0)
+     - 0.220
+     - 0.469 (limit 0.5)
      - 
 
-A region's skew is its worst pair with any other sink of the clock. Skew is
-met and ``clk_core`` insertion is not. Channel 3's latest sink takes
-0.50 ns to the select, 1.84 ns of trunk, 0.37 ns of regional gate, 0.67 ns
-of padding, 0.86 ns of distribution and 0.32 ns of leaf. The trunk's
-clkinv_16 stages cost 0.37 ns/mm late on the extracted met3, against 0.3 in
-the budget; the run records give the budget per segment and the attempts.
+A region's skew is its worst pair with any other sink of the clock. Both
+skews are met and both insertion targets are not. Channel 0's latest sink
+takes 0.51 ns to the select, 1.90 ns of trunk, 0.44 ns of regional gate,
+0.48 ns of padding, 0.93 ns of distribution and 0.28 ns of leaf. The
+trunk's clkinv_16 stages cost 0.39 ns/mm late on the extracted met3,
+against 0.3 in the budget. The latest ``clk_cam`` sink, a storage row of
+channel 0, takes 0.48 ns in its write-side gate, which ``clk_cam`` did not
+have when it met its target; the run records give the budget per segment
+and the attempts.
 
 Rules for the top level
 -----------------------

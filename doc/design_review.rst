@@ -26,9 +26,9 @@ First review
      - Trunk of strong inverter pairs, at most two buffer levels under a
        regional gate, leaf gates as the last level; new ss budget 3.36 ns
        derated.
-     - Own clock table per region at ss on the routed layout (run 019):
-       4.54 to 4.58 ns against 3.6 ns, still missed and listed as pending
-       (5.49 to 5.53 ns in run 010).
+     - Own clock table per region at ss on the routed layout (run 023):
+       4.47 to 4.54 ns against 3.6 ns, still missed and listed as pending
+       (5.49 to 5.53 ns in run 010, 4.54 to 4.58 ns in run 019).
    * - R2
      - A channel 0 flop against a matcher flop with only the root shared gave
        0.71 to 0.88 ns of skew with OCV, against 0.6 ns.
@@ -36,9 +36,9 @@ First review
      - Trunk shared to the centre before it splits; nominal arrivals balanced
        to 0.3 ns; every gate output listed for the tree builder; our own
        padding step per region.
-     - Own clock table with derates and shared-path credit (run 019):
-       0.544 ns against 0.6 ns, nominal spread 0.252 ns (0.579 ns in
-       run 010, 0.712 ns in run 017).
+     - Own clock table with derates and shared-path credit (run 023):
+       0.571 ns against 0.6 ns, nominal spread 0.287 ns (0.579 ns in
+       run 010, 0.712 ns in run 017, 0.544 ns in run 019).
    * - R3
      - With the cameras stopped and the channel regions closed, nothing woke
        a channel when its camera restarted, and the FIFO overflowed.
@@ -169,3 +169,89 @@ Second review
      - The write pointer crosses with three stages.
      - Testbench run ``resets`` (camera reset in each cycle of a transfer
        between clocks); the sign-off crossings check with three stages.
+
+Review of the idle clock gates
+------------------------------
+
+The write-side gates of ``clk_cam`` and the leaf gates of the always-on
+event registers change the clock architecture, so the changed plan was
+reviewed again by reading, with the requirements and the plan alone, before
+the layout was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The gate adds a stage to ``clk_cam``. With the trunk at the 0.35 to
+       0.41 ns/mm that the routed layouts measure, the planned 2.95 ns
+       becomes 3.05 to 3.23 ns, against 3.0 ns.
+     - medium
+     - The camera arms end at their outer taps without a tap cell, and below
+       the gate clkbuf_16 drives of up to twelve leaves take them directly,
+       so the gate replaces two levels of the old distribution. Not enough:
+       the unpadded floor is 3.04 ns.
+     - Own clock table, ``clk_cam`` row and segments (run 023): 3.286 ns,
+       missed and listed as pending; trials in run 020.
+   * - G2
+     - The ``clk_cam`` skew budget, taken as that of ``clk_core``, gives
+       0.54 to 0.57 ns with OCV on the camera path, against 0.5 ns.
+     - medium
+     - Padding per write side and per leaf net, as for ``clk_core``.
+     - Own clock table, ``clk_cam`` skew with OCV (run 023): 0.469 ns.
+   * - G3
+     - All cameras stop in the middle of a line and restart with the tail of
+       another line. Each channel counts 1,024 pixels before its next
+       ``line_start`` and the group is accepted with the pixels of two lines.
+       The channel regions also stay open while the line is unfinished, so
+       idle power with cameras stopped mid-line is higher than the measured
+       figure.
+     - medium
+     - None in this change. The gates do not cause it, and a fix needs a
+       time limit on an unfinished line in the specification, the model and
+       ``cgp_phase``. It is listed as an open weakness. The idle power run
+       stops the cameras at the end of a line.
+     - Not covered.
+   * - G4
+     - The plan said that the gate stays open after reset for as long as the
+       synchronizers take to settle; the flop behind it holds it open for one
+       cycle only.
+     - low
+     - The plan now gives the reason that one cycle is enough: either reset
+       clears the read pointer within three ``clk_core`` cycles, before the
+       write side leaves reset.
+     - Testbench run ``resets``; own wake check (run 023).
+   * - G5
+     - "Opens on a camera reset" could be read as the raw ``rst_cam_n`` on a
+       ``clk_core`` latch, which would be an unsynchronized crossing.
+     - low
+     - The plan names ``cam_clear``, the camera reset synchronized into
+       ``clk_core``.
+     - Sign-off crossings check.
+   * - G6
+     - If the six cycle figures were running counts, gating them on their
+       strobe would freeze ``MAX_LINE_CYCLES``.
+     - low
+     - The plan states that they are the counts reported once at the end of a
+       line with their valid strobe, and the running counts stay ungated.
+     - Testbench runs ``workload`` and ``regs`` (``MAX_LINE_CYCLES``).
+   * - G7
+     - The plan did not say where the ``clk_cam`` reset synchronizer sits,
+       ahead of every gate.
+     - low
+     - It hangs on a drive of its own at the root select and is padded up to
+       the write sides.
+     - Own clock table, ``clk_cam`` skew.
+
+Cases that the review worked through and found to hold: the port valid into
+the gate's latch (about 9.6 ns of the 16 ns period left), the first pixel
+after idle, a restart in the cycle in which the gate closes, a stop with
+data in the FIFO, the full flag on wake, each reset alone and both together
+at 64 ns with the gate open or closed, a camera reset while the core side
+reads, scan shift and capture, and the event registers seen at the ports and
+registers.

@@ -526,7 +526,11 @@ which gives 0.27 to 0.36 ns/mm at any stage length from 900 to 1250 um
 (``scripts/trunk_model.py``, run 018). With the distribution across a
 channel's 1.1 mm2 at 1.2 to 1.4 ns, leaf included, and the padding that
 balances the regions, ``clk_core`` misses its insertion target; see the run
-records.
+records. ``clk_cam`` met its target without the write-side gates (2.93 ns in
+run 019). With them its latest unpadded sink takes 3.04 ns, because the gate
+(0.47 ns with four drives on it), a clkbuf_16 drive (0.40 ns) and a row gate
+(0.50 ns) each cost more than their budgets, and the padding that lifts the
+inner channels for the skew target adds 0.16 ns more (run 020).
 
 Other budgets:
 
@@ -547,11 +551,15 @@ Other budgets:
      - met with propagated clocks
 
 ``clk_cam`` enters at the south centre, passes ``u_clk_cam_mux`` and rises to
-the south side of the band, where it splits into a west and an east arm with
-a tap above each input unit. The write side's gate stands at its tap, and
-below it one clkinv_16 drive, clkinv_8 branches of up to 16 leaves within
-500 um and the leaves, so the gate takes the place of the level of clkinv_16
-that the regions have. The two ``clk_cam`` reset synchronizer flops are the
+the south side of the band, where it splits into a west and an east arm of
+four evenly spaced clkinv_16 with a tap above each input unit. The last
+segment of each arm feeds its outer tap. The write side's gate stands at its
+tap, and below it clkbuf_16 drives of up to twelve leaves take the row
+gates and clusters directly, so the gate takes the place of the two
+inverter levels that the regions have. In shift mode ``scan_clk`` reaches
+the camera root select from the west pins through four clkinv_16 of its
+own below the ``clk_core`` trunk, which keeps the camera registers within
+1.2 ns of the port registers' mean arrival. The two ``clk_cam`` reset synchronizer flops are the
 only sinks ahead of the gates. They hang on a drive of their own at the root
 select and are padded up to the write sides like any always-on part.
 

@@ -188,3 +188,39 @@ uncertainty; area is the standard-cell area without macros.
      - 0
      - 0
      - 0.743
+   * - 020 write-side gates and event-register gates, trials A to D
+     - df43c89 and e7a904f with their working tree
+     - GDS (A to D), own clock table and power ratio
+     - +0.88 (D, flow report)
+     - 0
+     - not read
+     - not read
+     - 0 (D, router)
+     - not read
+   * - 021 release attempt, port_buffers failed at scan_out[6]
+     - e7a904f
+     - GDS, whole sign-off (SIGNOFF FAIL, electrical), own checks
+     - +0.93
+     - 0
+     - +0.39 ss, +0.11 ff; shift +0.065
+     - 0
+     - 0
+     - 0.743
+   * - 022 second release attempt, shift port skew and a cam3_valid setup path failed
+     - 28c107e
+     - GDS, whole sign-off (SIGNOFF FAIL, slack and clocks)
+     - -0.65
+     - -0.87
+     - +0.42 ss, +0.12 ff
+     - 0
+     - 0
+     - 0.745
+   * - 023 release 1.2, whole sign-off and own checks
+     - b37d03c
+     - GDS, whole sign-off (SIGNOFF PASS, 29 checks), own checks, hand-off
+     - +0.93
+     - 0
+     - +0.41 ss, +0.10 ff; shift +0.10
+     - 0
+     - 0
+     - 0.745

@@ -2,16 +2,16 @@ name,figure,value
 godetia_cgp,bench_idle_end_ns,1.31848e+06
 godetia_cgp,bench_idle_start_ns,1.22018e+06
 godetia_cgp,bench_line_cycles,1379
-godetia_cgp,cell_area_um2,743330
+godetia_cgp,cell_area_um2,744843
 godetia_cgp,core_area_um2,6.09108e+06
 godetia_cgp,die_area_um2,6.60882e+06
-godetia_cgp,excepted_endpoints,1312
+godetia_cgp,excepted_endpoints,1320
 godetia_cgp,exceptions,16
-godetia_cgp,hold_slack_ns,0.111323
+godetia_cgp,hold_slack_ns,0.104181
 godetia_cgp,max_delays_ns,12
 godetia_cgp,period_ns,12
-godetia_cgp,power_mw,76.1272
-godetia_cgp,setup_slack_ns,0.545602
-godetia_cgp,synth_cells,51402
-godetia_cgp,timed_endpoints,64975
-godetia_cgp,wire_length_um,3.96592e+06
+godetia_cgp,power_mw,74.7239
+godetia_cgp,setup_slack_ns,0.926728
+godetia_cgp,synth_cells,51138
+godetia_cgp,timed_endpoints,65039
+godetia_cgp,wire_length_um,4.0941e+06

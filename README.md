@@ -9,46 +9,48 @@ it. A tracker follows up to 64 wires through crossings and overlaps and sends
 one 64-bit record per wire per line to the processor's DMA, one line from all
 four cameras every 2,048 core cycles.
 
-The block is one flat level, `godetia_cgp`, in sky130hd: 51,178 cells after
+The block is one flat level, `godetia_cgp`, in sky130hd: 51,138 cells after
 synthesis with 12 edges per camera line (the planned size is 51,000), nine
 sky130 SRAM macros, and a gated `clk_core` trunk at 83.33 MHz beside a
-62.5 MHz camera clock.
+62.5 MHz camera clock whose FIFO write sides stop while their cameras do.
 
 <img src="doc/layout.png" width="720" alt="Routed layout: two rows of SRAMs with the logic band between them">
 
 ## Status
 
-Release 1.1 is the layout built by run 019 from commit `9a59e88` in an empty
+Release 1.2 is the layout built by run 023 from commit `b37d03c` in an empty
 build folder with one `make signoff`; `make handoff` then wrote the hand-off
-views from the same database. It replaces release 1.0 (run 017), whose
-`clk_core` skew missed its target. The whole sign-off ends
+views from the same database. It adds a clock gate to each camera FIFO
+write side and leaf gates to the always-on event registers, which bring the
+idle power ratio from 19.4% to 13.0%. The whole sign-off ends
 `SIGNOFF PASS godetia_cgp: 29 passed` in both modes at all three corners
 (recorded in `runs/signoff.csv`). The project's own checks miss two targets
-of the specification: the `clk_core` insertion delay and the idle power
-ratio. The block is therefore **not signed off** at every target; those
-items stand open in `signoff/pending` with their best figures.
+of the specification: the insertion delay of `clk_core` and, since the
+write-side gates, that of `clk_cam`. The block is therefore **not signed
+off** at every target; those items stand open in `signoff/pending` with
+their best figures.
 
 | target | limit | measured | source | status |
 |---|---|---|---|---|
-| setup, functional, ss / tt / ff | >= 0 | +0.55 / +3.32 / +4.42 ns | sign-off, run 019 | met |
-| hold, functional, ss / tt / ff | >= 0 | +0.37 / +0.18 / +0.11 ns | sign-off, run 019 | met |
-| setup and hold, shift | >= 0 | setup +6.80 ns at ss, hold +0.11 ns at ff | sign-off, run 019 | met |
-| clock-pin slew at tt | <= 150 ps | 132.8 ps | sign-off, run 019 | met |
-| clk_core insertion, every sink | <= 3.6 ns | 4.584 ns | own clock table, run 019 | **missed** |
-| clk_core skew with OCV | <= 0.6 ns | 0.544 ns | own clock table, run 019 | met |
-| clk_cam insertion | <= 3.0 ns | 2.925 ns | own clock table, run 019 | met |
-| clk_cam skew with OCV | <= 0.5 ns | 0.403 ns | own clock table, run 019 | met |
-| regional gate enables, propagated clocks | met | setup >= 7.55 ns at ss, hold >= 0.88 ns at ff | own clock table, run 019 | met |
-| idle standard-cell power, cameras stopped | <= 15% of full | 19.4% (6.07 of 31.30 mW at ss) | own power ratio, run 019 | **missed** |
-| static IR drop, worst rail | <= 2% | 0.67% (10.8 mV) | sign-off, run 019 | met |
-| line cycles, workload | <= 2,048 (budget 2,040) | 1379 | testbench, run 019 | met |
-| size | 51,000 cells planned, 76,500 allowed | 51178 logic cells | sign-off size, run 019 | met |
-| die area | <= 6,608,821 um2 | 6608821 um2 | sign-off goals, run 019 | met |
-| utilization | 45% at the floorplan, at most 10 points more after it | 45.0% at the floorplan with the cells before scan; 47.6% with scan flops and taps, 49.1% routed | floorplan check (CI) and own utilization, run 019 | met |
-| DRC, LVS, routing, antennas | clean | 0 DRC markers, LVS clean | sign-off, run 019 | met |
-| mutants, all / control | 85% / 70% | 86.7% / 90% | sign-off, run 019 | met |
-| four-state, scan shift | pass | no unknown control output; every chain shifts | own checks, run 019 | met |
-| coverage, lines / branches | 90% | 99.4% / 98.8% | sign-off, run 019 | met |
+| setup, functional, ss / tt / ff | >= 0 | +0.93 / +3.62 / +4.59 ns | sign-off, run 023 | met |
+| hold, functional, ss / tt / ff | >= 0 | +0.41 / +0.21 / +0.10 ns | sign-off, run 023 | met |
+| setup and hold, shift | >= 0 | setup +5.67 ns at ss, hold +0.10 ns at ff | sign-off, run 023 | met |
+| clock-pin slew at tt | <= 150 ps | 130.5 ps | sign-off, run 023 | met |
+| clk_core insertion, every sink | <= 3.6 ns | 4.537 ns | own clock table, run 023 | **missed** |
+| clk_core skew with OCV | <= 0.6 ns | 0.571 ns | own clock table, run 023 | met |
+| clk_cam insertion | <= 3.0 ns | 3.286 ns | own clock table, run 023 | **missed** |
+| clk_cam skew with OCV | <= 0.5 ns | 0.469 ns | own clock table, run 023 | met |
+| regional gate enables, propagated clocks | met | setup >= 7.31 ns at ss, hold >= 0.85 ns at ff | own clock table, run 023 | met |
+| idle standard-cell power, cameras stopped | <= 15% of full | 13.0% (3.90 of 30.00 mW at ss) | own power ratio, run 023 | met |
+| static IR drop, worst rail | <= 2% | 0.66% (10.6 mV) | sign-off, run 023 | met |
+| line cycles, workload | <= 2,048 (budget 2,040) | 1379 | testbench, run 023 | met |
+| size | 51,000 cells planned, 76,500 allowed | 50,933 logic cells | sign-off size, run 023 | met |
+| die area | <= 6,608,821 um2 | 6608821 um2 | sign-off goals, run 023 | met |
+| utilization | 45% at the floorplan, at most 10 points more after it | 47.6% at the floorplan with scan flops and taps, 49.2% routed | own utilization, run 023 | met |
+| DRC, LVS, routing, antennas | clean | 0 DRC markers, LVS clean | sign-off, run 023 | met |
+| mutants, all / control | 85% / 70% | 86.7% / 90% | sign-off, run 023 | met |
+| four-state, scan shift, write-side gates | pass | no unknown control output; every chain shifts; every gate closes and wakes | own checks, run 023 | met |
+| coverage, lines / branches | 90% | 99.4% / 98.8% | sign-off, run 023 | met |
 
 Figures that touch the SRAMs rest on their typical-only timing views and are
 estimates. The block is one flat level, so flat timing across a hierarchy does
@@ -57,21 +59,27 @@ not apply. The run records in `runs/` give each figure's run, and
 
 What is closed: the RTL, its testbench and reference model, the constraints
 of both modes, synthesis, floorplan, power grid, scan, our own clock network
-with its skew, routing, the GDS, the whole sign-off and the hand-off views.
-What is open:
+with both skews, the idle power ratio, routing, the GDS, the whole sign-off
+and the hand-off views. What is open:
 
-- `clk_core` insertion delay, 4.584 ns against 3.6. The outer channels'
-  latest sinks take 0.50 ns to select, 1.79 to 1.84 ns for 4.93 mm of trunk
-  (0.37 ns/mm late at ss), 0.37 to 0.39 ns of regional gate, 1.2 to 1.4 ns
-  of distribution and leaf, and 0.47 to 0.67 ns of padding that balances the
-  regions. A single clkinv_16 stage cannot drive the extracted met3 much
-  faster (run 018); two inverters per stage were refused by the router.
-  Structures tried after the decomposition of run 011: runs 012 to 015 and
-  run 018, whose best layout reached 4.53 ns.
-- Idle power, 19.4% of full load against 15%. With the cameras stopped the
-  centre's always-on network, the camera clock network, which keeps running,
-  the input units and `cgp_phase` draw most of it; gating the trunk arms
-  would save 0.26 mW (about 18.4%) and was not made (run 018).
+- `clk_core` insertion delay, 4.537 ns against 3.6. The latest sinks, in
+  channel 0, take 0.51 ns to select, 1.90 ns for 4.9 mm of trunk (0.37 to
+  0.39 ns/mm late at ss), 0.44 ns of regional gate, 0.93 ns of distribution,
+  0.28 ns of leaf and 0.48 ns of padding that balances the regions. A single
+  clkinv_16 stage cannot drive the extracted met3 much faster (run 018); two
+  inverters per stage were refused by the router. Structures tried after the
+  decomposition of run 011: runs 012 to 015, 018 and 020; the best layout
+  reached 4.47 ns (run 020, trial C, on the flow's extraction).
+- `clk_cam` insertion delay, 3.286 ns against 3.0. It met the target
+  (2.925 ns, run 019) until each write side got its gate. The latest sink,
+  a storage row of channel 0, takes 0.48 ns in the gate, 0.36 ns in its
+  drive and 0.32 ns in its row gate; the unpadded floor of that structure
+  is 3.04 ns, and the padding that lifts the inner channels to the skew
+  target adds the rest (run 020).
+- A camera that stops in the middle of a line and resumes with the tail of
+  another line gives a line group with the pixels of two lines, and holds
+  the channel regions open while the line is unfinished (design review,
+  G3). Not fixed.
 
 ## Use
 
