@@ -166,3 +166,8 @@ its read-back checks; the integration notes give its measured latencies.
 
 Not run: the release bars of the sign-off command (``--release``), which
 fail on any open item, and this run has two.
+
+CI (``.ci/run``, which calls ``make ci``) passed on a fresh clone of commit
+d12b199 with an empty HOME, in 7.3 minutes: lock, design, bench, coverage
+and mutants, synthesis, the flow through placement, equivalence, the early
+sign-off, and the floorplan and scan check.
