@@ -346,3 +346,10 @@ testbench run that checks it.
    * - ``line_start`` before pixel 1,024 of the camera's previous line
      - The group of the cut line is dropped in all channels and counted.
      - stop
+   * - A camera that stops part-way through a line and resumes in another
+       line without ``line_start``
+     - The group of the stopped line is dropped in all channels and counted
+       in ``LINES_DROPPED`` 2,048 core cycles after it opened. The resumed
+       pixels count only towards the dropped line, and no record rests on
+       them.
+     - stop (case line 39)

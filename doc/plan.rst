@@ -256,6 +256,12 @@ Line acceptance
   after a pause the stores still hold the lines from before it.
 - A group that is not joined by all four channels when its window ends is
   dropped and closed, so a late ``line_start`` opens a group of its own.
+- A group that is still incomplete 2,048 core cycles (one line period) after
+  it opened is dropped and closed. A whole line takes about 1,365 core cycles,
+  so only a line that stopped part-way reaches the limit. Without it, a camera
+  that stops in the middle of a line and comes back in the middle of another,
+  without ``line_start``, would complete the stopped line with the other
+  line's tail.
 - Pixels beyond the 1,024th of a line are ignored.
 - A camera reset drops the partial line of every channel.
 

@@ -98,6 +98,7 @@ module cgp_phase (
   logic        opening;
   logic        send_now;
   logic        paused;
+  logic        overdue;
   logic [3:0]  stale_new;
   logic [3:0]  discard_new;
   logic [3:0]  discard_issue;
@@ -116,8 +117,12 @@ module cgp_phase (
   assign joined_all   = joined_q | joins;
   assign window_short = (window_q[7:1] == 7'd0) & ~(&joined_all);
 
+  // A group still incomplete one line period after it opened is dropped, so that a camera that stops in
+  // the middle of a line and resumes with the tail of another cannot complete it with that tail.
+  assign overdue = (since_open_q == 12'd2048);
+
   assign accept  = ~cam_clear & complete;
-  assign drop    = ~cam_clear & group_open_q & ~complete & (ends | (|cut_now) | window_short);
+  assign drop    = ~cam_clear & group_open_q & ~complete & (ends | (|cut_now) | window_short | overdue);
   assign opening = ~cam_clear & (|start_seen) & (~group_open_q | ends);
   assign send_now = accept & warm_q[1];
 
