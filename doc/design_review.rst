@@ -212,11 +212,18 @@ the layout was built.
        idle power with cameras stopped mid-line is higher than the measured
        figure.
      - medium
-     - None in this change. The gates do not cause it, and a fix needs a
-       time limit on an unfinished line in the specification, the model and
-       ``cgp_phase``. It is listed as an open weakness. The idle power run
-       stops the cameras at the end of a line.
-     - Not covered.
+     - A group that is still incomplete 2,048 core cycles (one line period)
+       after it opened is now dropped (specification, Line acceptance), so
+       a tail can no longer complete the stopped line. The second part does
+       not hold by the RTL: a channel region's enable follows its FIFO, its
+       pipeline and its link, which fall idle a few cycles after the pixels
+       stop, and not the unfinished line. That part was read from the RTL
+       and not measured.
+     - Testbench run ``stop``, case line 39: tails after lines of 600 and
+       300 pixels that would complete them, and ``LINES_DROPPED`` read across
+       the limit, which must move between 2,047 and 2,064 cycles after the
+       first ``line_start``. It failed on the earlier RTL, and with the limit
+       set to 1,984, 2,112 or 3,072.
    * - G4
      - The plan said that the gate stays open after reset for as long as the
        synchronizers take to settle; the flop behind it holds it open for one

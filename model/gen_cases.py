@@ -205,6 +205,12 @@ def stop(edges_per_line):
     case.add(catenary(68), counts=(1024, 300, 1024, 1024))
     for line in range(6):
         case.add(catenary(line + 69))
+
+    # Cameras 0 and 3 stop 600 and 300 pixels into a line, followed by one stopped line time.
+    case.add(catenary(75), counts=(600, 1024, 1024, 300))
+    case.add([], counts=stopped, delays=(0, 0, 0, 0))
+    for line in range(6):
+        case.add(catenary(line + 77))
     return case
 
 

@@ -151,6 +151,7 @@ module godetia_cgp_tb;
   bit mid_line_restarts = 1'b0;
   bit idle_window_wanted = 1'b0;
   bit staggered_restarts = 1'b0;
+  bit drop_limit_wanted = 1'b0;
   bit register_tests_wanted = 1'b0;
   bit random_start = 1'b0;
   bit core_power_on = 1'b0;               // power-on reset of rst_core_n alone, at the minimum length
@@ -288,7 +289,8 @@ module godetia_cgp_tb;
 
   // A camera that comes back after a stopped line may resume in the middle of its own line. It then sends the
   // tail of that line without line_start, which must be ignored as pixels beyond the 1,024th of its last line.
-  // Tails are sent only where that last line was whole, so that they cannot complete a short one.
+  // After a short line the tail starts at a pixel no later than that line's count, so that its pixels would
+  // make the short line whole if they were counted. The group of the short line must be dropped all the same.
   task automatic plan_restarts();
     int last_count;
     for (int camera = 0; camera < 4; camera++) begin
@@ -296,8 +298,15 @@ module godetia_cgp_tb;
       for (int line = 0; line < line_count; line++) begin
         restart_phase[line*4 + camera] = -1;
         if (mid_line_restarts && camera_pixels(line, camera) == 0 && line + 1 < line_count &&
-            camera_pixels(line + 1, camera) != 0 && last_count == 1024)
-          restart_phase[line*4 + camera] = 200 + next_random() % 800;
+            camera_pixels(line + 1, camera) != 0) begin
+          if (last_count == 1024)
+            restart_phase[line*4 + camera] = 200 + next_random() % 800;
+          else begin
+            restart_phase[line*4 + camera] = last_count / 2 + next_random() % (last_count - last_count / 2 + 1);
+            $display("camera %0d resumes after a line of %0d pixels with pixels %0d to 1023 of line %0d, without line_start",
+                     camera, last_count, restart_phase[line*4 + camera], line + 1);
+          end
+        end
         if (camera_pixels(line, camera) != 0)
           last_count = camera_pixels(line, camera);
       end
@@ -1479,6 +1488,8 @@ module godetia_cgp_tb;
     int later;
     logic [31:0] accepted_before;
     logic [31:0] accepted;
+    logic [31:0] dropped_before;
+    logic [31:0] dropped;
     logic [31:0] number;
     checked = 0;
     for (int line = 0; line < line_count; line++) begin
@@ -1490,18 +1501,23 @@ module godetia_cgp_tb;
       group = group_of(line);
       wait (cam_cycle >= line_first(line) - 200);
       register_read(REG_LINES_ACCEPTED, accepted_before);
+      register_read(REG_LINES_DROPPED, dropped_before);
       $display("[%0.3f ns] line %0d after a stop: cameras 0 to 3 start %0d, %0d, %0d and %0d clk_cam cycles into the line",
                $realtime, line, camera_start(line, 0) - case_cycle(line), camera_start(line, 1) - case_cycle(line),
                camera_start(line, 2) - case_cycle(line), camera_start(line, 3) - case_cycle(line));
 
-      // Acceptance. A short line before the stop is only dropped at the next line_start, so LINES_DROPPED may
-      // also move here.
+      // Acceptance. A short line before the stop was dropped one line period after its group opened, long
+      // before this line, so LINES_DROPPED must not move here.
       wait (cam_cycle >= line_end(line) + 64);
       register_read(REG_LINE_NUMBER, number);
       register_read(REG_LINES_ACCEPTED, accepted);
+      register_read(REG_LINES_DROPPED, dropped);
       if (number != group || accepted != accepted_before + 1)
         fail($sformatf("line %0d after a stop: LINE_NUMBER %0d, LINES_ACCEPTED %0d to %0d, expected %0d and one more accepted",
                        line, number, accepted_before, accepted, group));
+      if (dropped != dropped_before)
+        fail($sformatf("line %0d after a stop: LINES_DROPPED %0d to %0d, expected no drop after the stop",
+                       line, dropped_before, dropped));
 
       // First records from its pixels
       first = epoch_first[epoch];
@@ -1528,6 +1544,103 @@ module godetia_cgp_tb;
     if (checked == 0)
       fail("the case has no line from all cameras after a stop, so no restart was judged");
     restarts_finished = 1'b1;
+  endtask
+
+  // DROP AT THE LINE LIMIT
+  // A group still incomplete 2,048 core cycles after it opened is dropped. Where a camera stops part-way through
+  // a line and no camera starts another before the limit has passed, LINES_DROPPED is read back to back across
+  // the limit with the register host held throughout. The last read of the old count and the first read of the
+  // new one must both fall inside a window around the limit, counted from the first line_start on the pins.
+  //
+  // The line_start reaches its FIFO head 4.5 to 5.5 core cycles after the pins, because the input register and
+  // the row write take two clk_cam edges (30 ns, as the pins change 2 ns after an edge) and the write pointer
+  // crosses three synchronizer stages. The line-start detector, the group register, the drop pulse and the
+  // counter add up to four cycles, so the count moves 4.5 to 9.5 cycles after the limit. A read returns the count
+  // from before the edge that raises reg_ack, and reg_ack rises and falls three cycles after reg_req (two
+  // synchronizer stages and the acknowledge register). The host's own delays are at most 9.1 ns on each side,
+  // under one cycle, so the reads are exactly six cycles apart. The last read of the old count then comes at
+  // most 0.5 cycles before the limit, and the first read of the new count at most 15.5 cycles after it.
+  localparam int DROP_READ_CYCLES = 6;
+  localparam int DROP_EARLY_CYCLES = 1;
+  localparam int DROP_LATE_CYCLES = 16;
+
+  bit drop_checks_finished = 1'b0;
+  real ack_rise_ns = 0.0;
+
+  always @(posedge reg_ack)
+    ack_rise_ns = $realtime;
+
+  task automatic drop_limit_checks();
+    int checked;
+    int next;
+    bit stops;
+    real start_ns;
+    real limit_ns;
+    real old_ns;
+    real new_ns;
+    real old_cycles;
+    real new_cycles;
+    logic [31:0] number;
+    logic [31:0] dropped_before;
+    logic [31:0] dropped;
+    checked = 0;
+    for (int line = 0; line < line_count; line++) begin
+      stops = 1'b0;
+      for (int camera = 0; camera < 4; camera++)
+        if (camera_pixels(line, camera) > 0 && camera_pixels(line, camera) < 1024)
+          stops = 1'b1;
+      next = line + 1;
+      while (next < line_count && !line_has_pixels(next))
+        next++;
+      if (!stops || reset_kind(line) != 0 ||
+          (next < line_count && (line_first(next) - line_first(line)) * cam_period_ns <
+           (LINE_CORE_CYCLES + DROP_LATE_CYCLES + DROP_READ_CYCLES) * core_period_ns))
+        continue;
+      checked++;
+
+      // Opening. The first line_start is driven on the edge that takes cam_cycle past line_first.
+      wait (cam_cycle > line_first(line));
+      start_ns = $realtime + CAMERA_OUTPUT_NS;
+      limit_ns = start_ns + LINE_CORE_CYCLES * core_period_ns;
+      wait (cam_cycle > line_first(line) + 100);
+      register_read(REG_LINE_NUMBER, number);
+      register_read(REG_LINES_DROPPED, dropped_before);
+      if (number != group_of(line))
+        fail($sformatf("line %0d stops part-way: LINE_NUMBER %0d after the opening, expected %0d",
+                       line, number, group_of(line)));
+
+      // Reads across the limit
+      if ($realtime < limit_ns - (DROP_EARLY_CYCLES + 4 * DROP_READ_CYCLES) * core_period_ns)
+        #(limit_ns - (DROP_EARLY_CYCLES + 4 * DROP_READ_CYCLES) * core_period_ns - $realtime);
+      host_acquire();
+      old_ns = ack_rise_ns;
+      dropped = dropped_before;
+      while (dropped == dropped_before && old_ns < limit_ns + DROP_LATE_CYCLES * core_period_ns) begin
+        host_cycle(1'b0, REG_LINES_DROPPED, 32'h0, dropped);
+        if (dropped == dropped_before)
+          old_ns = ack_rise_ns;
+      end
+      new_ns = ack_rise_ns;
+      host_release();
+
+      // Outcome
+      old_cycles = (old_ns - start_ns) / core_period_ns;
+      new_cycles = (new_ns - start_ns) / core_period_ns;
+      if (dropped == dropped_before)
+        fail($sformatf("line %0d stops part-way: LINES_DROPPED still %0d %0.1f core cycles after its first line_start, expected a drop by %0d",
+                       line, dropped_before, old_cycles, LINE_CORE_CYCLES + DROP_LATE_CYCLES));
+      else if (dropped != dropped_before + 1 || old_cycles < LINE_CORE_CYCLES - DROP_EARLY_CYCLES ||
+               new_cycles > LINE_CORE_CYCLES + DROP_LATE_CYCLES)
+        fail($sformatf("line %0d stops part-way: LINES_DROPPED %0d to %0d between %0.1f and %0.1f core cycles after its first line_start, expected one drop between %0d and %0d",
+                       line, dropped_before, dropped, old_cycles, new_cycles, LINE_CORE_CYCLES - DROP_EARLY_CYCLES,
+                       LINE_CORE_CYCLES + DROP_LATE_CYCLES));
+      else
+        $display("[%0.3f ns] line %0d stops part-way: line number %0d dropped between %0.1f and %0.1f core cycles after its first line_start",
+                 $realtime, line, number, old_cycles, new_cycles);
+    end
+    if (checked == 0)
+      fail("the case has no line that stops part-way before a pause, so the line limit was not judged");
+    drop_checks_finished = 1'b1;
   endtask
 
   task automatic drain();
@@ -1727,6 +1840,7 @@ module godetia_cgp_tb;
         idle_access_wanted = 1'b1;
         mid_line_restarts = 1'b1;
         staggered_restarts = 1'b1;
+        drop_limit_wanted = 1'b1;
         idle_window_wanted = 1'b1;
       end
       "skew": begin
@@ -1852,6 +1966,10 @@ module godetia_cgp_tb;
       fork
         restart_checks();
       join_none
+    if (drop_limit_wanted)
+      fork
+        drop_limit_checks();
+      join_none
     if (counter_sweeps)
       fork
         counter_sweep();
@@ -1874,6 +1992,7 @@ module godetia_cgp_tb;
     wait (writes_finished);
     wait (sweeps_finished || !(counter_sweeps || threshold_pulses || window_pulses));
     wait (restarts_finished || !staggered_restarts);
+    wait (drop_checks_finished || !drop_limit_wanted);
     drain();
 
     // Idle window
