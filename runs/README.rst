@@ -224,3 +224,12 @@ uncertainty; area is the standard-cell area without macros.
      - 0
      - 0
      - 0.745
+   * - 024 leaf padding target capped below the latest unpadded leaf (dropped)
+     - 0e9a510 with two flow changes
+     - GDS, own clock table on the flow's extraction
+     - +0.78 (flow)
+     - 0
+     - +0.46 ss, +0.12 ff (flow)
+     - 0
+     - 0
+     - not read
