@@ -486,10 +486,10 @@ more than 80 um, and drives them directly, which keeps the slew at the flops
 within 150 ps at tt; other flops get one clkbuf_8 for each cluster of up to
 16 within 100 um. Every sink is thus four stages below its gate or tap. An
 always-on leaf gate of more than 32 flops is kept whole, so that only its
-own clock pin toggles while its flops rest; the whole gates of a tap hang on
-buffer drives of their own at the tap and are padded apart from the tap's
-other flops, and each drives its cluster buffers, directly or through
-clkbuf_16 drives of eight. Delay cells pad each distribution up to the
+own clock pin toggles while its flops rest; the whole gates of a tap stand
+within 250 um of it, hang on buffer drives of their own at the tap and are
+padded apart from the tap's other flops, and each drives its cluster
+buffers, directly or through clkbuf_16 drives of eight. Delay cells pad each distribution up to the
 latest one of its clock, ahead of its drives, and then the early leaves,
 ahead of their leaf cell, so the padding of a gated region is gated with it.
 

@@ -40,6 +40,7 @@ export CLOCK_CLUSTER_SPAN       = 100
 export CLOCK_LEAF_GATE_SINKS    = 8
 export CLOCK_LEAF_GATE_SPAN     = 80
 export CLOCK_WHOLE_GATE_SINKS   = 32
+export CLOCK_WHOLE_GATE_REACH   = 250
 
 # The whole network is our own by now, so the tree builder only keeps it and
 # propagates the clocks.

@@ -364,6 +364,32 @@ foreach iterm [$core_root getITerms] {
   lappend always_on($tap) $iterm
 }
 
+# WHOLE GATES WITHIN REACH
+# A whole gate that the placer put far from its tap takes its clock over a
+# long wire, with a slow edge into the gate. The register bank's gate, 720 um
+# from the centre tap, took 0.64 ns to reach and 0.56 ns to pass, and set the
+# skew (run 025). Each whole gate further than CLOCK_WHOLE_GATE_REACH from its
+# tap is moved towards the tap to that distance. Its drives stand beside it,
+# so the rest of the wire lies behind them, where buffer drives take it.
+set whole_moved 0
+foreach tap {chan0 chan1 chan2 chan3 centre} {
+  foreach iterm $always_on($tap) {
+    set inst [$iterm getInst]
+    if {[lsearch -exact $always_on_gates $inst] < 0} {
+      continue
+    }
+    lassign [centre_of $inst] gate_x gate_y
+    set distance [expr {abs($gate_x - $tap_x($tap)) + abs($gate_y - $tap_y)}]
+    if {$distance > $::env(CLOCK_WHOLE_GATE_REACH)} {
+      set share [expr {$::env(CLOCK_WHOLE_GATE_REACH) / $distance}]
+      place_near $inst [expr {$tap_x($tap) + ($gate_x - $tap_x($tap)) * $share}] \
+        [expr {$tap_y + ($gate_y - $tap_y) * $share}]
+      incr whole_moved
+    }
+  }
+}
+puts "Clock network: $whole_moved whole gates moved to within $::env(CLOCK_WHOLE_GATE_REACH) um of their taps"
+
 # The always-on leaf gates kept whole form a distribution of their own at
 # the tap, with its own padding, since their flops stand deeper than the
 # tap's other flops.

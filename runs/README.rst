@@ -233,3 +233,12 @@ uncertainty; area is the standard-cell area without macros.
      - 0
      - 0
      - not read
+   * - 025 release attempt, clk_core skew lost to the register bank's gate
+     - 79cd794
+     - GDS, whole sign-off (SIGNOFF PASS, 29 checks), own checks (clock table failed)
+     - +0.45
+     - 0
+     - +0.37 ss, +0.11 ff; shift +0.11
+     - 0
+     - 0
+     - 0.749
