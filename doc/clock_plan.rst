@@ -42,8 +42,8 @@ Structure
 - Below every gate and tap: clkbuf_16 drives, a clkinv_16 and a clkinv_8
   level, and the leaves (leaf gates of up to 8 flops, clusters of up to 16).
   The always-on leaf gates of more than 32 flops (the output unit's rows and
-  the register bank) are kept whole on drives of their own at the centre
-  tap. Registers of the always-on parts that change only on an event (the
+  the register bank) are kept whole, stand within 250 um of the centre tap
+  and hang on drives of their own there. Registers of the always-on parts that change only on an event (the
   line-phase controller's figures and line numbers, each FIFO's read
   pointer) sit on leaf gates too. Delay cells below each gate pad the
   regions to one arrival.
@@ -57,7 +57,7 @@ Structure
 Regions
 -------
 
-Measured on the release layout (run 023, commit b37d03c) at ss with 5% OCV
+Measured on the release layout (run 026, commit 2d1077c) at ss with 5% OCV
 on the sign-off extraction, in ns. SRAM figures are estimates.
 
 .. list-table::
@@ -71,66 +71,66 @@ on the sign-off extraction, in ns. SRAM figures are estimates.
      - enable setup ss / hold ff
    * - channel 0
      - 1578 + 2 SRAM
-     - 4.537
-     - 0.247
-     - 0.571
-     - 8.587 / 0.848
+     - 4.693
+     - 0.180
+     - 0.549
+     - 7.271 / 1.228
    * - channel 1
      - 1544 + 2 SRAM
-     - 4.492
-     - 0.229
-     - 0.549
-     - 8.301 / 0.945
+     - 4.680
+     - 0.216
+     - 0.536
+     - 7.606 / 1.200
    * - channel 2
      - 1544 + 2 SRAM
-     - 4.512
-     - 0.263
-     - 0.571
-     - 8.342 / 0.929
+     - 4.677
+     - 0.214
+     - 0.534
+     - 8.218 / 0.980
    * - channel 3
      - 1578 + 2 SRAM
-     - 4.503
-     - 0.220
-     - 0.538
-     - 8.281 / 0.987
+     - 4.683
+     - 0.225
+     - 0.539
+     - 7.956 / 1.051
    * - matcher
      - 3493
-     - 4.496
-     - 0.197
-     - 0.530
-     - 7.309 / 1.268
+     - 4.666
+     - 0.225
+     - 0.549
+     - 7.694 / 1.142
    * - tracker
      - 2572 + 1 SRAM
-     - 4.466
-     - 0.167
+     - 4.679
+     - 0.203
      - 0.521
-     - 7.684 / 1.138
+     - 7.705 / 1.138
    * - centre, always-on
      - 1667
-     - 4.529
-     - 0.251
-     - 0.563
+     - 4.677
+     - 0.224
+     - 0.538
      - 
    * - ``clk_core``
      - 13976 + 9 SRAM
-     - 4.537 (limit 3.6)
-     - 0.287
-     - 0.571 (limit 0.6)
+     - 4.693 (limit 3.6)
+     - 0.250
+     - 0.549 (limit 0.6)
      - 
    * - ``clk_cam``
      - 706
-     - 3.286 (limit 3.0)
-     - 0.220
+     - 3.279 (limit 3.0)
+     - 0.221
      - 0.469 (limit 0.5)
      - 
 
 A region's skew is its worst pair with any other sink of the clock. Both
 skews are met and both insertion targets are not. Channel 0's latest sink
-takes 0.51 ns to the select, 1.90 ns of trunk, 0.44 ns of regional gate,
-0.48 ns of padding, 0.93 ns of distribution and 0.28 ns of leaf. The
-trunk's clkinv_16 stages cost 0.39 ns/mm late on the extracted met3,
+takes 0.51 ns to the select, 1.97 ns of trunk, 0.39 ns of regional gate,
+0.43 ns of padding, 1.04 ns of distribution and 0.36 ns of leaf. The
+trunk's clkinv_16 stages cost 0.40 ns/mm late on the extracted met3,
 against 0.3 in the budget. The latest ``clk_cam`` sink, a storage row of
-channel 0, takes 0.48 ns in its write-side gate, which ``clk_cam`` did not
+channel 3, takes 0.48 ns in its write-side gate, which ``clk_cam`` did not
 have when it met its target; the run records give the budget per segment
 and the attempts.
 

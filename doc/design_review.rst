@@ -26,9 +26,10 @@ First review
      - Trunk of strong inverter pairs, at most two buffer levels under a
        regional gate, leaf gates as the last level; new ss budget 3.36 ns
        derated.
-     - Own clock table per region at ss on the routed layout (run 023):
-       4.47 to 4.54 ns against 3.6 ns, still missed and listed as pending
-       (5.49 to 5.53 ns in run 010, 4.54 to 4.58 ns in run 019).
+     - Own clock table per region at ss on the routed layout (run 026):
+       4.67 to 4.69 ns against 3.6 ns, still missed and listed as pending
+       (5.49 to 5.53 ns in run 010, 4.54 to 4.58 ns in run 019, 4.47 to
+       4.54 ns in run 023).
    * - R2
      - A channel 0 flop against a matcher flop with only the root shared gave
        0.71 to 0.88 ns of skew with OCV, against 0.6 ns.
@@ -36,9 +37,10 @@ First review
      - Trunk shared to the centre before it splits; nominal arrivals balanced
        to 0.3 ns; every gate output listed for the tree builder; our own
        padding step per region.
-     - Own clock table with derates and shared-path credit (run 023):
-       0.571 ns against 0.6 ns, nominal spread 0.287 ns (0.579 ns in
-       run 010, 0.712 ns in run 017, 0.544 ns in run 019).
+     - Own clock table with derates and shared-path credit (run 026):
+       0.549 ns against 0.6 ns, nominal spread 0.250 ns (0.579 ns in
+       run 010, 0.712 ns in run 017, 0.544 ns in run 019, 0.571 ns in
+       run 023, 0.644 ns in run 025 before the whole gates were moved).
    * - R3
      - With the cameras stopped and the channel regions closed, nothing woke
        a channel when its camera restarted, and the FIFO overflowed.
@@ -196,14 +198,14 @@ the layout was built.
        the gate clkbuf_16 drives of up to twelve leaves take them directly,
        so the gate replaces two levels of the old distribution. Not enough:
        the unpadded floor is 3.04 ns.
-     - Own clock table, ``clk_cam`` row and segments (run 023): 3.286 ns,
+     - Own clock table, ``clk_cam`` row and segments (run 026): 3.279 ns,
        missed and listed as pending; trials in run 020.
    * - G2
      - The ``clk_cam`` skew budget, taken as that of ``clk_core``, gives
        0.54 to 0.57 ns with OCV on the camera path, against 0.5 ns.
      - medium
      - Padding per write side and per leaf net, as for ``clk_core``.
-     - Own clock table, ``clk_cam`` skew with OCV (run 023): 0.469 ns.
+     - Own clock table, ``clk_cam`` skew with OCV (run 026): 0.469 ns.
    * - G3
      - All cameras stop in the middle of a line and restart with the tail of
        another line. Each channel counts 1,024 pixels before its next
@@ -232,7 +234,7 @@ the layout was built.
      - The plan now gives the reason that one cycle is enough: either reset
        clears the read pointer within three ``clk_core`` cycles, before the
        write side leaves reset.
-     - Testbench run ``resets``; own wake check (run 023).
+     - Testbench run ``resets``; own wake check (run 026).
    * - G5
      - "Opens on a camera reset" could be read as the raw ``rst_cam_n`` on a
        ``clk_core`` latch, which would be an unsynchronized crossing.

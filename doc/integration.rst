@@ -172,8 +172,8 @@ width of the die (x = 0 to 5748.40 um).
 The straps are meant to be the chip's own met5 straps over the block, so the
 chip's straps continue them on the same centre lines. The chip must feed
 every strap at both ends, beyond the west and east edges, because the block's
-static drop was analysed with that feed. Its worst rail then drops 0.66%
-(10.6 mV) in the whole sign-off of run 023, and the chip's own drop to the
+static drop was analysed with that feed. Its worst rail then drops 0.65%
+(10.5 mV) in the whole sign-off of run 026, and the chip's own drop to the
 strap ends adds to this. The SRAMs' supplies (``vccd1``, ``vssd1``) are
 joined to the straps inside the block.
 
@@ -251,7 +251,7 @@ in shift; it was not measured again on the release layout.
 
 ``make handoff`` measures the arrivals below on the release layout and
 writes them into both SDC files, where each clock carries a table of all
-three corners. The figures here are those of the release layout (run 023)
+three corners. The figures here are those of the release layout (run 026)
 at ss, on the hand-off SPEF. The port mean is taken over the registers that
 the budgeted ports reach, and it is the arrival the chip balances its clock
 against.
@@ -265,20 +265,20 @@ against.
      - port mean
      - port registers
    * - ``clk_core``
-     - 4.136 ns
-     - 3.929 / 4.343 ns
-     - 4.156 ns
-     - 73, 4.124 to 4.225 ns
+     - 4.285 ns
+     - 4.070 / 4.499 ns
+     - 4.295 ns
+     - 73, 4.236 to 4.334 ns
    * - ``clk_cam``
-     - 2.969 ns
-     - 2.821 / 3.118 ns
-     - 2.980 ns
-     - 44, 2.893 to 3.042 ns
+     - 2.977 ns
+     - 2.829 / 3.127 ns
+     - 2.982 ns
+     - 44, 2.897 to 3.060 ns
    * - ``scan_clk``, shift
-     - 6.682 ns
-     - 6.348 / 7.017 ns
-     - 6.668 ns
-     - 2024, 5.690 to 6.856 ns
+     - 5.521 ns
+     - 5.245 / 5.797 ns
+     - 5.520 ns
+     - 2024, 5.341 to 5.619 ns
 
 Resets
 ------

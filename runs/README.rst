@@ -242,3 +242,12 @@ uncertainty; area is the standard-cell area without macros.
      - 0
      - 0
      - 0.749
+   * - 026 release 1.3, whole sign-off and own checks
+     - 2d1077c
+     - GDS, whole sign-off (SIGNOFF PASS, 29 checks), own checks, hand-off
+     - +0.49
+     - 0
+     - +0.43 ss, +0.11 ff; shift +0.11
+     - 0
+     - 0
+     - 0.744
