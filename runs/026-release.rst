@@ -128,3 +128,8 @@ registers 4.295), ``clk_cam`` 2.977 ns (2.982), ``scan_clk`` in shift 5.521 ns
 
 Not run: the release bars of the sign-off command (``--release``), which fail
 on any open item, and this run has two.
+
+CI (``.ci/run``, which calls ``make ci``) passed on a fresh clone of commit
+eb63607 with an empty HOME, in 9.0 minutes: lock, design, bench, coverage
+and mutants, synthesis, the flow through placement, equivalence, the early
+sign-off, and the floorplan and scan check.
