@@ -6,6 +6,12 @@ export PRE_CTS_TCL             = $(FLOW_DIR)/clock_trunk.tcl
 export POST_CTS_TCL            = $(FLOW_DIR)/cts_repair.tcl
 export CLOCK_TRUNK_INVERTER     = sky130_fd_sc_hd__clkinv_16
 export CLOCK_TRUNK_STAGE_LENGTH = 1250
+# The camera clock's arms run 2.6 mm from the split to the outer taps: two
+# stages each, the second a little beyond the inner tap (um).
+export CLOCK_CAM_STAGE_LENGTH   = 1300
+export CLOCK_CAM_INNER_LEAD     = 20
+# Met3 spacing of the trunk nets, in um; empty for the default rule.
+export CLOCK_TRUNK_SPACING      = 0.6
 export CLOCK_TAP_INVERTER       = sky130_fd_sc_hd__clkinv_8
 export CLOCK_TAP_BUFFER         = sky130_fd_sc_hd__clkbuf_8
 # The drives at a tap are buffers while the levels below them invert an

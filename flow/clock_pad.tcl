@@ -221,8 +221,75 @@ proc tree_middle_of {tops clock} {
   return [expr {([dict get $figures nominal_min] + [dict get $figures nominal_max]) / 2.0}]
 }
 
+# The region pads of an earlier round: the chain of pad cells between a
+# distribution's drives and its tap or gate.
+proc region_pads {name} {
+  set found {}
+  set net [[[lindex [distribution_drives $name] 0] findITerm A] getNet]
+  while {1} {
+    set driver [driver_iterm $net]
+    if {$driver eq "" || ![string match clk_pad_* [[$driver getInst] getName]]} {
+      break
+    }
+    set inst [$driver getInst]
+    lappend found $inst
+    set net [[clock_input $inst] getNet]
+  }
+  return $found
+}
+
+# A padded distribution stands where its pads put it on the estimates of
+# their round, and a later round's estimates move it by the pads' own wires
+# and loads. At global routing the camera clock's reset synchronizers,
+# padded by 0.94 ns at the tree, and the centre's whole gates, padded by
+# 0.70 ns, came out latest and lifted every other region to them (run 026).
+# So a round that pads the regions again first takes the earlier round's
+# region pads out, and the target is the latest unpadded distribution.
+proc remove_region_pads {name} {
+  set pads [region_pads $name]
+  set block [ord::get_db_block]
+  # From the drives upwards: each pad's loads go to its input net, and the
+  # pad and its output net go. remove_buffers refuses these cells (RSZ-0097)
+  # and strips every buffer of the design when given none.
+  foreach inst $pads {
+    set input_net [[clock_input $inst] getNet]
+    set output_net ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output_net [$iterm getNet]
+      }
+    }
+    $input_net setDoNotTouch 0
+    $output_net setDoNotTouch 0
+    $inst setDoNotTouch 0
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set load [$iterm getInst]
+        set kept [$load isDoNotTouch]
+        $load setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $input_net
+        $load setDoNotTouch $kept
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+  }
+  return [llength $pads]
+}
+
 set distributions(clk_core) [clock_distributions clk_core]
 set distributions(clk_cam) [clock_distributions clk_cam]
+
+if {[info exists pad_redo_regions] && $pad_redo_regions} {
+  foreach clock {clk_core clk_cam} {
+    set removed 0
+    foreach name $distributions($clock) {
+      incr removed [remove_region_pads $name]
+    }
+    puts "Clock padding: $clock, $removed region pads of the earlier round taken out"
+  }
+}
 
 if {$pad_parasitics ne ""} {
   estimate_parasitics $pad_parasitics

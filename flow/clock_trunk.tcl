@@ -77,13 +77,15 @@ proc build_trunk_at {name from_net polarity positions x_end y} {
 # inverter on a segment of inverted polarity, a buffer otherwise. The router
 # keeps a clock net to the clock layers only while no gate or register clock
 # pin is on it, so no long trunk segment carries a gate. Only the last
-# segment, which ends at its tap, feeds the tap's loads directly.
-proc tap_net {segments name x y} {
+# segment, which ends at its tap, feeds the tap's loads directly: an arm's
+# far tap, given with far 1. An inner tap that the last segment passes takes
+# a tap cell too.
+proc tap_net {segments name x y {far 1}} {
   set last [lindex $segments end 0]
   foreach segment $segments {
     lassign $segment net start end polarity
     if {($x - $start) * ($x - $end) <= 0 && $x != $end} {
-      if {$polarity && $net eq $last} {
+      if {$polarity && $net eq $last && $far} {
         return $net
       }
       set master [expr {$polarity ? $::env(CLOCK_TAP_BUFFER) : $::env(CLOCK_TAP_INVERTER)}]
@@ -308,8 +310,8 @@ foreach arm {west east} far {chan0 chan3} {
 
 set tap_y [expr {$trunk_y + $row_height}]
 set tap_net(chan0) [tap_net $arm_segments(west) chan0 $tap_x(chan0) $tap_y]
-set tap_net(chan1) [tap_net $arm_segments(west) chan1 $tap_x(chan1) $tap_y]
-set tap_net(chan2) [tap_net $arm_segments(east) chan2 $tap_x(chan2) $tap_y]
+set tap_net(chan1) [tap_net $arm_segments(west) chan1 $tap_x(chan1) $tap_y 0]
+set tap_net(chan2) [tap_net $arm_segments(east) chan2 $tap_x(chan2) $tap_y 0]
 set tap_net(chan3) [tap_net $arm_segments(east) chan3 $tap_x(chan3) $tap_y]
 set tap_net(centre) [tap_net [lrange $shared_segments end end] centre $tap_x(centre) $tap_y]
 set gate_tap(chan0) chan0
@@ -441,7 +443,10 @@ foreach tap [array names gate] {
 # south side of the band and runs east and west, with a tap above each input
 # unit. Each arm starts with an inverter at the corner and spaces an even
 # count of inverters evenly, so that its last segment runs to the outer tap
-# and feeds it with the true clock, as the arms of clk_core do.
+# and feeds it with the true clock, as the arms of clk_core do. Its stages
+# are longer than the core trunk's (CLOCK_CAM_STAGE_LENGTH): four stages of
+# 650 um took 1.18 ns to the outer tap, and a stage's delay is mostly its
+# inverter's own, so two stages of about 1,300 um cost less (run 027).
 set cam_cell [find_one $block {^u_clk_cam_mux[./]u_cell$}]
 set cam_root [[$cam_cell findITerm Y] getNet]
 lassign [centre_of $cam_cell] cam_x cam_y
@@ -510,9 +515,14 @@ foreach channel {0 1 2 3} {
   lassign $input_box($channel) box_x0 box_y0 box_x1 box_y1
   set cam_tap_x($channel) [expr {($box_x0 + $box_x1) / 2}]
 }
-foreach arm {west east} far {0 3} {
+# With two stages an arm's second inverter stands just beyond its inner tap,
+# so that the inner tap takes the first, inverted segment near its end
+# through a tap inverter. Evenly spaced, the inner tap fell on the last
+# segment, and its tap buffer put the inner write sides 0.18 ns after the
+# outer ones (run 027).
+foreach arm {west east} far {0 3} inner {1 2} {
   set far_x $cam_tap_x($far)
-  set count [expr {max(2, int(ceil(abs($far_x - $cam_x) / $stage_length)))}]
+  set count [expr {max(2, int(ceil(abs($far_x - $cam_x) / $::env(CLOCK_CAM_STAGE_LENGTH))))}]
   if {$count % 2 != 0} {
     incr count
   }
@@ -520,13 +530,16 @@ foreach arm {west east} far {0 3} {
   for {set index 0} {$index < $count} {incr index} {
     lappend positions [expr {$cam_x + ($far_x - $cam_x) * $index / double($count)}]
   }
+  if {$count == 2} {
+    set positions [list $cam_x [expr {$cam_tap_x($inner) + ($far_x > $cam_x ? 1 : -1) * $::env(CLOCK_CAM_INNER_LEAD)}]]
+  }
   set cam_segments($arm) [lrange [build_trunk_at cam_$arm $cam_root 1 $positions \
     [expr {$far_x + ($far_x > $cam_x ? 1e6 : -1e6)}] $cam_trunk_y] 1 end]
 }
 set cam_tap_y [expr {$cam_trunk_y + $row_height}]
 set cam_tap(0) [tap_net $cam_segments(west) cam0 $cam_tap_x(0) $cam_tap_y]
-set cam_tap(1) [tap_net $cam_segments(west) cam1 $cam_tap_x(1) $cam_tap_y]
-set cam_tap(2) [tap_net $cam_segments(east) cam2 $cam_tap_x(2) $cam_tap_y]
+set cam_tap(1) [tap_net $cam_segments(west) cam1 $cam_tap_x(1) $cam_tap_y 0]
+set cam_tap(2) [tap_net $cam_segments(east) cam2 $cam_tap_x(2) $cam_tap_y 0]
 set cam_tap(3) [tap_net $cam_segments(east) cam3 $cam_tap_x(3) $cam_tap_y]
 
 # Each write side stops behind a gate of its own, which stands at its tap.
@@ -602,8 +615,22 @@ foreach inst $clock_cells {
 }
 
 # TRUNK RULE
-# The trunk keeps the default width and spacing. A stage's delay is mostly
-# its inverter driving the wire's capacitance, which a wider wire raises, and
-# a wider spacing pushed the wire off its track at every via stack of the
-# grid.
+# A stage's delay is mostly its inverter driving the wire's capacitance, and
+# half of an arm's capacitance was coupling to signal wires on the
+# neighbouring met3 tracks (run 018). The trunk keeps the default width, since
+# a wider wire raises the capacitance, and gets a wider spacing on met3
+# (CLOCK_TRUNK_SPACING, um), which keeps signals off its neighbouring tracks.
+# The grid's via stacks sit on the rails, 0.165 um above and below them on
+# met3, and the tracks 1.02 um from a rail leave 0.705 um to them: a spacing
+# of up to 0.7 um fits there without a jog. Run 011's double width and
+# spacing did not, and stepped between tracks at every met4 strap.
+if {$::env(CLOCK_TRUNK_SPACING) ne ""} {
+  create_ndr -name clock_trunk -spacing [list met3 $::env(CLOCK_TRUNK_SPACING)]
+  set ruled 0
+  foreach net [concat [list $core_root $cam_root] $trunk_nets] {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr ruled
+  }
+  puts "Clock network: $ruled trunk nets keep $::env(CLOCK_TRUNK_SPACING) um of met3 spacing"
+}
 puts "Clock network: [llength $clock_cells] cells placed, [llength $trunk_nets] trunk nets"

@@ -1,12 +1,14 @@
 # CLOCK PADDING ON THE ROUTES
 # The padding step runs again for the tree tops, now against the global
-# routes, and its new cells are placed and routed in one incremental session.
+# routes: the tree's region pads come out and the regions are padded anew.
+# The new cells are placed and routed in one incremental session.
 # The leaf nets of clk_core wait for the extracted parasitics of the ECO
 # stage, and those of clk_cam are padded here.
 global_route -start_incremental
 set pad_parasitics -global_routing
 set pad_levels {region leaf}
 set pad_leaf_clocks {clk_cam}
+set pad_redo_regions 1
 source $::env(FLOW_DIR)/clock_pad.tcl
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_clock_pad.rpt
