@@ -64,6 +64,9 @@ export HOLD_SLACK_MARGIN      = 0.15
 export SKIP_BUFFER_REMOVAL    = 1
 export CLOCK_PAD_TOLERANCE    = 0.04
 export CLOCK_LEAF_PAD_TOLERANCE = 0.06
+# At global routing a region pad is kept only while its distribution stays
+# this far at most above the target (ns).
+export CLOCK_REGION_PAD_OVER  = 0.0
 export CLOCK_SINK_SLEW         = 0.2
 export CLOCK_PAD_CELLS        = sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2 \
                                 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkbuf_1 \

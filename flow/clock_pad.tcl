@@ -161,7 +161,12 @@ proc pad_net {net clock target middle pad_cells tolerance parasitics resize {qui
 # Pads a distribution ahead of its drive cells, which stand together at the
 # tap and share one input net, up to the target. Each pad cell takes all the
 # drives as its load.
-proc pad_group {name clock target pad_cells tolerance parasitics} {
+# A cell is kept while the distribution stays within over of the target, by
+# default the tolerance.
+proc pad_group {name clock target pad_cells tolerance parasitics {over ""}} {
+  if {$over eq ""} {
+    set over $tolerance
+  }
   global pad_delay
   set drives [distribution_drives $name]
   set tops [distribution_tops $name]
@@ -181,7 +186,7 @@ proc pad_group {name clock target pad_cells tolerance parasitics} {
   while {$target - $middle > $tolerance} {
     set kept 0
     foreach cell [pad_order $pad_cells] {
-      if {[info exists pad_delay($cell)] && $pad_delay($cell) > $target + $tolerance - $middle + 0.05} {
+      if {[info exists pad_delay($cell)] && $pad_delay($cell) > $target + $over - $middle + 0.05} {
         continue
       }
       set pad_name clk_pad_${name}_$count
@@ -193,7 +198,7 @@ proc pad_group {name clock target pad_cells tolerance parasitics} {
       }
       set trial [tree_middle_of $tops $clock]
       set pad_delay($cell) [expr {$trial - $middle}]
-      if {$trial <= $target + $tolerance} {
+      if {$trial <= $target + $over} {
         set middle $trial
         lappend added $cell
         set_dont_touch $inst
@@ -303,9 +308,15 @@ foreach clock {clk_core clk_cam} {
   }
   puts [format "Clock padding: %s target %.3f ns (nominal middle of the latest distribution)" $clock $target]
 
+  # On the routes' estimates a region pad may not pass the target at all
+  # (pad_region_over). Padded up to 0.04 ns above it, the padded regions'
+  # mean arrivals ended 0.06 to 0.09 ns above the unpadded leaves of the far
+  # channels once routed and extracted, and the routed leaf target followed
+  # them up (run 027).
   if {"region" in $pad_levels} {
+    set region_over [expr {[info exists pad_region_over] ? $pad_region_over : $tolerance}]
     foreach name $distributions($clock) {
-      pad_group $name $clock $target $pad_cells $tolerance $pad_parasitics
+      pad_group $name $clock $target $pad_cells $tolerance $pad_parasitics $region_over
     }
   }
 

@@ -9,6 +9,7 @@ set pad_parasitics -global_routing
 set pad_levels {region leaf}
 set pad_leaf_clocks {clk_cam}
 set pad_redo_regions 1
+set pad_region_over $::env(CLOCK_REGION_PAD_OVER)
 source $::env(FLOW_DIR)/clock_pad.tcl
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_clock_pad.rpt
