@@ -36,6 +36,8 @@ Structure
 - ``clk_core`` runs as a trunk of single clkinv_16 along the middle of the
   band on met3, shared for 2.71 mm to the middle of the strip and then split
   into a west and an east arm of 2.23 mm, three evenly spaced inverters each.
+  The trunk nets of both clocks keep 0.6 um of met3 spacing, so that no
+  signal runs on their neighbouring tracks.
 - Seven taps: channels 0 to 3 at the middles of their columns, and the
   matcher, the tracker and the always-on centre at the split. Each
   regional gate (sdlclkp, test enable on ``scan_en``) sits at its tap.
@@ -46,10 +48,13 @@ Structure
   and hang on drives of their own there. Registers of the always-on parts that change only on an event (the
   line-phase controller's figures and line numbers, each FIFO's read
   pointer) sit on leaf gates too. Delay cells below each gate pad the
-  regions to one arrival.
-- ``clk_cam`` rises from its pin and splits into two arms of four evenly
-  spaced clkinv_16, whose last segments feed the outer taps, with a tap above
-  each input unit. Each FIFO write side has a gate at its tap (sdlclkp, open
+  regions to one arrival: at the tree on the placement's estimates, again
+  from scratch at global routing against the latest unpadded region, and
+  the early leaves once more on the routed layout.
+- ``clk_cam`` rises from its pin and splits into two arms of two clkinv_16,
+  whose last segments feed the outer taps, with a tap above each input unit.
+  Each arm's second inverter stands just beyond its inner tap, which takes
+  the first segment through a clkinv_8. Each FIFO write side has a gate at its tap (sdlclkp, open
   on the port's valid, while the FIFO's write side has work, and in reset),
   and clkbuf_16 drives of up to twelve leaves below it. Only the ``clk_cam``
   reset synchronizer hangs ahead of the gates, padded up to them.

@@ -467,7 +467,8 @@ Clock tree
 ``clk_core`` enters at the west pin and passes ``u_clk_core_mux``, two NAND
 stages (nand2_4, then nand2_8) that select ``clk_core`` or ``scan_clk``. The
 trunk is a chain of single clkinv_16 along the middle of the band on met3,
-at default width, at most 1250 um apart. It is shared for 2.71 mm to the
+at default width and with 0.6 um of spacing, which keeps signal wires off
+its neighbouring tracks, at most 1250 um apart. It is shared for 2.71 mm to the
 middle of the strip and splits there into a west and an east arm of 2.23 mm
 each, which start with an inverter at the split and space their three
 inverters evenly, so the outer channels are equally deep and part only at
@@ -558,8 +559,9 @@ Other budgets:
 
 ``clk_cam`` enters at the south centre, passes ``u_clk_cam_mux`` and rises to
 the south side of the band, where it splits into a west and an east arm of
-four evenly spaced clkinv_16 with a tap above each input unit. The last
-segment of each arm feeds its outer tap. The write side's gate stands at its
+two clkinv_16 with a tap above each input unit. The last segment of each
+arm feeds its outer tap, and the arm's second inverter stands just beyond
+the inner tap, which takes the first segment through a clkinv_8. The write side's gate stands at its
 tap, and below it clkbuf_16 drives of up to twelve leaves take the row
 gates and clusters directly, so the gate takes the place of the two
 inverter levels that the regions have. In shift mode ``scan_clk`` reaches
