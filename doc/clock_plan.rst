@@ -62,7 +62,7 @@ Structure
 Regions
 -------
 
-Measured on the release layout (run 026, commit 2d1077c) at ss with 5% OCV
+Measured on the release layout (run 028, commit 3b99782) at ss with 5% OCV
 on the sign-off extraction, in ns. SRAM figures are estimates.
 
 .. list-table::
@@ -76,68 +76,77 @@ on the sign-off extraction, in ns. SRAM figures are estimates.
      - enable setup ss / hold ff
    * - channel 0
      - 1578 + 2 SRAM
-     - 4.693
-     - 0.180
-     - 0.549
-     - 7.271 / 1.228
+     - 4.408
+     - 0.215
+     - 0.506
+     - 7.419 / 1.184
    * - channel 1
      - 1544 + 2 SRAM
-     - 4.680
-     - 0.216
-     - 0.536
-     - 7.606 / 1.200
+     - 4.393
+     - 0.219
+     - 0.520
+     - 7.829 / 1.126
    * - channel 2
      - 1544 + 2 SRAM
-     - 4.677
-     - 0.214
-     - 0.534
-     - 8.218 / 0.980
+     - 4.419
+     - 0.206
+     - 0.520
+     - 8.429 / 0.917
    * - channel 3
      - 1578 + 2 SRAM
-     - 4.683
-     - 0.225
-     - 0.539
-     - 7.956 / 1.051
+     - 4.410
+     - 0.185
+     - 0.512
+     - 8.033 / 1.014
    * - matcher
      - 3493
-     - 4.666
-     - 0.225
-     - 0.549
-     - 7.694 / 1.142
+     - 4.409
+     - 0.231
+     - 0.517
+     - 7.765 / 1.102
    * - tracker
      - 2572 + 1 SRAM
-     - 4.679
-     - 0.203
-     - 0.521
-     - 7.705 / 1.138
+     - 4.378
+     - 0.176
+     - 0.493
+     - 7.769 / 1.100
    * - centre, always-on
      - 1667
-     - 4.677
-     - 0.224
-     - 0.538
+     - 4.412
+     - 0.232
+     - 0.515
      - 
    * - ``clk_core``
      - 13976 + 9 SRAM
-     - 4.693 (limit 3.6)
-     - 0.250
-     - 0.549 (limit 0.6)
+     - 4.419 (limit 3.6)
+     - 0.244
+     - 0.520 (limit 0.6)
      - 
    * - ``clk_cam``
      - 706
-     - 3.279 (limit 3.0)
-     - 0.221
-     - 0.469 (limit 0.5)
+     - 2.981 (limit 3.0)
+     - 0.184
+     - 0.406 (limit 0.5)
      - 
 
 A region's skew is its worst pair with any other sink of the clock. Both
-skews are met and both insertion targets are not. Channel 0's latest sink
-takes 0.51 ns to the select, 1.97 ns of trunk, 0.39 ns of regional gate,
-0.43 ns of padding, 1.04 ns of distribution and 0.36 ns of leaf. The
-trunk's clkinv_16 stages cost 0.40 ns/mm late on the extracted met3,
-against 0.3 in the budget. The latest ``clk_cam`` sink, a storage row of
-channel 3, takes 0.48 ns in its write-side gate, which ``clk_cam`` did not
-have when it met its target; the run records give the budget per segment
-and the attempts.
+skews and the ``clk_cam`` insertion target are met; the ``clk_core``
+insertion target is not. The latest ``clk_core`` sink, in channel 2, takes
+0.50 ns to the select, 1.63 ns of trunk, 0.17 ns of tap cell, 0.30 ns of
+regional gate, 0.28 ns of padding, 1.07 ns of distribution and 0.48 ns of
+leaf gate; the far channels' latest sinks take 1.84 and 1.90 ns of trunk
+for 4.9 mm. The trunk's clkinv_16 stages cost 0.22 to 0.39 ns each on the
+extracted met3, 0.37 to 0.39 ns/mm to the far taps, against 0.3 in the
+budget, and the three levels below each gate 1.0 to 1.1 ns, against 1.0.
+With one inverter a stage and four stages below each gate, this kit and
+outline give about 4.4 ns: the select and the trunk to the far taps take
+2.34 to 2.40 ns, and the gate, distribution and leaf of the far channels
+1.68 to 1.74 ns, and balancing the regions adds 0.26 to 0.38 ns of
+padding. The latest
+``clk_cam`` sink, a storage row of channel 0, takes 0.60 ns to the select,
+0.93 ns of trunk, 0.52 ns of write-side gate, 0.37 ns of drive, 0.23 ns of
+leaf padding and 0.33 ns of row gate; the run records give the budget per
+segment and the attempts.
 
 Rules for the top level
 -----------------------

@@ -26,10 +26,10 @@ First review
      - Trunk of strong inverter pairs, at most two buffer levels under a
        regional gate, leaf gates as the last level; new ss budget 3.36 ns
        derated.
-     - Own clock table per region at ss on the routed layout (run 026):
-       4.67 to 4.69 ns against 3.6 ns, still missed and listed as pending
+     - Own clock table per region at ss on the routed layout (run 028):
+       4.38 to 4.42 ns against 3.6 ns, still missed and listed as pending
        (5.49 to 5.53 ns in run 010, 4.54 to 4.58 ns in run 019, 4.47 to
-       4.54 ns in run 023).
+       4.54 ns in run 023, 4.67 to 4.69 ns in run 026).
    * - R2
      - A channel 0 flop against a matcher flop with only the root shared gave
        0.71 to 0.88 ns of skew with OCV, against 0.6 ns.
@@ -37,10 +37,11 @@ First review
      - Trunk shared to the centre before it splits; nominal arrivals balanced
        to 0.3 ns; every gate output listed for the tree builder; our own
        padding step per region.
-     - Own clock table with derates and shared-path credit (run 026):
-       0.549 ns against 0.6 ns, nominal spread 0.250 ns (0.579 ns in
+     - Own clock table with derates and shared-path credit (run 028):
+       0.520 ns against 0.6 ns, nominal spread 0.244 ns (0.579 ns in
        run 010, 0.712 ns in run 017, 0.544 ns in run 019, 0.571 ns in
-       run 023, 0.644 ns in run 025 before the whole gates were moved).
+       run 023, 0.644 ns in run 025 before the whole gates were moved,
+       0.549 ns in run 026).
    * - R3
      - With the cameras stopped and the channel regions closed, nothing woke
        a channel when its camera restarted, and the FIFO overflowed.
@@ -197,15 +198,18 @@ the layout was built.
      - The camera arms end at their outer taps without a tap cell, and below
        the gate clkbuf_16 drives of up to twelve leaves take them directly,
        so the gate replaces two levels of the old distribution. Not enough:
-       the unpadded floor is 3.04 ns.
-     - Own clock table, ``clk_cam`` row and segments (run 026): 3.279 ns,
-       missed and listed as pending; trials in run 020.
+       the unpadded floor was 3.04 ns. Each arm now takes two stages of
+       about 1.3 mm in place of four of 650 um, and the global-route round
+       pads the regions anew without passing the latest unpadded one
+       (run 027).
+     - Own clock table, ``clk_cam`` row and segments (run 028): 2.981 ns,
+       met (3.279 ns in run 026); trials in runs 020 and 027.
    * - G2
      - The ``clk_cam`` skew budget, taken as that of ``clk_core``, gives
        0.54 to 0.57 ns with OCV on the camera path, against 0.5 ns.
      - medium
      - Padding per write side and per leaf net, as for ``clk_core``.
-     - Own clock table, ``clk_cam`` skew with OCV (run 026): 0.469 ns.
+     - Own clock table, ``clk_cam`` skew with OCV (run 028): 0.406 ns.
    * - G3
      - All cameras stop in the middle of a line and restart with the tail of
        another line. Each channel counts 1,024 pixels before its next
@@ -234,7 +238,7 @@ the layout was built.
      - The plan now gives the reason that one cycle is enough: either reset
        clears the read pointer within three ``clk_core`` cycles, before the
        write side leaves reset.
-     - Testbench run ``resets``; own wake check (run 026).
+     - Testbench run ``resets``; own wake check (run 028).
    * - G5
      - "Opens on a camera reset" could be read as the raw ``rst_cam_n`` on a
        ``clk_core`` latch, which would be an unsynchronized crossing.

@@ -173,7 +173,7 @@ The straps are meant to be the chip's own met5 straps over the block, so the
 chip's straps continue them on the same centre lines. The chip must feed
 every strap at both ends, beyond the west and east edges, because the block's
 static drop was analysed with that feed. Its worst rail then drops 0.65%
-(10.5 mV) in the whole sign-off of run 026, and the chip's own drop to the
+(10.4 mV) in the whole sign-off of run 028, and the chip's own drop to the
 strap ends adds to this. The SRAMs' supplies (``vccd1``, ``vssd1``) are
 joined to the straps inside the block.
 
@@ -251,7 +251,7 @@ in shift; it was not measured again on the release layout.
 
 ``make handoff`` measures the arrivals below on the release layout and
 writes them into both SDC files, where each clock carries a table of all
-three corners. The figures here are those of the release layout (run 026)
+three corners. The figures here are those of the release layout (run 028)
 at ss, on the hand-off SPEF. The port mean is taken over the registers that
 the budgeted ports reach, and it is the arrival the chip balances its clock
 against.
@@ -265,20 +265,20 @@ against.
      - port mean
      - port registers
    * - ``clk_core``
-     - 4.285 ns
-     - 4.070 / 4.499 ns
-     - 4.295 ns
-     - 73, 4.236 to 4.334 ns
+     - 4.024 ns
+     - 3.823 / 4.225 ns
+     - 4.042 ns
+     - 73, 3.969 to 4.066 ns
    * - ``clk_cam``
-     - 2.977 ns
-     - 2.829 / 3.127 ns
-     - 2.982 ns
-     - 44, 2.897 to 3.060 ns
+     - 2.695 ns
+     - 2.560 / 2.829 ns
+     - 2.722 ns
+     - 44, 2.618 to 2.792 ns
    * - ``scan_clk``, shift
-     - 5.521 ns
-     - 5.245 / 5.797 ns
-     - 5.520 ns
-     - 2024, 5.341 to 5.619 ns
+     - 5.268 ns
+     - 5.005 / 5.532 ns
+     - 5.276 ns
+     - 2024, 5.064 to 5.381 ns
 
 Resets
 ------

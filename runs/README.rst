@@ -251,3 +251,21 @@ uncertainty; area is the standard-cell area without macros.
      - 0
      - 0
      - 0.744
+   * - 027 camera arms, trunk spacing and padding rounds, trials T1 to T5
+     - 1eaf898 with flow changes, then 66fa12c and 3b99782
+     - GDS, own clock table on the flow's and the sign-off extraction, sign-off slack
+     - +0.53 (T2, T5)
+     - 0
+     - +0.11 ff (T2, T5)
+     - 0
+     - router 0 (T5)
+     - not read
+   * - 028 release 1.4, whole sign-off and own checks
+     - 3b99782
+     - GDS, whole sign-off (SIGNOFF PASS, 29 checks), own checks, hand-off
+     - +0.53
+     - 0
+     - +0.42 ss, +0.11 ff; shift +0.11
+     - 0
+     - 0
+     - 0.744
