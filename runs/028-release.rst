@@ -195,3 +195,10 @@ arrivals at ss: ``clk_core`` mean 4.024 ns (port registers 4.042),
 
 Not run: the release bars of the sign-off command (``--release``), which fail
 on any open item, and this run has one.
+
+``signoff lock`` passes against the locked testbench, cases and limits: no
+locked file is missing or changed, and the one pending row is on the locked
+list. CI (``.ci/run``, which calls ``make ci``) passed on a fresh clone of
+commit 6728826 with an empty HOME, in 8.9 minutes: lock, design, bench,
+coverage and mutants, synthesis, the flow through placement, equivalence,
+the early sign-off, and the floorplan and scan check.
