@@ -223,7 +223,14 @@ wire capacitance of the stage's net, pF):
      - 0.322, 0.191
 
 The spacing took 4 to 20% off most trunk nets' capacitance (0.17 fF/um on
-the shared leg instead of 0.20); ``clk_trunk_east_1`` came out higher.
+the shared leg instead of 0.20); ``clk_trunk_east_1`` came out higher. In the
+routed DEF of release 1.4, which repeats T5 (run 028;
+``scripts/def_wires.py``), every trunk net but the scan trunk's last runs on
+met3 with 10 to 28 vias, so the spacing caused no jogs (run 011's took 76
+to 175 vias a stage). ``clk_trunk_east_1_net`` took 174 um of met4 for its
+757 um of span, against 9 um in run 026, which accounts for its higher
+capacitance; ``clk_trunk_west_1_net``, with 158 um of met4 in run 026,
+took 7 um.
 Trunk to channel 0 on the sign-off extraction: 1.972 ns in run 026, 1.853 in
 T2; to channel 3 1.939 and 1.900.
 
