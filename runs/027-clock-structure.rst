@@ -65,9 +65,11 @@ Changes
   spacing (``CLOCK_TRUNK_SPACING``). The grid's via stacks sit on the rails
   under every met4 strap; their met3 shapes reach 0.165 um from the rail
   (``via3_4_1600_480`` and ``via4_5_1600_480`` in the DEF), and the met3
-  tracks lie 0.34 um apart from the rails, so the tracks 1.02 um from a rail
-  leave 0.705 um to them and a 0.6 um spacing fits without a jog. Run 011's
-  jogs came from double width and spacing together (0.3 um wire half-width).
+  tracks (pitch 0.68 um) lie 0.34 um off the rails, so a default wire on
+  the tracks 1.02 um from a rail keeps 0.705 um from them and a 0.6 um
+  spacing fits without a jog. By the same figures a double-width wire keeps
+  only 0.555 um, which is why run 011's double width and spacing stepped
+  between tracks.
 - C. Region pads again at global routing. The global-route round takes the
   tree's region pads out (``remove_region_pads``: the pads' loads move to
   their input net by odb, since ``remove_buffers`` refused them with
@@ -93,7 +95,7 @@ Trials
      - 4.693, 0.549
      - 4.078 / 2.774, 4.751 / 3.066, 4.280 / 2.978
    * - A1 (stopped at global routing)
-     - A, C
+     - A, C; also with B
      - inner taps 0.18 ns late at the tree
      -
      - 4.078 / 2.795
@@ -181,7 +183,8 @@ Latest sinks of T5 on the sign-off extraction:
 
 Against run 026, ``clk_cam`` lost 0.26 ns in the arms (1.184 to 0.928 ns)
 and kept the gate, drive and row gate; ``clk_core``'s far channels lost
-0.07 to 0.12 ns of trunk and 0.17 ns of padding. The latest ``clk_cam``
+0.04 to 0.14 ns of trunk and 0.05 to 0.21 ns of padding (run 028 gives the
+segments of each). The latest ``clk_cam``
 sinks are now leaves of the outer write sides behind a leaf pad of 0.23 ns;
 the outer write sides' unpadded leaves reach 2.900 and 2.920 ns.
 
@@ -230,8 +233,7 @@ met3 with 10 to 28 vias, so the spacing caused no jogs (run 011's took 76
 to 175 vias a stage). ``clk_trunk_east_1_net`` took 174 um of met4 for its
 757 um of span, against 9 um in run 026, which accounts for its higher
 capacitance; ``clk_trunk_west_1_net``, with 158 um of met4 in run 026,
-took 7 um.
-Trunk to channel 0 on the sign-off extraction: 1.972 ns in run 026, 1.853 in
+took 7 um. Trunk to channel 0 on the sign-off extraction: 1.972 ns in run 026, 1.853 in
 T2; to channel 3 1.939 and 1.900.
 
 Items not built
@@ -245,9 +247,11 @@ Items not built
   and it inverts the clock, so each arm would need an odd stage count or an
   inverting outer tap, whose clkinv_8 costs 0.14 ns (``clk_tap_cam2``). The
   sum is no gain, so it was not built. ``clk_core``'s select already drives
-  one near load (``clk_trunk_shared_1``, 0.14 ns); its 0.33 ns to
-  ``u_func`` is the port's drive over the 156 um from the die edge to the
-  core.
+  one near load (``clk_trunk_shared_1``, 0.14 ns). Of its 0.33 ns to
+  ``u_func``'s output, 0.18 ns is the arrival at the NAND's input, the
+  SDC's driving cell (buf_2) over the 156 um from the die edge to the core,
+  with a 0.21 ns edge, and 0.15 ns the NAND (release 1.4, sign-off
+  extraction); the camera pin, 19 um from the core, arrives after 0.09 ns.
 - One drive per write side. The inner write-side gates, which drive one pad
   cell, take 0.31 ns against 0.45 ns with four drives, but the cell behind
   them costs 0.21 ns or more (``clk_pad_cam2``), and one clkbuf_16 for all
