@@ -530,14 +530,17 @@ The trunk figure assumes 0.3 ns/mm. The routed layouts measure 0.35 to
 cannot do much better on met3: its delay is almost all its drive into the
 wire, about 1.4 ns/pF, and the extracted wire carries 0.155 to 0.22 fF/um,
 which gives 0.27 to 0.36 ns/mm at any stage length from 900 to 1250 um
-(``scripts/trunk_model.py``, run 018). With the distribution across a
-channel's 1.1 mm2 at 1.2 to 1.4 ns, leaf included, and the padding that
-balances the regions, ``clk_core`` misses its insertion target; see the run
-records. ``clk_cam`` met its target without the write-side gates (2.93 ns in
-run 019). With them its latest unpadded sink takes 3.04 ns, because the gate
-(0.47 ns with four drives on it), a clkbuf_16 drive (0.40 ns) and a row gate
-(0.50 ns) each cost more than their budgets, and the padding that lifts the
-inner channels for the skew target adds 0.16 ns more (run 020).
+(``scripts/trunk_model.py``, run 018). The met3 spacing of the trunk nets
+took 4 to 20% off their capacitance and left 0.37 to 0.39 ns/mm to the far
+taps (run 028). With the distribution across a channel's 1.1 mm2 at 1.3 to
+1.55 ns, leaf included, and the padding that balances the regions,
+``clk_core`` misses its insertion target at 4.42 ns; see the run records.
+``clk_cam`` met its target without the write-side gates (2.93 ns in run
+019). With them the gate (0.45 to 0.52 ns with four drives on it), a
+clkbuf_16 drive (0.37 to 0.40 ns) and a row gate (0.33 to 0.50 ns) each
+cost more than their budgets, and it missed (3.28 ns in run 026) until the
+arms took two long stages in place of four short ones (0.93 ns in place of
+1.18 for the arm), which brought it to 2.98 ns (runs 027 and 028).
 
 Other budgets:
 
