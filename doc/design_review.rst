@@ -268,3 +268,49 @@ data in the FIFO, the full flag on wake, each reset alone and both together
 at 64 ns with the gate open or closed, a camera reset while the core side
 reads, scan shift and capture, and the event registers seen at the ports and
 registers.
+
+ECO 1: counter clear (release 1.5)
+----------------------------------
+
+The clearing write of release 1.5 adds three hazards of its own. The change
+and its tests are described in ``eco/README.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A clearing write in the cycle of an increment of the same counter
+       could lose that cycle's event, or an ``OVERRUNS`` double increment,
+       or a new ``MAX_LINE_CYCLES`` figure.
+     - serious
+     - The counter loads the increment of that cycle instead of 0 (2 for
+       both overrun sources), and the maximum loads the figure of that
+       cycle.
+     - Counter clear unit bench, cycle-exact for each counter, each overrun
+       source and both, and a figure above and below the old maximum;
+       patched ``backpressure`` run sweeps clears across each counter's
+       updates at the ports. New-logic mutants all killed (run 029).
+   * - E2
+     - A read of a counter meeting its clear could return a mix of the old
+       and new value, or the clear could be taken for the read's data.
+     - low
+     - Reads and writes are separate four-phase accesses, so they never
+       share a cycle. A read returns the count before or after the clear,
+       never a mix.
+     - Patched ``backpressure`` and ``regs`` runs: each clear is followed
+       by a read of every status register against the model (run 029).
+   * - E3
+     - A clearing write that lands while core reset is asserted could be
+       half taken, or acknowledged during the reset.
+     - low
+     - No access is made during core reset. A request still high when the
+       reset ends is served as a new access and clears then.
+     - Patched ``backpressure`` run: requests raised just before and during
+       a core reset, ``reg_ack`` low through it, served after the release
+       and read back (run 029).

@@ -112,8 +112,14 @@ Register map
 ------------
 
 Addresses are word addresses. Configuration registers are read and write,
-with the reset values given. Status counters are 16 bits, saturate at 65,535,
-and are cleared only by core reset.
+with the reset values given. Status counters are 16 bits and saturate at
+65,535. Core reset clears them, and so does a register write to a counter:
+a write to any address from ``LINES_ACCEPTED`` (0x21) to
+``MAX_LINE_CYCLES`` (0x27) clears that counter, whatever the written data,
+and is acknowledged as any write. Writes to ``ID``, ``LINE_NUMBER`` and
+``ACTIVE_WIRES`` have no effect. The clear is new in release 1.5, the
+functional ECO on the release 1.4 layout; the design up to release 1.4 leaves
+a counter unchanged on a write.
 
 .. list-table::
    :header-rows: 1
@@ -288,9 +294,37 @@ testbench run that checks it.
        lost.
      - regs (``LINE_NUMBER`` at each opening, ``LINES_ACCEPTED`` at each
        acceptance)
-   * - Write to a counter or to ``ID`` while lines are counted
+   * - Write to a counter (0x21 to 0x27) while lines are counted
+     - The counter is cleared in the cycle of the write. Events after that
+       cycle count from 0.
+     - backpressure (each counter cleared in mid-traffic and read back on
+       every later line), regs (``LINES_ACCEPTED`` on every line)
+   * - Clearing write in the cycle of an increment of the same counter
+     - The increment counts after the clear: the counter then holds 1, and
+       ``OVERRUNS`` holds 2 where both units overran in that cycle. No event
+       is lost.
+     - counter clear unit bench (each counter, each ``OVERRUNS`` source and
+       both, cycle-exact); backpressure (clears swept across each counter's
+       updates at the ports)
+   * - Clearing write in the cycle of a new ``MAX_LINE_CYCLES`` figure
+     - The line figure of that cycle counts after the clear: the register
+       then holds that figure, whether or not it passed the old maximum.
+     - counter clear unit bench (a figure above and one below the old
+       maximum, cycle-exact); backpressure
+   * - Read of a counter just after it was cleared
+     - Reads and writes are separate accesses, so they never meet in one
+       cycle. A read after the clear's ``reg_ack`` returns the events counted
+       since the clear; a read before it returns the count before the clear.
+     - backpressure, regs
+   * - Write to ``ID``, ``LINE_NUMBER`` or ``ACTIVE_WIRES``
      - No effect, and no update is lost.
-     - regs
+     - backpressure (also across their updates), regs
+   * - Clearing write requested while core reset is asserted
+     - No access is made during the reset, which clears the counters anyway.
+       A request still high when the reset ends is served as a new access and
+       clears the counter then.
+     - backpressure (requests raised before and during a core reset and
+       held through its release)
    * - Ray-table access while its channel converts a line
      - The access waits for the running conversion, and a waiting access goes
        ahead of the next one, so all lookups of a line see one table. The
