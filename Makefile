@@ -47,6 +47,7 @@ PLACED_DATABASE := $(if $(FLOW_RESULTS),$(FLOW_RESULTS)/3_place.odb)
 include tools/tools.mk
 -include signoff/own.mk
 include flow/handoff.mk
+include eco/eco.mk
 
 # SYNTHESIS
 $(SYNTH_DIR)/inputs.sha256: FORCE
@@ -89,10 +90,13 @@ early: $(EARLY_INPUT)
 # The whole run writes its figures to runs/signoff.csv; SIGNOFF_RECORD= leaves the record alone.
 SIGNOFF_RECORD ?= --record
 # Because the recipe calls make, 'make -n signoff' runs it too.
-signoff: $(SYNTH_NETLIST) layout-views signoff/$(TOP).power.toml $(FLOW_FINAL) $(FLOW_RESULTS)/2_floorplan.def $(PLACED_DEF)
-	$(SIGNOFF) --out build/signoff-all $(SIGNOFF_RECORD); status=$$?; $(MAKE) own || status=1; exit $$status
+# Release 1.5 is the ECO of eco/ on release 1.4's database: release 1.4 is signed off first, then the ECO.
+signoff: $(SYNTH_NETLIST) layout-views signoff/$(TOP).power.toml $(FLOW_FINAL) $(FLOW_RESULTS)/2_floorplan.def $(PLACED_DEF) \
+		$(ECO_FINAL) $(ECO_NETLIST)
+	$(SIGNOFF) --out build/signoff-all $(SIGNOFF_RECORD); status=$$?; $(MAKE) own || status=1; \
+	    $(MAKE) eco-signoff || status=1; exit $$status
 
-ci: bench equiv early $(if $(FLOW_RESULTS),check-place check-floorplan)
+ci: bench equiv early $(if $(FLOW_RESULTS),check-place check-floorplan) eco-bench
 
 clean:
 	rm -rf build/synth build/lint build/equiv build/signoff-*

@@ -45,8 +45,9 @@ OPENROAD_OWN := openroad -no_init -threads $(OWN_THREADS) -exit
 # SIMULATION INPUTS
 OWN_CELL_MODELS := $(OWN_KIT)/sky130_fd_sc_hd/verilog/primitives.v $(OWN_KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
 OWN_SRAM_MODELS := $(foreach name,$(SRAMS),tb/models/$(name).sv)
-OWN_BENCH_FILES := $(shell $(OWN_PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-OWN_PERIOD      := +period_ns=$(shell $(OWN_PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+OWN_DESIGN      ?= design.json
+OWN_BENCH_FILES := $(shell $(OWN_PYTHON) -c 'import json; print(" ".join(json.load(open("$(OWN_DESIGN)"))["bench"]["files"]))')
+OWN_PERIOD      := +period_ns=$(shell $(OWN_PYTHON) -c 'import json; print(json.load(open("$(OWN_DESIGN)"))["clocks"][0]["period_ns"])')
 OWN_NETLIST     := $(OWN_WORK)/netlist/godetia_cgp.v
 OWN_SIM_TIMEOUT := 3600
 
@@ -77,8 +78,8 @@ OWN_POWER_RUN_idle := +test=stop +seed=6
 OWN_POWER_RUN_full := +test=workload +seed=1
 OWN_POWER := $(OWN_WORK)/power
 
-$(OWN_POWER)/files.f: $(OWN_NETLIST) design.json $(OWN_BENCH_FILES) $(OWN_SRAM_MODELS) scripts/power_ratio.py
-	$(OWN_PYTHON) scripts/power_ratio.py prepare --design design.json --netlist $< --output-dir $(@D) \
+$(OWN_POWER)/files.f: $(OWN_NETLIST) $(OWN_DESIGN) $(OWN_BENCH_FILES) $(OWN_SRAM_MODELS) scripts/power_ratio.py
+	$(OWN_PYTHON) scripts/power_ratio.py prepare --design $(OWN_DESIGN) --netlist $< --output-dir $(@D) \
 	    --run "$(OWN_POWER_RUN_idle)" --run "$(OWN_POWER_RUN_full)" --cells $(OWN_CELL_MODELS) --models $(OWN_SRAM_MODELS)
 
 $(OWN_POWER)/%.first.log: $(OWN_POWER)/files.f tools/sim.mk
@@ -108,13 +109,13 @@ own-power: $(OWN_POWER)/idle.power $(OWN_POWER)/full.power scripts/power_ratio.p
 # One run of the bench on the RTL and on the netlist. A simulator error still leaves a log to judge.
 OWN_FOURSTATE_RUN := +test=resets +seed=8
 
-$(OWN_DIR)/fourstate/rtl/files.f: design.json $(RTL_FILES) $(OWN_BENCH_FILES) $(OWN_SRAM_MODELS) scripts/fourstate_check.py
-	$(OWN_PYTHON) scripts/fourstate_check.py prepare --design design.json --output-dir $(@D) \
+$(OWN_DIR)/fourstate/rtl/files.f: $(OWN_DESIGN) $(RTL_FILES) $(OWN_BENCH_FILES) $(OWN_SRAM_MODELS) scripts/fourstate_check.py
+	$(OWN_PYTHON) scripts/fourstate_check.py prepare --design $(OWN_DESIGN) --output-dir $(@D) \
 	    --cells $(OWN_CELL_MODELS) --models $(OWN_SRAM_MODELS)
 
-$(OWN_WORK)/fourstate/netlist/files.f: $(OWN_NETLIST) design.json $(OWN_BENCH_FILES) $(OWN_SRAM_MODELS) \
+$(OWN_WORK)/fourstate/netlist/files.f: $(OWN_NETLIST) $(OWN_DESIGN) $(OWN_BENCH_FILES) $(OWN_SRAM_MODELS) \
 		scripts/fourstate_check.py
-	$(OWN_PYTHON) scripts/fourstate_check.py prepare --design design.json --netlist $< --output-dir $(@D) \
+	$(OWN_PYTHON) scripts/fourstate_check.py prepare --design $(OWN_DESIGN) --netlist $< --output-dir $(@D) \
 	    --cells $(OWN_CELL_MODELS) --models $(OWN_SRAM_MODELS)
 
 %/fourstate.log: %/files.f tools/sim.mk
@@ -145,7 +146,7 @@ own-scan: $(OWN_WORK)/scan/shift.log
 # monitor around the bench's stop run counts each gate's closed stretches and wakes on the RTL.
 OWN_WAKE_RUN := +test=stop +seed=6
 
-$(OWN_DIR)/wake/files.f: design.json $(RTL_FILES) $(OWN_BENCH_FILES) $(OWN_SRAM_MODELS) tb/wake/cgp_wake_tb.sv
+$(OWN_DIR)/wake/files.f: $(OWN_DESIGN) $(RTL_FILES) $(OWN_BENCH_FILES) $(OWN_SRAM_MODELS) tb/wake/cgp_wake_tb.sv
 	@mkdir -p $(@D)
 	printf '%s\n' $(OWN_CELL_MODELS) $(OWN_SRAM_MODELS) $(RTL_FILES) $(OWN_BENCH_FILES) tb/wake/cgp_wake_tb.sv > $@
 

@@ -1,0 +1,207 @@
+Release 1.5 ECO
+===============
+
+Release 1.5 is a functional ECO on the release 1.4 layout. A register write
+to any status counter from ``LINES_ACCEPTED`` (0x21) to ``MAX_LINE_CYCLES``
+(0x27) clears that counter, whatever the written data. An update in the cycle
+of the clear counts after it, and a line figure in the cycle of a clear of
+``MAX_LINE_CYCLES`` is kept whether or not it passed the old maximum. Writes
+to ``ID``, ``LINE_NUMBER`` and ``ACTIVE_WIRES`` still have no effect. The
+interface notes (Register map, Where requests meet) give the rules.
+
+The frozen RTL, bench, model and cases stay as they are. make applies the
+patches below, in order, to a copy of the sources with ``patch -p1``.
+
+Patches
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - patch
+     - what it changes and why
+   * - ``0001-counter-clear-rtl.patch``
+     - ``cgp_regs`` decodes a write to 0x21 to 0x26 into a clear of that
+       counter and opens the counters' clock gate for it. A write to 0x27
+       goes to ``cgp_phase`` as ``max_line_cycles_clear``, which loads 0, or
+       the figure of that cycle, into the maximum.
+   * - ``0002-counter-clear-model.patch``
+     - The model learns the clear (``Block.clear_counter``), with a test that
+       a cleared block counts from zero. The generator writes ``counts.hex``,
+       the status after each line, for ``crossing`` and ``wires64``, because
+       a read after a clear can only be predicted from the model's count at
+       the clear. The two files are in the patch, written by
+       ``python3 model/gen_cases.py --case crossing --case wires64``.
+   * - ``0003-counter-clear-bench.patch``
+     - The regs run wrote ``LINES_ACCEPTED`` and expected no effect, and now
+       expects the clear. The backpressure run clears every counter in
+       mid-traffic, sweeps clears across each counter's updates, writes the
+       status registers that do not clear, and clears counters across two core
+       resets and across lines that drop. The bench stays at the twelve runs
+       that the sign-off command allows, so the clears joined the run that
+       moves the most counters. ``tb/README.rst`` (Counter clears) has the
+       details.
+
+Two files of this folder are used as they are:
+
+- ``cgp_clear_tb.sv`` is the counter clear unit bench. It drives the event
+  inputs of ``cgp_regs`` and ``cgp_phase`` and puts each update one cycle
+  before, in and after the cycle of a clear. The ports cannot show which
+  cycle a clear met, so this is the only test of the same-cycle rule. It
+  fails if a same-cycle case was never reached.
+- ``new_logic_mutants.py`` plants each mutant of the lines that 0001 adds, one
+  at a time in a copy of the patched RTL, and runs the unit bench and the
+  backpressure run in Verilator with the kit's cell models. It exits 1 if a
+  mutant survives, and 2 if the unchanged design fails or a run cannot be
+  built.
+
+Running
+-------
+
+``make signoff`` builds release 1.4 and signs it off, then signs off the
+ECO. The ECO's own targets can also be made alone:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - target
+     - does
+   * - ``make eco-sources``
+     - copies ``rtl/``, ``tb/``, ``tests/``, ``model/`` and ``design.json``
+       to ``build/eco/src`` and applies the patches in order; the copy's
+       ``design.json`` names the copy's files, and its runs read the copy's
+       cases (``+cases=``)
+   * - ``make eco-synth``
+     - synthesizes the copy with the frozen design's synthesis script
+   * - ``make eco-cones``
+     - writes the cones of the changed end points (``build/eco/cones.tcl``)
+       and the synthesized difference (``build/eco/difference.rst``)
+   * - ``make eco-layout``
+     - the ECO on release 1.4's routed database, to GDS
+   * - ``make eco-except``
+     - writes the ECO's removed cells into the except list of
+       ``signoff/godetia_cgp_eco1.toml``
+   * - ``make eco-bench``
+     - lock, design, bench, coverage and mutants of the ECO's configuration
+       on the copy (in CI)
+   * - ``make eco-mutants``
+     - the new-logic mutants against the unit bench and the patched
+       ``backpressure`` run
+   * - ``make eco-signoff``
+     - the ECO's whole sign-off, its own checks on the ECO's database and
+       the new-logic mutants
+
+The patches can also be tried by hand on a copy of the repository::
+
+    patch -p1 < eco/0001-counter-clear-rtl.patch
+    patch -p1 < eco/0002-counter-clear-model.patch
+    patch -p1 < eco/0003-counter-clear-bench.patch
+    python3 model/test_model.py
+    python3 model/gen_cases.py --check
+
+Layout
+------
+
+The ECO works on release 1.4's routed database (``6_final.odb`` of the
+``base`` run) and writes the ``eco1`` run of the flow next to it. Neither
+placement nor the clock tree is run again. ``eco/eco_layout.tcl`` does these
+steps:
+
+1. ``scripts/eco_cones.py`` takes the fan-in cones of the changed end points
+   from the patched synthesis: the D pins of ``u_regs.count_q`` and
+   ``u_phase.max_line_cycles_q`` and the enables of the two clock gates
+   (``eco/eco.mk``, ``ECO_TARGETS``). A cone ends at register and macro
+   outputs and at ports, whose names match in the database.
+2. The cone cells are created under new names (``eco1_c*``, nets
+   ``eco1_n*``), their start points join the nets that carry them, and the
+   end points are reconnected. A leaf gate that the clock tree split off a
+   gate (``NAME_leafN``) follows its gate's enable.
+3. Every logic cell whose outputs no longer reach a load is removed, back to
+   the registers.
+4. The new cells are placed at the centre of their loads, from the end
+   points backwards, and legalized with every other cell locked. Each input
+   on a start point then moves to the nearest net of that start point's
+   buffer tree.
+5. Slew and load of the new nets are repaired twice, on the placement's
+   estimates with a 30% margin and on the global routes with 10%, with the
+   frozen cells kept from the repair.
+6. Every net that gained or lost a pin loses its wires, and the global and
+   detailed router route them again incrementally. Antennas are repaired,
+   the rows are filled and the supplies connected.
+7. The flow's own last steps write the final database, netlist, DEF and GDS.
+
+The ECO's sign-off configuration (``signoff/godetia_cgp_eco1.toml``) shares
+the locked limits, the power file and the modes, macros and crossings of the
+frozen design. It names the patched copy and its synthesis, and its frozen
+check starts at release 1.4's final DEF and keeps ports, pins, pin order,
+outline, the clock tree and placement, with the removed cells listed. Its
+goals were set from the synthesized difference before the ECO was first run.
+
+Which test covers which case
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - test
+   * - Each counter cleared in mid-traffic and read back
+     - backpressure, lines 2 to 8 (one counter each), then every line's reads
+       against the model; regs, ``LINES_ACCEPTED`` on every line;
+       ``LINES_DROPPED`` on the extra lines after the case
+   * - Clear in the cycle of an increment, each counter
+     - unit run, exact; backpressure sweeps land clears across the updates of
+       every counter but ``OVERRUNS`` and bound the outcome
+   * - Both ``OVERRUNS`` sources in the cycle of a clear
+     - unit run only, since no case overruns
+   * - Clear of ``MAX_LINE_CYCLES`` with a figure above or below the maximum
+     - unit run, exact; backpressure, clear and sweeps with bounds
+   * - Writes to ``ID``, ``LINE_NUMBER``, ``ACTIVE_WIRES``
+     - backpressure, line 9 and write trains across their updates; regs
+       after the case; unit run in the cycle of every event
+   * - Clear served just after a core reset, and requested during one
+     - backpressure after the case, request raised before and during the
+       reset and held through the release
+   * - Counter saturation and a clear from 65,535
+     - unit run
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - bench, twelve runs on the patched RTL
+     - all pass, about 30 s in all in Verilator (backpressure 2.6 s, regs 3.8 s)
+   * - counter clear unit run
+     - passes, every same-cycle case reached
+   * - new-logic mutants
+     - 39 of 39 killed (38 by the unit run, 31 by the backpressure run
+       alone), 2 equivalent ones not run
+   * - new-logic mutants with the release 1.4 bench and no unit run
+     - exits 1, see below
+
+The two equivalent mutants are listed in the script. One widens the clock
+gate's enable, on which the counters load their own value. The other drops
+``max_line_cycles_clear`` from the next-value condition, which the gate only
+opens without a figure for a clear, so 0 is loaded either way.
+
+Limits
+------
+
+- At the ports a clear in the cycle of an update looks like one a cycle
+  earlier, so the backpressure run only bounds the count after a sweep.
+- ``OVERRUNS`` never counts in any case. At the ports it is only cleared and
+  read as 0.
+- After a core reset every counter is 0, so a clear served just after the
+  reset shows only that the write was made.
+- The model does not count cycles, so ``MAX_LINE_CYCLES`` after a clear is
+  only checked to grow, to stay at most 2,048 and to be above 0 once a line
+  has passed.
+- The backpressure run places its reads and sweeps by update times measured
+  on the release 1.5 RTL.
