@@ -120,6 +120,12 @@ steps:
    gate (``NAME_leafN``) follows its gate's enable.
 3. Every logic cell whose outputs no longer reach a load is removed, back to
    the registers.
+   Before that, a cone gate whose inputs carry start points (or the outputs
+   of gates found so) is looked for in the layout: a gate of the same
+   function, of any drive strength, on those nets or on nets of their buffer
+   trees is used in its place. This finds the test-mode select of the core
+   reset and the inverters of the old maximum's cone, so the new enable
+   hangs on the reset tree's own end and not on its root.
 4. The new cells are placed at the centre of their loads, from the end
    points backwards, and legalized with every other cell locked. Each input
    on a start point then moves to the nearest net of that start point's

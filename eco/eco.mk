@@ -116,12 +116,14 @@ $(HANDOFF_STAMPS)/final.sha256: $(ECO_FINAL)
 # The ECO's sign-off runs after release 1.4's, with its own checks on the ECO's database. Its floorplan and
 # placement are release 1.4's, which the ECO keeps.
 ECO_CONFIG      := signoff/$(TOP)_$(ECO_VARIANT).toml
+ECO_CASES       := +cases=$(ECO_SOURCES)/tests/cases
 ECO_SIGNOFF_DIR := build/signoff-$(ECO_VARIANT)
 ECO_OWN          = $(MAKE) --no-print-directory own OWN_DIR=build/own-$(ECO_VARIANT) \
 	OWN_RESULTS=$(patsubst $(CURDIR)/%,%,$(ECO_RESULTS)) OWN_SPEF_DIR=$(ECO_SIGNOFF_DIR)/parasitics \
 	OWN_FLOORPLAN_DEF=$(patsubst $(CURDIR)/%,%,$(FLOW_RESULTS))/2_floorplan.def \
 	OWN_PLACED_DEF=$(patsubst $(CURDIR)/%,%,$(FLOW_RESULTS))/3_place.def \
-	OWN_DESIGN=$(ECO_DESIGN) RTL_FILES="$(ECO_RTL_FILES)"
+	OWN_DESIGN=$(ECO_DESIGN) RTL_FILES="$(ECO_RTL_FILES)" \
+	OWN_POWER_RUN_idle="$(OWN_POWER_RUN_idle) $(ECO_CASES)" OWN_POWER_RUN_full="$(OWN_POWER_RUN_full) $(ECO_CASES)"
 
 eco-signoff: $(ECO_NETLIST) $(ECO_FINAL) $(ECO_DESIGN) layout-views signoff/$(TOP).power.toml
 	signoff run $(ECO_CONFIG) -j $(THREADS) --out $(ECO_SIGNOFF_DIR) $(SIGNOFF_RECORD); status=$$?; \

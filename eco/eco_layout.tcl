@@ -81,30 +81,110 @@ set frozen_kept [dict create]
 remove_fillers
 global_route -start_incremental
 
+# GATES THE LAYOUT ALREADY HAS
+# A cone gate whose inputs all carry start points, or the outputs of gates
+# found so, may already stand in the layout: a gate of the same function, of
+# any drive strength, on the same nets or on nets of their buffer trees. Its
+# output then takes the place of the new gate's, so that the cone grows from
+# the layout's own logic, such as the test-mode select of the core reset.
+proc cell_family {master_name} {
+  regsub {_[0-9]+$} $master_name {} family
+  return $family
+}
+array set ::existing {}
+set reused {}
+foreach cell [lreverse $eco_cells] {
+  lassign $cell name master_name pins
+  set master [$db findMaster $master_name]
+  set inputs {}
+  set output_pin ""
+  set output_ref ""
+  set resolved 1
+  foreach {pin net_ref} $pins {
+    if {[[$master findMTerm $pin] getIoType] eq "OUTPUT"} {
+      set output_pin $pin
+      set output_ref $net_ref
+      continue
+    }
+    if {[llength $net_ref] == 1} {
+      if {![info exists ::existing($net_ref)]} {
+        set resolved 0
+        break
+      }
+      set net $::existing($net_ref)
+    } else {
+      set net [start_net $net_ref]
+    }
+    lappend inputs $pin [buffer_tree $net]
+  }
+  if {!$resolved || [llength $inputs] == 0} {
+    continue
+  }
+  set found ""
+  foreach tree_net [lindex $inputs 1] {
+    foreach iterm [$tree_net getITerms] {
+      set candidate [$iterm getInst]
+      if {[cell_family [[$candidate getMaster] getName]] ne [cell_family $master_name]} {
+        continue
+      }
+      set match 1
+      foreach {pin tree} $inputs {
+        set candidate_net [[$candidate findITerm $pin] getNet]
+        if {$candidate_net eq "NULL" || [lsearch -exact $tree $candidate_net] < 0} {
+          set match 0
+          break
+        }
+      }
+      set output [[$candidate findITerm $output_pin] getNet]
+      if {$match && $output ne "NULL"} {
+        set found $output
+        set found_inst $candidate
+        break
+      }
+    }
+    if {$found ne ""} {
+      break
+    }
+  }
+  if {$found ne ""} {
+    set ::existing($output_ref) $found
+    lappend reused $name
+    puts "ECO: $name ($master_name) is [$found_inst getName] of the layout"
+  }
+}
+
 # NEW CELLS
-# The cones of the patched netlist are built under new names, and their start
-# points join the nets that already carry those signals.
-array set new_nets {}
+# The other cone gates are built under new names, and their start points
+# join the nets that already carry those signals.
+proc cone_net {net_ref} {
+  if {[llength $net_ref] > 1} {
+    return [start_net $net_ref]
+  }
+  if {[info exists ::existing($net_ref)]} {
+    return $::existing($net_ref)
+  }
+  if {![info exists ::new_nets($net_ref)]} {
+    set ::new_nets($net_ref) [odb::dbNet_create [ord::get_db_block] $net_ref]
+  }
+  return $::new_nets($net_ref)
+}
+array set ::new_nets {}
 array set ::touched {}
 set ::new_insts {}
 foreach cell $eco_cells {
   lassign $cell name master_name pins
-  set master [$db findMaster $master_name]
-  set inst [odb::dbInst_create $block $master $name]
+  if {[lsearch -exact $reused $name] >= 0} {
+    continue
+  }
+  set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
   lappend ::new_insts $inst
   foreach {pin net_ref} $pins {
-    if {[llength $net_ref] == 1} {
-      if {![info exists new_nets($net_ref)]} {
-        set new_nets($net_ref) [odb::dbNet_create $block $net_ref]
-      }
-      set net $new_nets($net_ref)
-    } else {
-      set net [start_net $net_ref]
-    }
+    set net [cone_net $net_ref]
     [$inst findITerm $pin] connect $net
     set ::touched([$net getName]) 1
   }
 }
+puts "ECO: [llength $reused] cone gates found in the layout, [llength $::new_insts] built"
 
 # END POINTS
 set lost_loads {}
@@ -119,11 +199,7 @@ foreach target $eco_targets {
   set kept [$inst isDoNotTouch]
   $inst setDoNotTouch 0
   $iterm disconnect
-  if {[llength $net_ref] == 1} {
-    set net $new_nets($net_ref)
-  } else {
-    set net [start_net $net_ref]
-  }
+  set net [cone_net $net_ref]
   $iterm connect $net
   $inst setDoNotTouch $kept
   set ::touched([$net getName]) 1
