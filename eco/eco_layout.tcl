@@ -24,6 +24,7 @@ proc buffer_tree {net} {
   }
   return $tree
 }
+
 # Names of the synthesized netlist reach the database with their brackets escaped.
 proc find_inst {name} {
   set block [ord::get_db_block]
@@ -76,8 +77,6 @@ set frozen_status [dict create]
 foreach inst [$block getInsts] {
   dict set frozen_status [$inst getName] [$inst getPlacementStatus]
 }
-set frozen_cells [llength [$block getInsts]]
-set frozen_kept [dict create]
 remove_fillers
 global_route -start_incremental
 

@@ -279,7 +279,7 @@ def main():
         handle.write("\n.. list-table::\n   :header-rows: 1\n\n")
         handle.write("   * - figure\n     - cells\n")
         rows = [
-            ("cone cells of the patched netlist (copied)", len(patched_cells)),
+            ("cone cells of the patched netlist", len(patched_cells)),
             ("cone cells of the frozen netlist", len(frozen_cells)),
             ("of these, cells no unchanged end point reads", len(frozen_only)),
             ("start points the copied cones read", len(starts)),
