@@ -72,7 +72,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops and stitched into eight chains by the layout; the RTL has the ports with the outputs tied low"
-
-# POWER
-[power]
-workload = "test=workload,seed=1"

@@ -15,3 +15,7 @@ stage = "6_final"
 synth = "$synthesis/godetia_cgp.v"
 def = "$layout/$stage.def"
 gds = "$layout/$stage.gds"
+
+# POWER
+[power]
+workload = "test=workload,seed=1"

@@ -18,6 +18,11 @@ synth = "$synthesis/godetia_cgp.v"
 def = "$layout/$stage.def"
 gds = "$layout/$stage.gds"
 
+# POWER
+# The workload run of the patched bench, which reads the copy's cases.
+[power]
+workload = "+test=workload +seed=1 +cases=build/eco/src/tests/cases"
+
 # FROZEN LAYOUT
 [frozen]
 start = "$frozen/6_final.def"
