@@ -85,6 +85,13 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
 
 eco-layout: $(ECO_FINAL)
 
+# The ECO's cells among the frozen ones, for the run record.
+pictures: doc/layout_eco.png
+
+doc/layout_eco.png: $(ECO_RESULTS)/6_final.def eco/picture_eco.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$(CURDIR)/$@ VIEWS_DIR=$(FLOW_VIEWS) PICTURE_PREFIX=$(ECO_VARIANT)_ \
+	    PICTURE_CHANGES=$(ECO_RESULTS)/eco_changes.tsv QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -gui eco/picture_eco.tcl
+
 # The removed cells go into the except list of the ECO's frozen check, which is committed.
 eco-except: $(ECO_FINAL)
 	$(PYTHON) scripts/eco_except.py --changes $(ECO_RESULTS)/eco_changes.tsv --config signoff/$(TOP)_$(ECO_VARIANT).toml
