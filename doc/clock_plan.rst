@@ -62,8 +62,10 @@ Structure
 Regions
 -------
 
-Measured on the release layout (run 028, commit 3b99782) at ss with 5% OCV
-on the sign-off extraction, in ns. SRAM figures are estimates.
+Measured on the release 1.5 layout (run 031, commit 69b9bc3) at ss with 5%
+OCV on the sign-off extraction, in ns. SRAM figures are estimates. The ECO of
+release 1.5 kept the tree and moved no insertion by more than 3 ps from
+release 1.4 (run 028).
 
 .. list-table::
    :header-rows: 1
@@ -76,51 +78,51 @@ on the sign-off extraction, in ns. SRAM figures are estimates.
      - enable setup ss / hold ff
    * - channel 0
      - 1578 + 2 SRAM
-     - 4.408
+     - 4.410
      - 0.215
-     - 0.506
+     - 0.507
      - 7.419 / 1.184
    * - channel 1
      - 1544 + 2 SRAM
-     - 4.393
+     - 4.395
      - 0.219
-     - 0.520
-     - 7.829 / 1.126
+     - 0.521
+     - 7.828 / 1.126
    * - channel 2
      - 1544 + 2 SRAM
-     - 4.419
+     - 4.422
      - 0.206
-     - 0.520
+     - 0.521
      - 8.429 / 0.917
    * - channel 3
      - 1578 + 2 SRAM
-     - 4.410
+     - 4.413
      - 0.185
      - 0.512
      - 8.033 / 1.014
    * - matcher
      - 3493
      - 4.409
-     - 0.231
-     - 0.517
-     - 7.765 / 1.102
+     - 0.230
+     - 0.519
+     - 7.761 / 1.104
    * - tracker
      - 2572 + 1 SRAM
-     - 4.378
+     - 4.379
      - 0.176
-     - 0.493
-     - 7.769 / 1.100
+     - 0.494
+     - 7.765 / 1.101
    * - centre, always-on
      - 1667
-     - 4.412
-     - 0.232
-     - 0.515
+     - 4.413
+     - 0.233
+     - 0.518
      - 
    * - ``clk_core``
      - 13976 + 9 SRAM
-     - 4.419 (limit 3.6)
+     - 4.422 (limit 3.6)
      - 0.244
-     - 0.520 (limit 0.6)
+     - 0.521 (limit 0.6)
      - 
    * - ``clk_cam``
      - 706

@@ -211,3 +211,6 @@ Limits
   has passed.
 - The backpressure run places its reads and sweeps by update times measured
   on the release 1.5 RTL.
+- The twelve runs took 43 s together in the ECO's sign-off of run 031, on a
+  loaded machine, over the 40 s that the sign-off command asks for to keep
+  gatesim and mutants quick. Both passed.

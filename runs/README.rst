@@ -269,3 +269,30 @@ uncertainty; area is the standard-cell area without macros.
      - 0
      - 0
      - 0.744
+   * - 029 ECO 1, counter clear on release 1.4's layout, trials T1 to T7
+     - afa63aa with script changes, then 015957d
+     - ECO to GDS on run 028's database, partial sign-off of the ECO, own checks on T7
+     - +0.53 (T7)
+     - 0
+     - +0.42 ss, +0.11 ff (T7)
+     - 0
+     - router 0 (T7)
+     - 0.744 (T7)
+   * - 030 release 1.5, first attempt
+     - 015957d
+     - release 1.4 signed off again (SIGNOFF PASS, 29 checks); the ECO's sign-off failed on power and IR drop (workload name), 27 passed
+     - +0.53
+     - 0
+     - +0.42 ss, +0.11 ff; shift +0.11
+     - 0
+     - 0
+     - 0.744
+   * - 031 release 1.5, both whole sign-offs and own checks
+     - 69b9bc3
+     - release 1.4 (SIGNOFF PASS, 29 checks) and the ECO (SIGNOFF OPEN, 29 passed, goal on rerouted nets open), own checks, new-logic mutants, hand-off
+     - +0.53
+     - 0
+     - +0.42 ss, +0.11 ff; shift +0.11
+     - 0
+     - 0
+     - 0.744

@@ -15,3 +15,19 @@ godetia_cgp,setup_slack_ns,0.526776
 godetia_cgp,synth_cells,51215
 godetia_cgp,timed_endpoints,65023
 godetia_cgp,wire_length_um,4.20012e+06
+godetia_cgp-eco1,bench_idle_end_ns,1.51531e+06
+godetia_cgp-eco1,bench_idle_start_ns,1.417e+06
+godetia_cgp-eco1,bench_line_cycles,1379
+godetia_cgp-eco1,cell_area_um2,744388
+godetia_cgp-eco1,core_area_um2,6.09108e+06
+godetia_cgp-eco1,die_area_um2,6.60882e+06
+godetia_cgp-eco1,excepted_endpoints,1570
+godetia_cgp-eco1,exceptions,16
+godetia_cgp-eco1,hold_slack_ns,0.107237
+godetia_cgp-eco1,max_delays_ns,12
+godetia_cgp-eco1,period_ns,12
+godetia_cgp-eco1,power_mw,73.0373
+godetia_cgp-eco1,setup_slack_ns,0.52522
+godetia_cgp-eco1,synth_cells,51109
+godetia_cgp-eco1,timed_endpoints,65023
+godetia_cgp-eco1,wire_length_um,4.21619e+06

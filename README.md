@@ -9,8 +9,9 @@ it. A tracker follows up to 64 wires through crossings and overlaps and sends
 one 64-bit record per wire per line to the processor's DMA, one line from all
 four cameras every 2,048 core cycles.
 
-The block is one flat level, `godetia_cgp`, in sky130hd: 51,138 cells after
-synthesis with 12 edges per camera line (the planned size is 51,000), nine
+The block is one flat level, `godetia_cgp`, in sky130hd: 51,018 logic cells
+after synthesis with 12 edges per camera line in release 1.4 and 50,920 with
+the counter clear of release 1.5 (the planned size is 51,000), nine
 sky130 SRAM macros, and a gated `clk_core` trunk at 83.33 MHz beside a
 62.5 MHz camera clock whose FIFO write sides stop while their cameras do.
 
@@ -18,41 +19,53 @@ sky130 SRAM macros, and a gated `clk_core` trunk at 83.33 MHz beside a
 
 ## Status
 
-Release 1.4 is the layout built by run 028 from commit `3b99782` in an empty
-build folder with one `make signoff`; `make handoff` then wrote the hand-off
-views from the same database. Against release 1.3 only the clock network
-changed: the camera clock's arms take two long stages in place of four
-short ones, the trunk nets of both clocks keep 0.6 um of met3 spacing, and
-the global-route round takes the tree's region pads out and pads the
-regions again without passing the latest unpadded one (run 027). The whole
-sign-off ends `SIGNOFF PASS godetia_cgp: 29 passed` in both modes at all
-three corners (recorded in `runs/signoff.csv`). The project's own checks
-now meet the `clk_cam` insertion target and miss one target of the
-specification, the insertion delay of `clk_core`. The block is therefore
-**not signed off** at every target; that item stands open in
-`signoff/pending` with its best figure.
+Release 1.5 is release 1.4's layout with one functional ECO: a register
+write to a status counter (0x21 to 0x27) now clears it, so the processor's
+driver can read each interval's counts without a core reset
+(`doc/interface.rst`). The frozen RTL, testbench, cases, constraints and
+layout scripts are unchanged, and the flow still rebuilds release 1.4. The
+change is a set of patches in `eco/`, and the layout change was made on
+release 1.4's routed database by a scripted ECO (see below). Run 031, one
+`make signoff` from commit `69b9bc3` in an empty build folder, built release
+1.4 bit for bit again (run 028), signed it off, applied the ECO and signed
+off the ECO's database; `make handoff` then wrote the hand-off views from
+the ECO's database. Both sign-offs cover both modes at all three corners
+and are recorded in `runs/signoff.csv`.
 
-| target | limit | measured | source | status |
+- Release 1.4: `SIGNOFF PASS godetia_cgp: 29 passed`.
+- Release 1.5, the ECO: `SIGNOFF OPEN godetia_cgp-eco1: 29 passed; open: goals`, the
+  open goal being the number of rerouted nets.
+- Own checks on both databases: all pass but the clock table, which misses
+  the `clk_core` insertion delay; the 39 new-logic mutants are all killed.
+
+The block is **not signed off** at every target: the `clk_core` insertion
+delay is still missed, and the ECO missed one of its own goals, the number
+of rerouted nets. Both stand open in `signoff/pending`.
+
+| target | limit | measured, release 1.5 | source | status |
 |---|---|---|---|---|
-| setup, functional, ss / tt / ff | >= 0 | +0.53 / +3.65 / +4.63 ns | sign-off, run 028 | met |
-| hold, functional, ss / tt / ff | >= 0 | +0.42 / +0.21 / +0.11 ns | sign-off, run 028 | met |
-| setup and hold, shift | >= 0 | setup +6.94 ns at ss, hold +0.11 ns at ff | sign-off, run 028 | met |
-| clock-pin slew at tt | <= 150 ps | 131.4 ps | sign-off, run 028 | met |
-| clk_core insertion, every sink | <= 3.6 ns | 4.419 ns | own clock table, run 028 | **missed** |
-| clk_core skew with OCV | <= 0.6 ns | 0.520 ns | own clock table, run 028 | met |
-| clk_cam insertion | <= 3.0 ns | 2.981 ns | own clock table, run 028 | met |
-| clk_cam skew with OCV | <= 0.5 ns | 0.406 ns | own clock table, run 028 | met |
-| regional gate enables, propagated clocks | met | setup >= 7.42 ns at ss, hold >= 0.92 ns at ff | own clock table, run 028 | met |
-| idle standard-cell power, cameras stopped | <= 15% of full | 12.5% (3.51 of 28.20 mW at ss) | own power ratio, run 028 | met |
-| static IR drop, worst rail | <= 2% | 0.65% (10.4 mV) | sign-off, run 028 | met |
-| line cycles, workload | <= 2,048 (budget 2,040) | 1379 | testbench, run 028 | met |
-| size | 51,000 cells planned, 76,500 allowed | 51,018 logic cells | sign-off size, run 028 | met |
-| die area | <= 6,608,821 um2 | 6608821 um2 | sign-off goals, run 028 | met |
-| utilization | 45% at the floorplan, at most 10 points more after it | 47.6% at the floorplan with scan flops and taps, 49.1% routed | own utilization, run 028 | met |
-| DRC, LVS, routing, antennas | clean | 0 DRC markers, LVS clean | sign-off, run 028 | met |
-| mutants, all / control | 85% / 70% | 86.7% / 90% | sign-off, run 028 | met |
-| four-state, scan shift, write-side gates | pass | no unknown control output; every chain shifts; every gate closes and wakes | own checks, run 028 | met |
-| coverage, lines / branches | 90% | 99.4% / 98.8% | sign-off, run 028 | met |
+| setup, functional, ss / tt / ff | >= 0 | +0.53 / +3.65 / +4.57 ns | sign-off, run 031 | met |
+| hold, functional, ss / tt / ff | >= 0 | +0.42 / +0.21 / +0.11 ns | sign-off, run 031 | met |
+| setup and hold, shift | >= 0 | setup +6.93 ns at ss, hold +0.11 ns at ff | sign-off, run 031 | met |
+| clock-pin slew at tt | <= 150 ps | 131.4 ps | sign-off, run 031 | met |
+| clk_core insertion, every sink | <= 3.6 ns | 4.422 ns | own clock table, run 031 | **missed** |
+| clk_core skew with OCV | <= 0.6 ns | 0.521 ns | own clock table, run 031 | met |
+| clk_cam insertion | <= 3.0 ns | 2.981 ns | own clock table, run 031 | met |
+| clk_cam skew with OCV | <= 0.5 ns | 0.406 ns | own clock table, run 031 | met |
+| regional gate enables, propagated clocks | met | setup >= 7.42 ns at ss, hold >= 0.92 ns at ff | own clock table, run 031 | met |
+| idle standard-cell power, cameras stopped | <= 15% of full | 12.5% (3.52 of 28.20 mW at ss) | own power ratio, run 031 | met |
+| static IR drop, worst rail | <= 2% | 0.65% (10.4 mV) | sign-off, run 031 | met |
+| line cycles, workload | <= 2,048 (budget 2,040) | 1379 | testbench, run 031 | met |
+| size | 51,000 cells planned, 76,500 allowed | 50,920 logic cells in the patched synthesis | sign-off size, run 031 | met |
+| die area | <= 6,608,821 um2 | 6608821 um2 | sign-off goals, run 031 | met |
+| utilization | 45% at the floorplan, at most 10 points more after it | 47.6% at the floorplan with scan flops and taps, 49.2% routed | own utilization, run 031 | met |
+| DRC, LVS, routing, antennas | clean | 0 DRC markers, LVS clean | sign-off, run 031 | met |
+| mutants, all / control | 85% / 70% | 86.7% / 90%; the 39 mutants of the new lines all killed | sign-off and new-logic mutants, run 031 | met |
+| four-state, scan shift, write-side gates | pass | no unknown control output; every chain shifts; every gate closes and wakes | own checks, run 031 | met |
+| coverage, lines / branches | 90% | 99.4% / 98.8% | sign-off, run 031 | met |
+| ECO: equivalence with the patched synthesis, frozen layout | proved; ports, pins, outline, clock tree, placement kept | proved; kept, 277 removed cells listed | sign-off equiv and frozen, run 031 | met |
+| ECO: cells added, removed, moved | <= 627, <= 457, 0 | 407, 277, 0 (none resized) | sign-off goals, run 031 | met |
+| ECO: nets rerouted | <= 860 | 1128 | sign-off goals, run 031 | **missed** |
 
 Figures that touch the SRAMs rest on their typical-only timing views and are
 estimates. The block is one flat level, so flat timing across a hierarchy does
@@ -62,22 +75,56 @@ not apply. The run records in `runs/` give each figure's run, and
 What is closed: the RTL, its testbench and reference model, the constraints
 of both modes, synthesis, floorplan, power grid, scan, our own clock network
 with both skews and the `clk_cam` insertion delay, the idle power ratio,
-routing, the GDS, the whole sign-off and the hand-off views. What is open:
+routing, the GDS, the whole sign-off, the hand-off views, and the counter
+clear of release 1.5 with its tests and its ECO. What is open:
 
-- `clk_core` insertion delay, 4.419 ns against 3.6 (4.693 ns in release
-  1.3). The latest sinks take 0.50 ns to select, 1.84 to 1.90 ns for the
-  4.9 mm of trunk to the far taps (0.37 to 0.39 ns/mm at ss against the
-  0.3 of the budget), 0.38 ns of regional gate, 1.08 to 1.10 ns of
-  distribution, 0.22 to 0.48 ns of leaf and 0.26 to 0.38 ns of padding that
-  balances the regions. Trunk and distribution set it: with single
-  clkinv_16 stages and four stages below each gate, this kit and outline
-  give about 4.4 ns (`doc/clock_plan.rst`). Structures tried after the
-  decomposition of run 011: runs 012 to 015, 018, 020, 024 and 027; two
-  inverters per trunk stage gained 0.025 ns a stage on the estimates and
-  were not built.
+- `clk_core` insertion delay, 4.422 ns against 3.6 in release 1.5 (4.419 ns
+  in release 1.4, 4.693 ns in release 1.3). The latest sinks take 0.50 ns
+  to select, 1.84 to 1.90 ns for the 4.9 mm of trunk to the far taps (0.37
+  to 0.39 ns/mm at ss against the 0.3 of the budget), 0.38 ns of regional
+  gate, 1.08 to 1.10 ns of distribution, 0.22 to 0.48 ns of leaf and 0.26 to
+  0.38 ns of padding that balances the regions. Trunk and distribution set
+  it: with single clkinv_16 stages and four stages below each gate, this kit
+  and outline give about 4.4 ns (`doc/clock_plan.rst`). Structures tried
+  after the decomposition of run 011: runs 012 to 015, 018, 020, 024 and 027;
+  two inverters per trunk stage gained 0.025 ns a stage on the estimates and
+  were not built. The ECO did not reopen the clock structure.
+- The ECO's goal on rerouted nets: 1128 against 860. The goal, set from the
+  synthesized difference before the ECO was first run, counted the nets of
+  the new cones and their start points, but the frozen check also counts the
+  nets of removed and repair cells, and the router moved 250 neighbouring
+  nets, 17 of them clock nets, to make way (run 029).
 
-`clk_cam` met its 3.0 ns again in release 1.4 (2.981 ns, 3.279 ns in release
-1.3), with 19 ps to spare: the two-stage arms took 0.26 ns off its trunk.
+`clk_cam` keeps its 3.0 ns at 2.981 ns, as in release 1.4: the ECO's new
+wires stay by the register block, away from the camera clock's trunk.
+
+## ECO 1: counter clear
+
+The ECO follows the usual late-change route. `eco/` holds three patches, to
+the RTL (33 lines added and 6 changed in `cgp_regs`, `cgp_phase` and the top), to the reference
+model and cases, and to the testbench, with a unit bench that puts each
+counter update in the cycle of a clear, and a script that plants the 39
+mutants of the new lines (all killed). make applies the patches to a copy
+under `build/eco/src` and synthesizes it with the same script. Then
+`eco/eco_layout.tcl`, a sequence of OpenROAD commands on release 1.4's
+routed database:
+
+- copies the fan-in cones of the 114 changed end points (the counters' and
+  the maximum's D pins and their two clock gate enables) from the patched
+  netlist, using 41 gates that the layout already has, and sweeps the 277
+  gates that only the old cones read;
+- places the 377 new cells by their loads with every other cell locked,
+  repairs their slew and load (30 buffers) and routes the touched nets
+  incrementally, then repairs antennas, fills and connects the supplies.
+
+<img src="doc/layout_eco.png" width="600" alt="The ECO's new cells, highlighted among the frozen cells of the register block">
+
+The ECO's sign-off configuration, `signoff/godetia_cgp_eco1.toml`, checks
+the result against release 1.4's DEF: ports, pins, pin order, outline, the
+clock tree and placement are kept (no cell moved or resized), the removed
+cells are listed, and equivalence proves the final netlist equal to the
+patched synthesis. `eco/README.rst` describes the steps and tests, and
+`runs/029-eco-trials.rst` the trials that shaped the script.
 
 ## Use
 
@@ -87,11 +134,16 @@ all installed on the machine, and the sky130A kit in `$PDK_ROOT`.
 
 | command | does |
 |---|---|
-| `make ci` | the CI checks, which `.ci/run` calls: lock, design, testbench, coverage and mutants; synthesis; the flow through placement with its constraint, placement and supply check; equivalence of the placed netlist with the RTL; the early sign-off on the placed DEF; the floorplan and scan check |
-| `make synth` | synthesis |
-| `make floorplan place cts route eco finish` | the layout flow, stage by stage |
-| `make signoff` | the whole sign-off, recorded in `runs/signoff.csv`, and then the project's own checks (`make own`) |
-| `make handoff` | GDS, abstract, Liberty per corner, netlist, SPEF and standalone SDC in `build/handoff` |
+| `make ci` | the CI checks, which `.ci/run` calls: lock, design, testbench, coverage and mutants; synthesis; the flow through placement with its constraint, placement and supply check; equivalence of the placed netlist with the RTL; the early sign-off on the placed DEF; the floorplan and scan check; and the ECO configuration's lock, design, testbench, coverage and mutants on the patched copy |
+| `make synth` | synthesis of release 1.4's RTL |
+| `make floorplan place cts route eco finish` | the layout flow of release 1.4, stage by stage |
+| `make eco-synth eco-layout` | the patched copy's synthesis and the ECO on release 1.4's routed database (`eco/README.rst`) |
+| `make signoff` | release 1.4's whole sign-off and own checks, then the ECO's whole sign-off, own checks on its database and new-logic mutants; both recorded in `runs/signoff.csv` |
+| `make handoff` | GDS, abstract, Liberty per corner, netlist, SPEF and standalone SDC of release 1.5 in `build/handoff` |
+
+CI leaves the layout after placement to `make signoff`: routing, both
+whole sign-offs, the ECO itself, the own checks, the counter clear unit
+bench and the new-logic mutants.
 
 `build/` is a scratch folder, and every result rebuilds from the committed
 files. The test cases are committed with their generator,
@@ -103,6 +155,8 @@ files. The test cases are committed with their generator,
 - `doc/interface.rst`: ports, registers and what happens where requests meet.
 - `doc/integration.rst` and `doc/clock_plan.rst`: notes for the SoC's top level.
 - `doc/design_review.rst`: the review findings, their fixes and their tests.
+- `eco/README.rst`: the counter clear of release 1.5, its patches, tests and
+  layout ECO.
 - `tb/README.rst`, `tests/cases/README.rst`, `flow/README.rst`,
   `signoff/own/README.rst`: the testbench, the cases, the layout flow and the
   project's own checks.
