@@ -211,6 +211,7 @@ Limits
   has passed.
 - The backpressure run places its reads and sweeps by update times measured
   on the release 1.5 RTL.
-- The twelve runs took 43 s together in the ECO's sign-off of run 031, on a
-  loaded machine, over the 40 s that the sign-off command asks for to keep
-  gatesim and mutants quick. Both passed.
+- The twelve runs took 43 s together in the ECO's sign-off of run 031 and
+  in CI, over the 40 s that the sign-off command asks for to keep gatesim
+  and mutants quick. Both passed. The table above gives about 30 s,
+  measured outside the sign-off command.

@@ -9,7 +9,7 @@ patches of ``eco/``. The layout change is made on release 1.4's routed
 database by ``eco/eco_layout.tcl``. This run developed that script in seven
 trials on the database of run 028, each judged by a partial sign-off of the
 ECO's configuration (frozen, equiv, slack, clocks, electrical, routing,
-antenna and goals). Trial T7 went to the release (run 030).
+antenna and goals). Trial T7 went to the release (runs 030 and 031).
 
 Patch and synthesized difference
 --------------------------------

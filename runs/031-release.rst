@@ -128,3 +128,8 @@ gatesim on the patched bench. The sign-off noted that the patched bench's
 runs took 43 s together (44 s in run 030), against the 40 s it asks for, so
 gatesim and mutants run slowly. Both passed. The unpatched bench stayed
 under 40 s.
+
+CI (``.ci/run`` with an empty HOME) passed on fresh clones of commit 69b9bc3
+(14.7 minutes, beside this run) and of the commit that records it
+(15.0 minutes), with the ECO configuration's lock, design, bench,
+coverage and mutants on the patched copy.
