@@ -48,6 +48,8 @@ include tools/tools.mk
 -include signoff/own.mk
 include flow/handoff.mk
 include eco/eco.mk
+include spare/spare.mk
+include eco/eco2.mk
 
 # SYNTHESIS
 $(SYNTH_DIR)/inputs.sha256: FORCE

@@ -3,7 +3,7 @@
 # script. The cones of the changed end points are then copied into release 1.4's routed database.
 ECO_DIR       := build/eco
 ECO_SOURCES   := $(ECO_DIR)/src
-ECO_PATCHES   := $(sort $(wildcard eco/[0-9]*.patch))
+ECO_PATCHES   := eco/0001-counter-clear-rtl.patch eco/0002-counter-clear-model.patch eco/0003-counter-clear-bench.patch
 ECO_COPIED    := design.json $(shell find rtl tb tests model -type f -not -name '*.pyc' | sort)
 ECO_DESIGN    := $(ECO_SOURCES)/design.json
 ECO_RTL_FILES  = $(addprefix $(ECO_SOURCES)/,$(RTL_FILES))
