@@ -112,13 +112,6 @@ eco-mutants: $(ECO_DESIGN)
 eco-bench: $(ECO_DESIGN)
 	signoff run $(ECO_CONFIG) -j $(THREADS) --only $(BENCH_CHECKS) --out $(ECO_SIGNOFF_DIR)-bench
 
-# HAND-OFF
-# Release 1.5 hands off the ECO's database. The scan chains are release 1.4's, since the ECO rewires no
-# flop's scan pins.
-HANDOFF_SOURCES = $(addprefix $(ECO_RESULTS)/6_final.,odb gds v sdc) $(FLOW_RESULTS)/scan_chains.txt
-
-$(HANDOFF_STAMPS)/final.sha256: $(ECO_FINAL)
-
 # SIGN-OFF
 # The ECO's sign-off runs after release 1.4's, with its own checks on the ECO's database. Its floorplan and
 # placement are release 1.4's, which the ECO keeps.

@@ -34,6 +34,60 @@ endif
 
 eco2-synth: $(ECO2_NETLIST)
 
+# LAYOUT
+# The connections of eco/eco2_layout.tcl on the spare stage's database, the changed nets routed with every
+# other net held, and the spliced layout finished as any other run of the flow.
+ECO2_RESULTS    = $(FLOW_WORK)/results/sky130hd/godetia_cgp/$(ECO2_VARIANT)
+ECO2_REPORTS    = $(FLOW_WORK)/reports/sky130hd/godetia_cgp/$(ECO2_VARIANT)
+ECO2_FINAL      = $(ECO2_RESULTS)/6_final.def $(ECO2_RESULTS)/6_final.gds
+ECO2_FLOW_MAKE  = $(FLOW_MAKE) FLOW_VARIANT=$(ECO2_VARIANT)
+
+$(SPARE_RESULTS)/6_final.odb $(SPARE_RESULTS)/6_final.sdc: $(SPARE_RESULTS)/6_final.def ;
+
+$(FLOW_STAMPS)/$(ECO2_VARIANT).sha256: $(SPARE_RESULTS)/6_final.odb FORCE
+	$(call stamp,$(SPARE_RESULTS)/6_final.odb $(SPARE_RESULTS)/6_final.sdc eco/eco2_layout.tcl \
+	    $(HOLD_SCRIPTS) $(FINISH_SCRIPTS),)
+
+$(ECO2_RESULTS)/6_final.def: $(FLOW_STAMPS)/$(ECO2_VARIANT).sha256
+	rm -rf $(ECO2_RESULTS) $(ECO2_REPORTS)
+	mkdir -p $(ECO2_RESULTS) $(ECO2_REPORTS)
+	cp $(SPARE_RESULTS)/6_final.odb $(ECO2_RESULTS)/6_0_frozen.odb
+	cp $(SPARE_RESULTS)/6_final.sdc $(ECO2_RESULTS)/6_0_frozen.sdc
+	$(ECO2_FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/eco/eco2_layout.tcl RUN_LOG_NAME_STEM=6_0_eco2
+	$(ECO2_FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/hold_route.tcl RUN_LOG_NAME_STEM=6_0_hold_route \
+	    HOLD_DEF=$(ECO2_RESULTS)/6_0_edited.def HOLD_NETS=$(ECO2_RESULTS)/eco2_nets.txt \
+	    HOLD_OUTPUT=$(ECO2_RESULTS)/6_0_routed.def HOLD_REPORTS=$(ECO2_REPORTS)
+	$(PYTHON) scripts/def_splice.py --base $(ECO2_RESULTS)/6_0_edited.def --routed $(ECO2_RESULTS)/6_0_routed.def \
+	    --nets $(ECO2_RESULTS)/eco2_nets.txt --output $(ECO2_RESULTS)/6_1_fill.def
+	$(ECO2_FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/def_to_db.tcl RUN_LOG_NAME_STEM=6_1_def_to_db \
+	    DB_DEF=$(ECO2_RESULTS)/6_1_fill.def DB_OUTPUT=$(ECO2_RESULTS)/6_1_fill.odb
+	cp $(ECO2_RESULTS)/6_0_frozen.sdc $(ECO2_RESULTS)/6_1_fill.sdc
+	cp $(ECO2_RESULTS)/6_1_fill.sdc $(ECO2_RESULTS)/6_final.sdc
+	$(ECO2_FLOW_MAKE) do-6_report
+
+$(ECO2_RESULTS)/6_final.gds: $(ECO2_RESULTS)/6_final.def
+	$(ECO2_FLOW_MAKE) do-gds
+	$(PYTHON_EXE) flow/gds_pins.py $@
+
+eco2-layout: $(ECO2_FINAL)
+
+.PHONY: eco2-layout
+
+# HAND-OFF
+# Release 1.6 hands off ECO 2's database. The scan chains are release 1.4's, since neither the spares nor
+# ECO 2 touch a flop's scan pins.
+HANDOFF_SOURCES = $(addprefix $(ECO2_RESULTS)/6_final.,odb gds v sdc) $(FLOW_RESULTS)/scan_chains.txt
+
+$(HANDOFF_STAMPS)/final.sha256: $(ECO2_FINAL)
+
+# PICTURE
+# The spares that ECO 2 uses and those left free, among the frozen cells around the register block.
+pictures: doc/layout_spares.png
+
+doc/layout_spares.png: $(ECO2_RESULTS)/6_final.def spare/picture_spare.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$(CURDIR)/$@ VIEWS_DIR=$(FLOW_VIEWS) PICTURE_MAPPING=$(ECO2_RESULTS)/eco2_mapping.tsv \
+	    QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -gui spare/picture_spare.tcl
+
 # The bench checks of ECO 2's configuration, on its patched copy.
 eco2-bench: $(ECO2_DESIGN)
 	signoff run $(ECO2_CONFIG) -j $(THREADS) --only $(BENCH_CHECKS) --out $(ECO2_SIGNOFF_DIR)-bench
@@ -51,3 +105,21 @@ eco2-mutants: $(ECO2_DESIGN)
 	    tail -n 110 $(ECO2_DIR)/mutants.log; exit $$status
 
 .PHONY: eco2-mutants
+
+# SIGN-OFF
+# ECO 2 is signed off against its own patched synthesis, with the own checks on its database.
+ECO2_OWN = $(MAKE) --no-print-directory own OWN_DIR=build/own-$(ECO2_VARIANT) \
+	OWN_RESULTS=$(patsubst $(CURDIR)/%,%,$(ECO2_RESULTS)) OWN_SPEF_DIR=$(ECO2_SIGNOFF_DIR)/parasitics \
+	OWN_FLOORPLAN_DEF=$(patsubst $(CURDIR)/%,%,$(FLOW_RESULTS))/2_floorplan.def \
+	OWN_PLACED_DEF=$(patsubst $(CURDIR)/%,%,$(FLOW_RESULTS))/3_place.def \
+	OWN_DESIGN=$(ECO2_DESIGN) RTL_FILES="$(ECO2_RTL_FILES)" \
+	OWN_POWER_RUN_idle="$(OWN_POWER_RUN_idle) $(ECO2_CASES)" OWN_POWER_RUN_full="$(OWN_POWER_RUN_full) $(ECO2_CASES)"
+
+eco2-signoff: $(ECO2_NETLIST) $(ECO2_FINAL) $(ECO2_DESIGN) layout-views signoff/$(TOP).power.toml
+	signoff run $(ECO2_CONFIG) -j $(THREADS) --out $(ECO2_SIGNOFF_DIR) $(SIGNOFF_RECORD); status=$$?; \
+	    $(ECO2_OWN) || status=1; exit $$status
+
+eco2-own:
+	$(ECO2_OWN)
+
+.PHONY: eco2-signoff eco2-own
