@@ -92,15 +92,26 @@ early: $(EARLY_INPUT)
 # The whole run writes its figures to runs/signoff.csv; SIGNOFF_RECORD= leaves the record alone.
 SIGNOFF_RECORD ?= --record
 # Because the recipe calls make, 'make -n signoff' runs it too.
-# Release 1.5 is the ECO of eco/ on release 1.4's database: release 1.4 is signed off first, then the ECO.
-signoff: $(SYNTH_NETLIST) layout-views signoff/$(TOP).power.toml $(FLOW_FINAL) $(FLOW_RESULTS)/2_floorplan.def $(PLACED_DEF) \
-		$(ECO_FINAL) $(ECO_NETLIST)
-	$(SIGNOFF) --out build/signoff-all $(SIGNOFF_RECORD); status=$$?; $(MAKE) own || status=1; \
-	    $(MAKE) eco-signoff || status=1; exit $$status
+# Release 1.6 is release 1.4 with ECO 1 (eco/), the spare stage (spare/) and the metal-only ECO 2 on top.
+# Every layout is built first. The four sign-offs then run two at a time, each on a share of the cores, since
+# four in series would take over two hours.
+SIGNOFF_PAIR_THREADS := 7
+SIGNOFF_LAYOUTS := $(SYNTH_NETLIST) layout-views signoff/$(TOP).power.toml $(FLOW_FINAL) $(FLOW_RESULTS)/2_floorplan.def \
+	$(PLACED_DEF) $(ECO_FINAL) $(ECO_NETLIST) $(ECO_DESIGN) $(SPARE_FINAL) $(ECO2_FINAL) $(ECO2_NETLIST) $(ECO2_DESIGN)
+
+signoff: $(SIGNOFF_LAYOUTS)
+	$(MAKE) --no-print-directory -k -j 2 signoff-base spare-signoff THREADS=$(SIGNOFF_PAIR_THREADS); status=$$?; \
+	    $(MAKE) --no-print-directory -k -j 2 eco-signoff eco2-signoff THREADS=$(SIGNOFF_PAIR_THREADS) || status=1; \
+	    exit $$status
+
+signoff-base: $(SYNTH_NETLIST) layout-views signoff/$(TOP).power.toml $(FLOW_FINAL) $(FLOW_RESULTS)/2_floorplan.def \
+		$(PLACED_DEF)
+	$(SIGNOFF) --out build/signoff-all $(SIGNOFF_RECORD); status=$$?; $(MAKE) --no-print-directory own || status=1; \
+	    exit $$status
 
 ci: bench equiv early $(if $(FLOW_RESULTS),check-place check-floorplan) eco-bench
 
 clean:
 	rm -rf build/synth build/lint build/equiv build/signoff-*
 
-.PHONY: synth equiv lint validate bench size early signoff ci clean
+.PHONY: synth equiv lint validate bench size early signoff signoff-base ci clean

@@ -461,6 +461,149 @@ matcher. The ``rec_`` and ``reg_`` pins sit in the north gaps on either side
 of the tracker's store, the clock, reset and test pins at the west end, and
 the camera pins under their channels.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.6 the base layers hold spare gates, so that a late fix can
+be made in the metal and via layers alone. The set is generic: it gives the
+gates that a metal-only fix of this block needs in general (invert a signal,
+gate or force it under a condition, select between two, compare two), and it
+is planned by logic density, not for any one change.
+
+Each cluster holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - type
+     - cell
+     - count
+     - use in a fix
+   * - inverter
+     - inv_2
+     - 4
+     - a register stored inverted, a polarity error
+   * - NAND2, NOR2
+     - nand2_2, nor2_2
+     - 2 each
+     - a qualified or combined condition
+   * - AND-OR, OR-AND
+     - a21oi_2, o21ai_2
+     - 1 each
+     - forcing a bit to 0 or 1 under a condition
+   * - MUX2
+     - mux2_2
+     - 1
+     - a new value selected in place of the old
+   * - XOR2
+     - xor2_2
+     - 1
+     - a compare or a conditional inversion
+   * - tie
+     - conb_1
+     - 1
+     - LO holds every spare input, HI gives a fix its constant 1
+   * - diode
+     - diode_2
+     - 2
+     - antenna protection of a new long route
+
+The drive strength is 2 throughout, since a fix must reach logic that can be
+a few hundred um away.
+
+There are no spare flops. A spare flop would need a clock pin on a leaf net,
+which adds a sink to a tree that sign-off has balanced and changes the clock
+table, and a scan path, which would lengthen a chain that the test program
+knows. A change of state is made instead on the flops that the layout
+already has, as release 1.6 does for a new reset value: the register is
+stored inverted, with inverters at its input and output.
+
+Count and spacing:
+
+- logic cells: 53,908 in ECO 1's layout, without the tree's and repair's
+  buffers and inverters, ties, taps and fill;
+- spare gates: 1% of that is 539, so 47 clusters of 12 gates, 564 gates in
+  all, with 47 tie cells and 94 diodes: 705 cells of 4,410 um2 (0.6% of the
+  cell area);
+- each region gets clusters in proportion to its logic cells, and their
+  centres are the k-means centres of its cells, so the clusters follow the
+  logic's density;
+- the spacing is the square root of the area that the region's logic covers
+  (40 um bins holding its cells) over its clusters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - logic cells
+     - area covered (mm2)
+     - clusters
+     - spacing (um)
+   * - channel 0
+     - 5,423
+     - 0.22
+     - 5
+     - 209
+   * - channel 1
+     - 5,573
+     - 0.27
+     - 5
+     - 232
+   * - channel 2
+     - 5,243
+     - 0.21
+     - 4
+     - 228
+   * - channel 3
+     - 5,482
+     - 0.24
+     - 5
+     - 220
+   * - matcher
+     - 16,259
+     - 0.48
+     - 14
+     - 185
+   * - tracker
+     - 11,562
+     - 0.35
+     - 10
+     - 186
+   * - always-on centre (register block, line-phase controller, output)
+     - 4,366
+     - 0.24
+     - 4
+     - 247
+
+A cell goes with the region of the named registers in its 40 um bin. The
+farthest register from a spare of a given type is 480 to 600 um away as
+built (run 032). The longest distances belong to the input units in the
+south gaps beside the line stores, which hold few cells and share their
+channel's clusters in the band.
+
+Placement and ties:
+
+- Spares are added on ECO 1's routed database, with no existing cell moved.
+- A metal-only route cannot move other wires, so every spare stands on free
+  sites where no signal wire on met1 crosses between the rails, which leaves
+  room to reach its pins. The cells are placed one by one on the nearest such
+  sites to their cluster's centre.
+- Cluster centres keep 20 um and every spare 5 um from the clock trunks'
+  wires, so that no tie net or later connection comes within the trunks'
+  0.6 um spacing. ``clk_cam`` has 19 ps left on its 3.0 ns insertion.
+- Every spare input is tied to its cluster's LO net, and no output has a
+  load. No spare is on a scan chain or a clock net.
+- Names are ``spare_<region>_<cluster>_<type><index>``, the tie cell
+  ``..._tie0`` and its net ``..._tie_lo``.
+- Only the 47 tie nets are routed. Every other net is held, so the stage
+  reroutes 47 nets.
+
+Antenna rules in a metal-only route. A new route may change layers in metal
+(the router's jumpers to met3 or met4 near the gate), which is the first
+means. Where that is not enough, a spare diode of the nearest cluster is
+connected to the gate's net in metal. Antenna cells cannot be added once the
+base layers are final.
+
 Clock tree
 ----------
 
