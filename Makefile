@@ -109,7 +109,7 @@ signoff-base: $(SYNTH_NETLIST) layout-views signoff/$(TOP).power.toml $(FLOW_FIN
 	$(SIGNOFF) --out build/signoff-all $(SIGNOFF_RECORD); status=$$?; $(MAKE) --no-print-directory own || status=1; \
 	    exit $$status
 
-ci: bench equiv early $(if $(FLOW_RESULTS),check-place check-floorplan) eco-bench
+ci: bench equiv early $(if $(FLOW_RESULTS),check-place check-floorplan) eco-bench eco2-ci
 
 clean:
 	rm -rf build/synth build/lint build/equiv build/signoff-*

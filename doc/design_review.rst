@@ -314,3 +314,106 @@ and its tests are described in ``eco/README.rst``.
      - Patched ``backpressure`` run: requests raised just before and during
        a core reset, ``reg_ack`` low through it, served after the release
        and read back (run 029).
+
+Spare cells and ECO 2 (release 1.6)
+-----------------------------------
+
+The spare stage and the metal-only ECO 2 were planned together, and the
+plan had a review of its own (S1 to S5). The hazards H1 to H4 are those of
+any metal-only change on this block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The new reset value 48 of ``EDGE_THRESHOLD`` changes the reset level
+       of bits 6, 5 and 4. Bit 6 is a set flop and bits 5 and 4 reset flops,
+       a metal change cannot swap them, and equivalence would find no
+       matching register.
+     - serious
+     - The patch stores the three bits inverted. The flops keep type and
+       reset level, the write data and every reader pass through an
+       inverter, and the next scan flop's input stays on the stored bit.
+     - Patched bench reads after each reset; own scan shift through every
+       chain and equivalence with the patched synthesis on ECO 2's layout
+       (run 033).
+   * - S2
+     - A copy of the patched synthesis's cones cannot be made of spares:
+       the ``ID`` bits are folded into each read-data bit's mux, and ECO 2
+       may add no cell.
+     - serious
+     - ECO 2 is a list of eight spare connections at named nets of the
+       spare stage's database. The layout already decodes a read of
+       address 0 (net ``_002025_``, found by random simulation), so one
+       mux2 on each changed read-data D pin serves.
+     - Equivalence with ECO 2's patched synthesis, its ``[frozen]`` goals
+       and the mapping table (run 033).
+   * - S3
+     - Four whole sign-offs and their own checks in series take about
+       200 minutes after the rebuild.
+     - serious
+     - ``make signoff`` runs them two at a time on seven threads each, once
+       every layout is built. Each new stage was signed off whole once
+       before the clean run.
+     - Timings in the release record (run 034).
+   * - S4
+     - Holding the clock nets in the route setup that the base flow and
+       ECO 1 share would rebuild releases 1.4 and 1.5 with other routes.
+     - medium
+     - Wires are held only in the new stages' own routing session, which
+       reads their DEF after the edit. The base flow and ECO 1 are
+       unchanged.
+     - Release 1.4's and 1.5's final DEFs keep run 031's checksums, and both
+       new stages pass the ``[frozen]`` clock tree check (run 034).
+   * - S5
+     - With li1 under ``layers``, the first spare pin that ECO 2 connects
+       gains an mcon on li1 and the ``[frozen]`` check fails.
+     - serious
+     - ``base_layers`` holds the cells and fill, and only met5 and via4
+       stand under ``layers``.
+     - ECO 2's ``[frozen]`` check (run 033).
+   * - H1
+     - A register whose reset value changes in metal: a scan unload after
+       reset shows the stored pattern, not the register's value, and a
+       reader left on the stored bit would see the complement.
+     - serious
+     - The interface notes give the scan pattern (bits 6 to 4 inverted).
+       ECO 2 moves every reader but the hold mux and the scan path to the
+       new inverter, found by tracing the stored net and its buffers.
+     - Equivalence of every reader register (the four channels' threshold
+       flops, the read data), patched bench reads, own scan shift (run 033).
+   * - H2
+     - A metal-only route breaks an antenna rule and no diode can be added.
+     - serious
+     - Routes are short, since each function takes its nearest spare
+       (146 um at most in ECO 2). The router may change layers, and every
+       cluster holds two spare diodes. The routing session stops on any
+       antenna violation.
+     - Antenna check of the routing session and the sign-off's antenna
+       check on both layouts (runs 032, 033).
+   * - H3
+     - A spare or its tie net next to a clock net couples into it, and
+       ``clk_cam`` has 19 ps left on its insertion.
+     - serious
+     - Cluster centres keep 20 um and every spare 5 um from the trunks'
+       wires, which a blockage of their spacing surrounds while routing.
+       No clock net is rerouted, since every net but the changed ones is
+       held.
+     - ``scripts/spare_plan.py --measure`` fails a spare nearer than 5 um
+       (6.1 um at least as built); own clock tables before and after both
+       stages; ``[frozen]`` clock tree (runs 032, 033).
+   * - H4
+     - A change needs more spares of one type than the nearest clusters
+       hold: ECO 2 needs six inverters, and a cluster holds four.
+     - medium
+     - The mapping takes the nearest free spare of each type one at a
+       time, so it draws on the next clusters, and stops (FLW-972) when a
+       type runs out. Timing decides whether the farther spare serves.
+     - ECO 2's mapping drew its inverters from three clusters, 29 to 109 um
+       from their logic, and met timing (run 033).

@@ -92,7 +92,11 @@ doc/layout_spares.png: $(ECO2_RESULTS)/6_final.def spare/picture_spare.tcl
 eco2-bench: $(ECO2_DESIGN)
 	signoff run $(ECO2_CONFIG) -j $(THREADS) --only $(BENCH_CHECKS) --out $(ECO2_SIGNOFF_DIR)-bench
 
-.PHONY: eco2-sources eco2-synth eco2-bench
+# CI runs the lock, design and bench checks only, and leaves coverage and mutants to the sign-off.
+eco2-ci: $(ECO2_DESIGN)
+	signoff run $(ECO2_CONFIG) -j $(THREADS) --only lock,design,bench --out $(ECO2_SIGNOFF_DIR)-ci
+
+.PHONY: eco2-sources eco2-synth eco2-bench eco2-ci
 
 # OWN TESTS OF THE CHANGE
 # The unit bench looks at the stored pattern of EDGE_THRESHOLD, which the ports can't show. The mutants of the
