@@ -121,6 +121,11 @@ and is acknowledged as any write. Writes to ``ID``, ``LINE_NUMBER`` and
 functional ECO on the release 1.4 layout; the design up to release 1.4 leaves
 a counter unchanged on a write.
 
+``EDGE_THRESHOLD`` resets to 48 and ``ID`` reads 0x43475032 from release 1.6,
+the metal-only ECO on the release 1.5 layout. The last byte of ``ID`` gives
+the layout revision as an ASCII digit (``ID`` spells CGP2). In every release
+up to 1.5, ``ID`` reads 0x43475031 and ``EDGE_THRESHOLD`` resets to 64.
+
 .. list-table::
    :header-rows: 1
 
@@ -132,12 +137,12 @@ a counter unchanged on a write.
    * - 0x00
      - ``ID``
      - 31:0
-     - 0x43475031
-     - read only
+     - 0x43475032
+     - read only, [7:0] layout revision
    * - 0x01
      - ``EDGE_THRESHOLD``
      - 9:0
-     - 64
+     - 48
      - least gradient magnitude of an edge
    * - 0x02
      - ``LINE_WINDOW``
@@ -265,6 +270,30 @@ a counter unchanged on a write.
      - 0
      - active hypotheses after the last update
 
+Scan unload of EDGE_THRESHOLD
+-----------------------------
+
+From release 1.6 the flops of ``EDGE_THRESHOLD`` hold bits 6 to 4 inverted.
+A metal-only change keeps every flop and its reset level, and the new reset
+value needs the opposite levels in these three bits. The register port and
+the extractors see the register's value. A scan unload shows the stored
+pattern, because the next scan flop takes each of these bits from the flop
+itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``EDGE_THRESHOLD`` reads
+     - its bits 9:0 in a scan unload
+   * - 48, after reset
+     - 0x040
+   * - any value v
+     - v with bits 6 to 4 inverted (v XOR 0x070)
+
+Up to release 1.5 a scan unload shows the register's value, which is 64
+(0x040) after reset. A scan unload after reset therefore gives 0x040 in every
+release.
+
 Where requests meet
 -------------------
 
@@ -288,7 +317,8 @@ testbench run that checks it.
        update. A write that lands in the cycle of the copy may take effect on
        either line.
      - boundary (``SLOPE_TOL``, ``DISP_MAX``), crossing
-       (``EDGE_THRESHOLD``), skew (``LINE_WINDOW``)
+       (``EDGE_THRESHOLD``), resets (``EDGE_THRESHOLD`` written between two
+       lines), skew (``LINE_WINDOW``)
    * - Read of a counter or status register in the cycle the core updates it
      - The read returns the value before the update, and the update is not
        lost.
@@ -333,7 +363,8 @@ testbench run that checks it.
    * - Register access during a camera reset
      - Served as at any other time, ray tables included. The camera reset
        clears neither the register block nor the tables.
-     - resets (reset steps)
+     - resets (reset steps, ``EDGE_THRESHOLD`` read after every camera reset
+       alone)
    * - Register request across a core reset
      - The access in progress is lost and ``reg_ack`` falls. A ``reg_req``
        still high when the reset ends is served as a new access.
@@ -341,6 +372,12 @@ testbench run that checks it.
    * - Register request in the first ``clk_core`` cycle after a reset ends
      - Served. After a core reset it reads the reset values.
      - resets
+   * - Core reset after a write to ``EDGE_THRESHOLD``
+     - The core reset restores 48, and each extractor takes 48 at the first
+       pixel of its next line.
+     - resets (a write before every core reset step and case reset, and the
+       write of 64 during the case, which the reset of both at line 23
+       undoes), regs
    * - ``rec_ready`` low while the next line's records become ready
      - Records of the older line that are not yet in the output FIFO are
        dropped and counted in ``RECORDS_DROPPED``. No record of the newer line

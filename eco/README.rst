@@ -215,3 +215,183 @@ Limits
   in CI, over the 40 s that the sign-off command asks for to keep gatesim
   and mutants quick. Both passed. The table above gives about 30 s,
   measured outside the sign-off command.
+
+Release 1.6 ECO
+===============
+
+Release 1.6 is a metal-only ECO on the release 1.5 layout, layout revision 2.
+``EDGE_THRESHOLD`` (0x01) resets to 48 instead of 64, and ``ID`` (0x00) reads
+0x43475032 instead of 0x43475031. A metal-only change keeps every flop and its
+reset level, so bits 6 to 4 of ``EDGE_THRESHOLD`` are stored inverted. The
+flops still reset to 0x040, which a scan unload after reset shows, while the
+register port and the extractors see 48. The interface notes (Register map,
+Scan unload of EDGE_THRESHOLD) give the rules.
+
+make copies the same frozen sources to ``build/eco2/src`` and applies the
+patches of release 1.5 and then those below, in order.
+
+Patches
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - patch
+     - what it changes and why
+   * - ``0004-threshold-id-rtl.patch``
+     - ``cgp_regs`` returns the new ``ID`` and stores bits 6 to 4 of
+       ``EDGE_THRESHOLD`` inverted. The reset value, the write data, the read
+       data and the output to the extractors each pass through the
+       inversion, so the register holds 48 after reset in flops that keep the
+       reset levels of 64.
+   * - ``0005-threshold-id-model.patch``
+     - The model's ``ID`` and reset value change, and every case gains
+       ``reset.hex``, the reads after a core reset that the model predicts.
+       The ``resets`` case leaves ``EDGE_THRESHOLD`` unwritten, so it runs
+       at 48, and a faint cable gives records at 48 and none at 64. A write
+       of 64 after line 11 lasts through the camera reset at line 15 and is
+       undone by the reset of both at line 23, since the model now returns
+       to the configuration at a core reset. The changed cases are in the
+       patch, written by ``python3 model/gen_cases.py``.
+   * - ``0006-threshold-id-bench.patch``
+     - The bench takes ``ID`` and the reset value from ``reset.hex``. The
+       resets run plays its case at the reset value, writes another
+       threshold before each of its 18 reset steps and before each core
+       reset in mid-traffic, and reads ``ID`` and ``EDGE_THRESHOLD`` after
+       every reset. The regs run holds the complement of 48 across its core
+       reset. The bench stays at twelve runs, so the checks joined the two
+       runs that already make these resets. ``tb/README.rst`` (Layout
+       revision 2) has the details.
+
+Two more files of this folder are used as they are:
+
+- ``cgp_threshold_tb.sv`` is the threshold unit bench. It drives
+  ``cgp_regs`` through its register port and, after every reset and every
+  write, checks the value read, the value on ``edge_threshold`` and the
+  stored pattern inside the block, which no port shows. The writes set and
+  clear each bit alone and take random words, and two core resets start
+  from written values.
+- ``threshold_mutants.py`` plants each of the 100 mutants of the seven
+  lines that 0004 changes, one at a time in a copy of the patched RTL. It
+  runs the unit bench and the regs and resets runs of the patched bench in
+  Verilator with the kit's cell models, and takes its run and planting
+  functions from ``new_logic_mutants.py``. It exits 1 if a mutant survives, and 2 if the
+  unchanged design fails or a run cannot be built. ``--bench`` and
+  ``--run`` (repeatable) choose another bench and other runs, ``--unit ''``
+  leaves the unit bench out, and ``--only`` picks mutants by name.
+
+Running
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - target
+     - does
+   * - ``make eco2-sources``
+     - copies the frozen sources to ``build/eco2/src`` and applies 0001 to
+       0006 in order
+   * - ``make eco2-synth``
+     - synthesizes the copy with the frozen design's synthesis script
+   * - ``make eco2-layout``
+     - ECO 2 on the spare stage's database, with its spare cells alone, to
+       GDS
+   * - ``make eco2-bench``
+     - lock, design, bench, coverage and mutants of
+       ``signoff/godetia_cgp_eco2.toml`` on the copy
+   * - ``make eco2-ci``
+     - lock, design and bench alone, as CI runs them
+   * - ``make eco2-mutants``
+     - the new-logic mutants against the unit bench and the regs and resets
+       runs of the patched bench, log in ``build/eco2/mutants.log``
+   * - ``make eco2-signoff``
+     - ECO 2's whole sign-off, its own checks on its database and the
+       new-logic mutants
+
+The mutant script can also be run on its own, for example against the bench
+of release 1.5::
+
+    python3 eco/threshold_mutants.py --bench build/eco/src/tb/godetia_cgp_tb.sv \
+        --unit '' --run '+test=crossing +seed=2'
+
+Which test covers which case
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - test
+   * - ``ID`` and ``EDGE_THRESHOLD`` after a core reset alone
+     - regs, power-on reset from random contents and the core reset of its
+       set-up from 0x3CF; resets, six reset steps and the case resets at
+       lines 7 and 31; unit run
+   * - the same after both resets
+     - resets, six reset steps and the case reset at line 23
+   * - a camera reset alone keeps the written threshold
+     - resets, six reset steps, and the case reset at line 15, which keeps
+       the 64 that the records then show
+   * - traffic at the reset value, records against the model
+     - resets, every epoch
+   * - the extractors take a written value, and 48 again after a core reset
+     - resets, write of 64 after line 11 and reset of both at line 23; regs
+       and crossing, where 64 is written and the records differ at 48
+   * - stored pattern 0x040 after reset, and v XOR 0x070 after a write of v
+     - unit run only
+   * - read-back of all ones, zero, each bit and random words
+     - regs (all ones, zero, one random word); unit run (all of them)
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - model tests, and the cases against the generator
+     - 21 tests pass, cases up to date
+   * - ``make eco2-bench``
+     - lock, design, bench, coverage and mutants pass: twelve runs, 99.4% of
+       lines and 98.8% of branches, 26 of 30 mutants and 18 of 20 in
+       control logic caught
+   * - twelve runs of the patched bench, one after the other on one core
+     - all pass, 36 s in all (33 s for the bench of release 1.5 on its own
+       copy, measured beside it)
+   * - threshold unit run
+     - passes, 97 checks
+   * - new-logic mutants (``make eco2-mutants``)
+     - 100 of 100 killed: 100 by the unit run, 88 by the resets run and 83
+       by the regs run. One equivalent mutant is listed and not run.
+   * - new-logic mutants with the bench of release 1.5
+     - exits 2 on its regs and resets runs, which read the old ``ID`` and
+       reset value from the unchanged design, and exits 1 on its crossing
+       run, which kills 21 of 100
+
+The twelve mutants that only the unit run kills change the inversion
+constant, which every reader and writer shares, so the register and the
+extractors see the same values and only the stored pattern differs. The
+mutant that stores the constant 64 at reset is the design itself, because
+0x040 is 48 with bits 6 to 4 inverted.
+
+Limits
+------
+
+- The stored pattern is checked on the RTL only, by a hierarchical reference
+  in the unit bench. That a scan unload of ECO 2's layout shows it rests on
+  the next scan flop's input staying on the stored bit, which the own scan
+  shift on that layout covers and these runs do not.
+- ``cgp_clear_tb.sv`` reads the ``ID`` of release 1.5, so it fails on the
+  copy of release 1.6 (only that read) and is not run there. The counter
+  clear is still checked at the ports by the backpressure and regs runs.
+- The resets run places its writes of ``EDGE_THRESHOLD`` before a core reset
+  at pixel 300 of the line before, and the model's write 72 ``clk_cam``
+  cycles after the last pixel of line 11. Both rest on the extractors
+  copying the threshold at the first pixel of a line.
+- In the sign-off of ``make eco2-bench`` the twelve runs took 46 s together
+  while the machine ran other jobs, over the 40 s that the sign-off command
+  asks for, and the check passed. The 36 s above were measured with the
+  machine nearly idle.
