@@ -93,16 +93,28 @@ early: $(EARLY_INPUT)
 SIGNOFF_RECORD ?= --record
 # Because the recipe calls make, 'make -n signoff' runs it too.
 # Release 1.6 is release 1.4 with ECO 1 (eco/), the spare stage (spare/) and the metal-only ECO 2 on top.
-# Every layout is built first. The four sign-offs then run two at a time, each on a share of the cores, since
-# four in series would take over two hours.
+# Every layout is built while both ECOs' new-logic mutants run. The four sign-offs then run two at a time,
+# each on a share of the cores, since four in series would take over two hours.
 SIGNOFF_PAIR_THREADS := 7
+SIGNOFF_MUTANTS ?= yes
 SIGNOFF_LAYOUTS := $(SYNTH_NETLIST) layout-views signoff/$(TOP).power.toml $(FLOW_FINAL) $(FLOW_RESULTS)/2_floorplan.def \
-	$(PLACED_DEF) $(ECO_FINAL) $(ECO_NETLIST) $(ECO_DESIGN) $(SPARE_FINAL) $(ECO2_FINAL) $(ECO2_NETLIST) $(ECO2_DESIGN)
+	$(PLACED_DEF) $(ECO_FINAL) $(ECO_NETLIST) $(SPARE_FINAL) $(ECO2_FINAL) $(ECO2_NETLIST)
 
-signoff: $(SIGNOFF_LAYOUTS)
-	$(MAKE) --no-print-directory -k -j 2 signoff-base spare-signoff THREADS=$(SIGNOFF_PAIR_THREADS); status=$$?; \
-	    $(MAKE) --no-print-directory -k -j 2 eco-signoff eco2-signoff THREADS=$(SIGNOFF_PAIR_THREADS) || status=1; \
+signoff: $(ECO_DESIGN) $(ECO2_DESIGN)
+	$(MAKE) --no-print-directory -k -j 2 signoff-layouts signoff-mutants; status=$$?; \
+	    $(MAKE) --no-print-directory -k -j 2 signoff-base spare-signoff THREADS=$(SIGNOFF_PAIR_THREADS) \
+	        SIGNOFF_MUTANTS= || status=1; \
+	    $(MAKE) --no-print-directory -k -j 2 eco-signoff eco2-signoff THREADS=$(SIGNOFF_PAIR_THREADS) \
+	        SIGNOFF_MUTANTS= || status=1; \
 	    exit $$status
+
+signoff-layouts: $(SIGNOFF_LAYOUTS)
+
+# The patched copies are built before, and the mutants' make is kept from checking their stamps again while
+# the layouts' make does.
+signoff-mutants:
+	status=0; $(MAKE) --no-print-directory -o $(ECO_DESIGN) eco-mutants || status=1; \
+	    $(MAKE) --no-print-directory -o $(ECO2_DESIGN) eco2-mutants ECO2_MUTANT_JOBS=3 || status=1; exit $$status
 
 signoff-base: $(SYNTH_NETLIST) layout-views signoff/$(TOP).power.toml $(FLOW_FINAL) $(FLOW_RESULTS)/2_floorplan.def \
 		$(PLACED_DEF)
@@ -114,4 +126,4 @@ ci: bench equiv early $(if $(FLOW_RESULTS),check-place check-floorplan) eco-benc
 clean:
 	rm -rf build/synth build/lint build/equiv build/signoff-*
 
-.PHONY: synth equiv lint validate bench size early signoff signoff-base ci clean
+.PHONY: synth equiv lint validate bench size early signoff signoff-layouts signoff-mutants signoff-base ci clean

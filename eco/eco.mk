@@ -127,7 +127,8 @@ ECO_OWN          = $(MAKE) --no-print-directory own OWN_DIR=build/own-$(ECO_VARI
 
 eco-signoff: $(ECO_NETLIST) $(ECO_FINAL) $(ECO_DESIGN) layout-views signoff/$(TOP).power.toml
 	signoff run $(ECO_CONFIG) -j $(THREADS) --out $(ECO_SIGNOFF_DIR) $(SIGNOFF_RECORD); status=$$?; \
-	    $(ECO_OWN) || status=1; $(MAKE) --no-print-directory eco-mutants || status=1; exit $$status
+	    $(ECO_OWN) || status=1; \
+	    if [ -n "$(SIGNOFF_MUTANTS)" ]; then $(MAKE) --no-print-directory eco-mutants || status=1; fi; exit $$status
 
 eco-own:
 	$(ECO_OWN)

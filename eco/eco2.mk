@@ -102,26 +102,30 @@ eco2-ci: $(ECO2_DESIGN)
 # The unit bench looks at the stored pattern of EDGE_THRESHOLD, which the ports can't show. The mutants of the
 # lines that the RTL patch changes run against it and the regs and resets runs of the patched bench.
 ECO2_MUTANTS_DIR := $(ECO2_DIR)/mutants
+ECO2_MUTANT_JOBS ?= 2
 
 eco2-mutants: $(ECO2_DESIGN)
 	$(PYTHON) eco/threshold_mutants.py --source $(ECO2_SOURCES) --unit $(CURDIR)/eco/cgp_threshold_tb.sv \
-	    --work $(CURDIR)/$(ECO2_MUTANTS_DIR) --jobs 2 --threads 2 > $(ECO2_DIR)/mutants.log 2>&1; status=$$?; \
+	    --work $(CURDIR)/$(ECO2_MUTANTS_DIR) --jobs $(ECO2_MUTANT_JOBS) --threads 2 > $(ECO2_DIR)/mutants.log 2>&1; status=$$?; \
 	    tail -n 110 $(ECO2_DIR)/mutants.log; exit $$status
 
 .PHONY: eco2-mutants
 
 # SIGN-OFF
-# ECO 2 is signed off against its own patched synthesis, with the own checks on its database.
+# ECO 2 is signed off against its own patched synthesis, with the own checks on its database and the
+# new-logic mutants.
 ECO2_OWN = $(MAKE) --no-print-directory own OWN_DIR=build/own-$(ECO2_VARIANT) \
 	OWN_RESULTS=$(patsubst $(CURDIR)/%,%,$(ECO2_RESULTS)) OWN_SPEF_DIR=$(ECO2_SIGNOFF_DIR)/parasitics \
 	OWN_FLOORPLAN_DEF=$(patsubst $(CURDIR)/%,%,$(FLOW_RESULTS))/2_floorplan.def \
 	OWN_PLACED_DEF=$(patsubst $(CURDIR)/%,%,$(FLOW_RESULTS))/3_place.def \
 	OWN_DESIGN=$(ECO2_DESIGN) RTL_FILES="$(ECO2_RTL_FILES)" \
-	OWN_POWER_RUN_idle="$(OWN_POWER_RUN_idle) $(ECO2_CASES)" OWN_POWER_RUN_full="$(OWN_POWER_RUN_full) $(ECO2_CASES)"
+	OWN_POWER_RUN_idle="$(OWN_POWER_RUN_idle) $(ECO2_CASES)" OWN_POWER_RUN_full="$(OWN_POWER_RUN_full) $(ECO2_CASES)" \
+	OWN_FOURSTATE_RUN="$(OWN_FOURSTATE_RUN) $(ECO2_CASES)" OWN_WAKE_RUN="$(OWN_WAKE_RUN) $(ECO2_CASES)"
 
 eco2-signoff: $(ECO2_NETLIST) $(ECO2_FINAL) $(ECO2_DESIGN) layout-views signoff/$(TOP).power.toml
 	signoff run $(ECO2_CONFIG) -j $(THREADS) --out $(ECO2_SIGNOFF_DIR) $(SIGNOFF_RECORD); status=$$?; \
-	    $(ECO2_OWN) || status=1; exit $$status
+	    $(ECO2_OWN) || status=1; \
+	    if [ -n "$(SIGNOFF_MUTANTS)" ]; then $(MAKE) --no-print-directory eco2-mutants || status=1; fi; exit $$status
 
 eco2-own:
 	$(ECO2_OWN)
