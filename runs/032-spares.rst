@@ -103,7 +103,7 @@ it leaves the diodes out with the physical cells.
 Sign-off
 --------
 
-``signoff run signoff/godetia_cgp_spare.toml`` (40 minutes, DRC 38 of them):
+``signoff run signoff/godetia_cgp_spare.toml`` (40 minutes in all):
 
 ::
 
