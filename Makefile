@@ -28,7 +28,8 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 # CONTENT STAMPS
 # A stamp holds the checksums of a stage's inputs and settings and is rewritten only when they change, so a
 # stage is redone after an edit and not after a checkout or a touch.
-stamp = @mkdir -p $(@D); { echo '$(strip $(2))'; sha256sum $(1); } > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+# The scratch file is the shell's own, since sign-offs that run side by side check the same stamps.
+stamp = @mkdir -p $(@D); { echo '$(strip $(2))'; sha256sum $(1); } > $@.$$$$; if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 FORCE:
 .PHONY: FORCE
@@ -94,18 +95,25 @@ SIGNOFF_RECORD ?= --record
 # Because the recipe calls make, 'make -n signoff' runs it too.
 # Release 1.6 is release 1.4 with ECO 1 (eco/), the spare stage (spare/) and the metal-only ECO 2 on top.
 # Every layout is built while both ECOs' new-logic mutants run. The four sign-offs then run two at a time,
-# each on a share of the cores, since four in series would take over two hours.
+# each on a share of the cores, since four in series would take over two hours. Each side job logs to a file
+# of its own, which is printed when it ends.
 SIGNOFF_PAIR_THREADS := 7
 SIGNOFF_MUTANTS ?= yes
 SIGNOFF_LAYOUTS := $(SYNTH_NETLIST) layout-views signoff/$(TOP).power.toml $(FLOW_FINAL) $(FLOW_RESULTS)/2_floorplan.def \
 	$(PLACED_DEF) $(ECO_FINAL) $(ECO_NETLIST) $(SPARE_FINAL) $(ECO2_FINAL) $(ECO2_NETLIST)
+SIGNOFF_LOGS := build/signoff-logs
+SIGNOFF_PAIR := THREADS=$(SIGNOFF_PAIR_THREADS) SIGNOFF_MUTANTS=
+side_by_side = $(MAKE) --no-print-directory $(1) $(SIGNOFF_PAIR) > $(SIGNOFF_LOGS)/$(1).log 2>&1 & first=$$!; \
+	$(MAKE) --no-print-directory $(2) $(SIGNOFF_PAIR) > $(SIGNOFF_LOGS)/$(2).log 2>&1 & second=$$!; \
+	wait $$first || status=1; cat $(SIGNOFF_LOGS)/$(1).log; wait $$second || status=1; cat $(SIGNOFF_LOGS)/$(2).log
 
 signoff: $(ECO_DESIGN) $(ECO2_DESIGN)
-	$(MAKE) --no-print-directory -k -j 2 signoff-layouts signoff-mutants; status=$$?; \
-	    $(MAKE) --no-print-directory -k -j 2 signoff-base spare-signoff THREADS=$(SIGNOFF_PAIR_THREADS) \
-	        SIGNOFF_MUTANTS= || status=1; \
-	    $(MAKE) --no-print-directory -k -j 2 eco-signoff eco2-signoff THREADS=$(SIGNOFF_PAIR_THREADS) \
-	        SIGNOFF_MUTANTS= || status=1; \
+	@mkdir -p $(SIGNOFF_LOGS)
+	status=0; $(MAKE) --no-print-directory signoff-mutants > $(SIGNOFF_LOGS)/signoff-mutants.log 2>&1 & mutants=$$!; \
+	    $(MAKE) --no-print-directory signoff-layouts || status=1; \
+	    wait $$mutants || status=1; cat $(SIGNOFF_LOGS)/signoff-mutants.log; \
+	    $(call side_by_side,signoff-base,spare-signoff); \
+	    $(call side_by_side,eco-signoff,eco2-signoff); \
 	    exit $$status
 
 signoff-layouts: $(SIGNOFF_LAYOUTS)
