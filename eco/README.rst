@@ -281,6 +281,20 @@ Two more files of this folder are used as they are:
   ``--run`` (repeatable) choose another bench and other runs, ``--unit ''``
   leaves the unit bench out, and ``--only`` picks mutants by name.
 
+Layout
+------
+
+``eco2_layout.tcl`` makes the change on the spare stage's database with
+eight spare cells and no other cell added, moved or resized. Six inverters
+invert the write data into the bank's hold mux of bits 6 to 4 and give every
+reader of those bits the complement, while the hold input and the next scan
+flop stay on the stored bit. Two mux2 load 0 and 1 into read-data bits 0
+and 1 on a read of ``ID``, selected by the net of the layout's own read
+decode for address 0. Each function takes the nearest free spare of its
+type, and only the 23 changed nets are routed, on met1 to met4, with every
+other net held. The mapping table and its timing are in the run records
+(run 033).
+
 Running
 -------
 
@@ -382,8 +396,10 @@ Limits
 
 - The stored pattern is checked on the RTL only, by a hierarchical reference
   in the unit bench. That a scan unload of ECO 2's layout shows it rests on
-  the next scan flop's input staying on the stored bit, which the own scan
-  shift on that layout covers and these runs do not.
+  the next scan flop's input staying on the stored bit. ECO 2's final DEF
+  shows it there for all three bits (directly, or through the hold buffer
+  of bit 4), and the own scan shift on that layout passes through every
+  chain, but no run unloads the chains after a reset.
 - ``cgp_clear_tb.sv`` reads the ``ID`` of release 1.5, so it fails on the
   copy of release 1.6 (only that read) and is not run there. The counter
   clear is still checked at the ports by the backpressure and regs runs.

@@ -174,6 +174,13 @@ output) and ``WAKE PASS``.
      - 86.7% / 90%, 99.4% / 98.8%
      - 86.7% / 90%, 99.4% / 98.8%
 
+In the final DEF each stored net drives the hold mux, the readers' inverter
+and the scan path, which is the hold buffer ``hold13755`` to
+``u_matcher.u_ratio_3.high_q[27]`` for bit 4 and the scan inputs of
+``u_regs.slope_tol_q[0]`` and ``u_regs.edge_threshold_q[1]`` for bits 5 and
+6. No run unloads the chains after a reset, so the stored pattern in a scan
+unload rests on that connection and on the unit bench's check of the RTL.
+
 The regions' insertion moved by 1 ps at most (channel 1 4.395 to 4.396 ns,
 tracker 4.380 to 4.381 ns), through the coupling of the new wires in the
 extraction; no clock net was rerouted. Scan shift passed through every
