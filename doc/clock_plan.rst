@@ -62,10 +62,11 @@ Structure
 Regions
 -------
 
-Measured on the release 1.5 layout (run 031, commit 69b9bc3) at ss with 5%
-OCV on the sign-off extraction, in ns. SRAM figures are estimates. The ECO of
-release 1.5 kept the tree and moved no insertion by more than 3 ps from
-release 1.4 (run 028).
+Measured on the release 1.6 layout (run 034, commit 68c660e) at ss with 5%
+OCV on the sign-off extraction, in ns. SRAM figures are estimates. Neither
+ECO reopened the tree: ECO 1 moved no insertion by more than 3 ps from
+release 1.4 (run 028), and the spare cells and ECO 2 rerouted no clock net
+and moved no insertion by more than 1 ps from release 1.5 (run 031).
 
 .. list-table::
    :header-rows: 1
@@ -78,51 +79,51 @@ release 1.4 (run 028).
      - enable setup ss / hold ff
    * - channel 0
      - 1578 + 2 SRAM
-     - 4.410
-     - 0.215
-     - 0.507
+     - 4.411
+     - 0.216
+     - 0.508
      - 7.419 / 1.184
    * - channel 1
      - 1544 + 2 SRAM
-     - 4.395
+     - 4.396
      - 0.219
-     - 0.521
+     - 0.520
      - 7.828 / 1.126
    * - channel 2
      - 1544 + 2 SRAM
      - 4.422
-     - 0.206
-     - 0.521
+     - 0.207
+     - 0.520
      - 8.429 / 0.917
    * - channel 3
      - 1578 + 2 SRAM
-     - 4.413
+     - 4.412
      - 0.185
-     - 0.512
+     - 0.511
      - 8.033 / 1.014
    * - matcher
      - 3493
-     - 4.409
-     - 0.230
-     - 0.519
-     - 7.761 / 1.104
+     - 4.411
+     - 0.231
+     - 0.518
+     - 7.757 / 1.105
    * - tracker
      - 2572 + 1 SRAM
-     - 4.379
-     - 0.176
+     - 4.381
+     - 0.177
      - 0.494
-     - 7.765 / 1.101
+     - 7.764 / 1.101
    * - centre, always-on
      - 1667
      - 4.413
-     - 0.233
-     - 0.518
+     - 0.232
+     - 0.517
      - 
    * - ``clk_core``
      - 13976 + 9 SRAM
      - 4.422 (limit 3.6)
      - 0.244
-     - 0.521 (limit 0.6)
+     - 0.520 (limit 0.6)
      - 
    * - ``clk_cam``
      - 706

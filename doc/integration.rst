@@ -13,9 +13,10 @@ Views
 -----
 
 ``make handoff`` writes the views from the release layout into
-``build/handoff``. For release 1.5 that is the ECO's database, release 1.4's
-layout with the counter clear added (``eco/README.rst``): outline, pins,
-clock tree and placement are those of release 1.4. It copies the layout's
+``build/handoff``. For release 1.6 that is ECO 2's database: release 1.4's
+layout with the counter clear of release 1.5, the spare cells and the
+metal-only change of release 1.6 (``eco/README.rst``). Outline, pins, clock
+tree and the placement of every earlier cell are those of release 1.4. It copies the layout's
 final files once, so that every view comes from the same database.
 
 .. list-table::
@@ -175,7 +176,8 @@ The straps are meant to be the chip's own met5 straps over the block, so the
 chip's straps continue them on the same centre lines. The chip must feed
 every strap at both ends, beyond the west and east edges, because the block's
 static drop was analysed with that feed. Its worst rail then drops 0.65%
-(10.4 mV) in the whole sign-offs of run 028 and of release 1.5 (run 031),
+(10.4 mV) in the whole sign-offs of run 028, of release 1.5 (run 031) and of
+release 1.6 (run 034),
 and the chip's own drop to the
 strap ends adds to this. The SRAMs' supplies (``vccd1``, ``vssd1``) are
 joined to the straps inside the block.
@@ -254,9 +256,9 @@ in shift; it was not measured again on the release layout.
 
 ``make handoff`` measures the arrivals below on the release layout and
 writes them into both SDC files, where each clock carries a table of all
-three corners. The figures here are those of the release 1.5 layout (run
-031) at ss, on the hand-off SPEF. The ECO of release 1.5 moved them by 3 ps
-at most from release 1.4 (run 028). The port mean is taken over the registers that
+three corners. The figures here are those of the release 1.6 layout (run
+034) at ss, on the hand-off SPEF. They moved by 1 ps at most from release
+1.5 (run 031), and by 3 ps at most from release 1.4 (run 028). The port mean is taken over the registers that
 the budgeted ports reach, and it is the arrival the chip balances its clock
 against.
 
@@ -271,18 +273,18 @@ against.
    * - ``clk_core``
      - 4.025 ns
      - 3.824 / 4.226 ns
-     - 4.041 ns
-     - 73, 3.973 to 4.065 ns
+     - 4.042 ns
+     - 73, 3.974 to 4.066 ns
    * - ``clk_cam``
-     - 2.695 ns
-     - 2.560 / 2.829 ns
-     - 2.723 ns
-     - 44, 2.619 to 2.792 ns
+     - 2.696 ns
+     - 2.561 / 2.831 ns
+     - 2.724 ns
+     - 44, 2.622 to 2.795 ns
    * - ``scan_clk``, shift
-     - 5.269 ns
+     - 5.270 ns
      - 5.006 / 5.533 ns
      - 5.279 ns
-     - 2024, 5.064 to 5.387 ns
+     - 2024, 5.067 to 5.388 ns
 
 Resets
 ------

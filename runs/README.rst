@@ -296,3 +296,30 @@ uncertainty; area is the standard-cell area without macros.
      - 0
      - 0
      - 0.744
+   * - 032 spare cells on release 1.5, trials and whole sign-off
+     - d7cc4d3
+     - 47 clusters, 705 cells; tie nets routed with every other net held; SIGNOFF FAIL only on the unrecorded figures
+     - +0.52
+     - 0
+     - +0.42 ss, +0.11 ff; shift +0.11
+     - 0
+     - 0
+     - 0.749
+   * - 033 ECO 2 in metal on the spares, mapping and whole sign-off
+     - 91f8946
+     - eight spares, 23 nets; equivalence proved; SIGNOFF FAIL only on the unrecorded figures; own checks after the case fix
+     - +0.52
+     - 0
+     - +0.42 ss, +0.11 ff; shift +0.11
+     - 0
+     - 0
+     - 0.749
+   * - 034 release 1.6, four whole sign-offs two at a time, own checks
+     - 68c660e
+     - release 1.4 (PASS, 29), ECO 1 (OPEN, goal on rerouted nets), spare stage (PASS, 30), ECO 2 (PASS, 30); mutants of both ECOs; hand-off from ECO 2
+     - +0.52
+     - 0
+     - +0.42 ss, +0.11 ff; shift +0.11
+     - 0
+     - 0
+     - 0.749
