@@ -192,6 +192,17 @@ Both equivalence checks proved the layouts equal to their patched syntheses
 (ECO 1's for the spare stage, ECO 2's for ECO 2), in functional mode with
 ``scan_en`` at 0.
 
+CI
+--
+
+``.ci/run`` with an empty HOME passed on fresh clones of commit 68c660e
+(13.7 minutes, beside this run) and of commit 6b153d7, which records it (13.7
+minutes). It now also runs ECO 2's configuration's lock, design and bench on
+its patched copy. ECO 2's coverage and mutants, and the new-logic mutants of
+both ECOs (11 and 28 minutes here), stay in ``make signoff``. The first log
+of the run beside this one opens with nine lines of an earlier attempt from
+a clone outside ``/work`` (no locked limits to compare), which was stopped.
+
 What failed or went unchecked
 -----------------------------
 

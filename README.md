@@ -34,9 +34,10 @@ reads 0x43475032, its last byte giving the layout revision
 
 Run 034, one `make signoff` from commit `68c660e` in an empty build
 folder, rebuilt all four layouts (release 1.4 and ECO 1 bit for bit as in
-run 031), signed off each of them and ran the own checks on each database; `make handoff` then wrote the hand-off views from
-ECO 2's database. Every sign-off covers both modes at all three corners and
-is recorded in `runs/signoff.csv`.
+run 031), signed off each of them and ran the own checks on each database.
+`make handoff` then wrote the hand-off views from ECO 2's database. Every
+sign-off covers both modes at all three corners and is recorded in
+`runs/signoff.csv`. The later commits change documents and records only.
 
 - Release 1.4: `SIGNOFF PASS godetia_cgp: 29 passed`.
 - ECO 1: `SIGNOFF OPEN godetia_cgp-eco1: 29 passed; open: goals`, the open
@@ -184,7 +185,9 @@ all installed on the machine, and the sky130A kit in `$PDK_ROOT`.
 | `make signoff` | every layout, then the four whole sign-offs two at a time, each with its own checks, and both ECOs' new-logic mutants; all recorded in `runs/signoff.csv` |
 | `make handoff` | GDS, abstract, Liberty per corner, netlist, SPEF and standalone SDC of release 1.6 in `build/handoff` |
 
-CI leaves the layout after placement to `make signoff`: routing, all four
+CI (`.ci/run`, empty HOME) passed on fresh clones of `68c660e` and of the
+commit that records run 034, in 14 minutes each. It leaves the layout after
+placement to `make signoff`: routing, all four
 whole sign-offs, both ECOs and the spare stage, the own checks, the unit
 benches, ECO 2's coverage and mutants, and the new-logic mutants of both
 ECOs.
