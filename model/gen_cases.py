@@ -35,6 +35,16 @@ MATCHER_SETTINGS = (registers.DISP_MIN, registers.DISP_MAX, registers.BASELINE_A
                     registers.MERGE_WIDTH, registers.MERGE_HEIGHT, registers.X_OFFSET,
                     registers.H_OFFSET)
 
+# Each extractor copies EDGE_THRESHOLD at the first pixel of a line, so a write
+# between two lines takes effect from the next one too.
+WRITTEN_SETTINGS = MATCHER_SETTINGS + (registers.EDGE_THRESHOLD,)
+
+# Cases whose runs clear counters during the traffic get a snapshot of the status
+# registers after each line (counts.hex), in the order of COUNT_ADDRESSES.
+COUNTED_CASES = ("crossing", "wires64")
+COUNT_ADDRESSES = (registers.LINE_NUMBER, registers.LINES_ACCEPTED, registers.LINES_DROPPED,
+                   registers.POINTS_DROPPED, registers.TRACKER_FULL, registers.ACTIVE_WIRES)
+
 # Register request of a write during the case, in clk_cam cycles after the last
 # pixel of its line: about 100 core cycles, when the matcher has started that
 # line and has most of its candidate scan still ahead.
@@ -52,6 +62,7 @@ class Case:
         self.lines = []
         self.scenes = []
         self.writes = []
+        self.unwritten = ()             # configuration left at its reset value
 
     def write_after(self, line, address, data):
         """Write a matcher setting while the matcher works on `line`."""
@@ -232,7 +243,15 @@ def skew(edges_per_line):
 
 
 def resets(edges_per_line):
-    case = Case("resets", seed=707)
+    # EDGE_THRESHOLD is left at its reset value. A faint cable takes the return cable's place: its edges reach
+    # about 46 to 76, and in cameras 2 and 3 nearly all stay below 64, so it gives records only at the reset
+    # value of 48 and the records show which threshold the extractors use. It is written with 64, the reset
+    # value up to release 1.5, after line 11, which the camera reset at line 15 keeps and the reset of both
+    # at line 23 undoes.
+    settings = replace(geometry_settings(), edge_threshold=registers.EDGE_THRESHOLD_RESET)
+    case = Case("resets", seed=707, settings=settings)
+    case.unwritten = (registers.EDGE_THRESHOLD,)
+    faint = Wire(40, 5700, level=170)
     events = {
         7: (CORE_RESET, 40),
         15: (CAMERA_RESET, 520),
@@ -242,7 +261,8 @@ def resets(edges_per_line):
     }
     for line in range(46):
         reset, pixel = events.get(line, (0, 0))
-        case.add(catenary(line), reset=reset, reset_pixel=pixel)
+        case.add(catenary(line)[:5] + [faint], reset=reset, reset_pixel=pixel)
+    case.write_after(11, registers.EDGE_THRESHOLD, 64)
     return case
 
 
@@ -330,12 +350,11 @@ def check_line_table(lines):
 
 def write_table(case):
     """(line, offset, address, data) of each write during the case; offset in clk_cam cycles from the line's start."""
-    if case.writes and any(line.reset for line in case.lines):
-        raise ValueError(f"{case.name}: settings writes and resets in one case")
     table = []
     for index, address, data in case.writes:
         line = case.lines[index]
-        if address not in MATCHER_SETTINGS or index + 1 >= len(case.lines) or min(line.counts) < LINE_PIXELS:
+        if (address not in WRITTEN_SETTINGS or index + 1 >= len(case.lines) or min(line.counts) < LINE_PIXELS
+                or line.reset or case.lines[index + 1].reset):
             raise ValueError(f"{case.name}: write to {address:#x} after line {index}")
         offset = max(line.delays) + LINE_PIXELS + WRITE_AFTER_LINE
         if offset >= line.gap:
@@ -345,18 +364,23 @@ def write_table(case):
 
 
 def run_case(case, pixels, edges_per_line):
-    """The model over the whole line table, with each write applied from the line after its own."""
+    """The model over the whole line table, with each write applied from the line after its own.
+
+    Returns the records of each epoch, the final status and the status after each line.
+    """
     block = Block(case.settings, case.tables, edges_per_line)
     changes = {}
     for index, address, data in case.writes:
         changes.setdefault(index, []).append((address, data))
     start = 0
+    snapshots = []
     for index, line in enumerate(case.lines):
         block.run_line(line, pixels[index], start)
         start += line.gap
         if index in changes:
             block.settings = registers.settings_from_writes(changes[index], block.settings)
-    return block.epochs, block.status()
+        snapshots.append(dict(block.status()))
+    return block.epochs, block.status(), snapshots
 
 
 def generate(builder, edges_per_line, directory):
@@ -364,13 +388,16 @@ def generate(builder, edges_per_line, directory):
     check_line_table(case.lines)
     writes = write_table(case)
     pixels = case.pixels()
-    epochs, status = run_case(case, pixels, edges_per_line)
+    epochs, status, snapshots = run_case(case, pixels, edges_per_line)
 
     expected = []
     for records in epochs:
         expected.append(EPOCH_MARKER)
         expected.extend(pack_record(record) for record in records)
-    regs = registers.config_writes(case.settings) + registers.ray_table_writes(case.tables)
+    configuration = [write for write in registers.config_writes(case.settings) if write[0] not in case.unwritten]
+    if registers.settings_from_writes(configuration) != case.settings:
+        raise ValueError(f"{case.name}: a register left unwritten differs from its reset value")
+    regs = configuration + registers.ray_table_writes(case.tables)
     regs_words = [word for pair in regs for word in pair]
     status_words = [word for pair in status for word in pair]
     lines_words = [word for line in case.lines for word in line_words(line)]
@@ -387,6 +414,9 @@ def generate(builder, edges_per_line, directory):
     write_words(folder / "pixels.hex", pixel_words, 8)
     write_words(folder / "expected.hex", expected, 16)
     write_words(folder / "status.hex", status_words, 8)
+    write_words(folder / "reset.hex", [word for pair in registers.RESET_READS for word in pair], 8)
+    if case.name in COUNTED_CASES:
+        write_words(folder / "counts.hex", [line[address] for line in snapshots for address in COUNT_ADDRESSES], 8)
     if writes:
         write_words(folder / "writes.hex", [len(writes)] + [word for write in writes for word in write], 8)
 

@@ -2,6 +2,7 @@ import random
 import sys
 import tempfile
 import unittest
+from dataclasses import replace
 from pathlib import Path
 
 import numpy as np
@@ -11,7 +12,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import gen_cases                                                     # noqa: E402
 from cgp_model import (Settings, Tracker, extract_edges, lookup_ray, make_entry,  # noqa: E402
                        match, pack_record, unpack_record, registers)
-from cgp_model.block import run_block                                # noqa: E402
+from cgp_model.block import Block, run_block                         # noqa: E402
 from cgp_model.edge import strongest                                 # noqa: E402
 from cgp_model.matcher import merge, triangulate                     # noqa: E402
 from cgp_model.phase import CameraLine, line_groups                  # noqa: E402
@@ -29,6 +30,13 @@ class EdgeTest(unittest.TestCase):
         line = [100] * 500 + [84] * 524
         self.assertEqual(extract_edges(line, line, line, 64, 16), [(0, 64, 16 * 499 + 8)])
         self.assertEqual(extract_edges(line, line, line, 65, 16), [])
+
+    def test_reset_threshold(self):
+        # A step of 13 grey levels is an edge at the reset value of 48 and none at 64, the value up to release 1.5.
+        line = [100] * 500 + [87] * 524
+        self.assertEqual(Settings().edge_threshold, 48)
+        self.assertEqual(extract_edges(line, line, line, Settings().edge_threshold, 16), [(0, 52, 16 * 499 + 8)])
+        self.assertEqual(extract_edges(line, line, line, 64, 16), [])
 
     def test_list_matches_streaming_insertion(self):
         # A full list takes a candidate only if it is stronger than the weakest
@@ -161,6 +169,33 @@ class SceneTest(unittest.TestCase):
             self.assertLessEqual(abs(record.h - truth.height), 6, record)
         self.assertIn((registers.ACTIVE_WIRES, 2), status)
 
+    def test_cleared_counters_count_from_zero(self):
+        # A clear after line 7 leaves each counter at its count since then, which is what
+        # the testbench takes from the snapshots of counts.hex.
+        lines = [CameraLine() for _ in range(16)]
+        lines[10] = CameraLine(delays=(0, 70, 1, 2))
+        scene = [[Wire(200 + 2 * n, 5200), Wire(-150 - n, 6300)] for n in range(len(lines))]
+        pixels = render(scene, np.random.default_rng(11))
+        settings = Settings(**vars(geometry_settings()))
+        snapshots = []
+        reference = Block(settings, ray_tables(), 16)
+        cleared = Block(settings, ray_tables(), 16)
+        for index, line in enumerate(lines):
+            reference.run_line(line, pixels[index], index * line.gap)
+            cleared.run_line(line, pixels[index], index * line.gap)
+            snapshots.append(dict(reference.status()))
+            if index == 7:
+                for address in range(registers.ID, registers.ACTIVE_WIRES + 1):
+                    cleared.clear_counter(address)
+        status = dict(cleared.status())
+        for address in (registers.LINES_ACCEPTED, registers.LINES_DROPPED, registers.POINTS_DROPPED,
+                        registers.TRACKER_FULL):
+            self.assertEqual(status[address], snapshots[-1][address] - snapshots[7][address], hex(address))
+        self.assertEqual(status[registers.LINES_ACCEPTED], 7)
+        self.assertEqual(status[registers.LINES_DROPPED], 2)
+        self.assertEqual(status[registers.LINE_NUMBER], 16)
+        self.assertEqual(status[registers.ACTIVE_WIRES], snapshots[-1][registers.ACTIVE_WIRES])
+
     def test_box_is_in_every_view(self):
         for camera in CAMERAS:
             for x in (-606, 606):
@@ -174,7 +209,7 @@ def read_words(path):
 
 
 def read_case(folder):
-    """Line table, pixels, settings and ray tables read back as the testbench reads them."""
+    """Line table, pixels, settings, ray tables and writes read back as the testbench reads them."""
     count, _, _, _, _ = read_words(folder / "scene.hex")
     words = read_words(folder / "lines.hex")
     lines = []
@@ -199,7 +234,11 @@ def read_case(folder):
             address = data
         elif reg == registers.RAY_DATA:
             tables[address >> 8][address & 0xFF] = data
-    return lines, pixels, settings, tables
+    writes = []
+    if (folder / "writes.hex").exists():
+        words = read_words(folder / "writes.hex")
+        writes = [(words[1 + 4 * i], words[3 + 4 * i], words[4 + 4 * i]) for i in range(words[0])]
+    return lines, pixels, settings, tables, writes
 
 
 class CaseTest(unittest.TestCase):
@@ -208,8 +247,8 @@ class CaseTest(unittest.TestCase):
         with tempfile.TemporaryDirectory() as scratch:
             gen_cases.generate(gen_cases.resets, 16, Path(scratch))
             folder = Path(scratch) / "resets"
-            lines, pixels, settings, tables = read_case(folder)
-            epochs, status = run_block(lines, pixels, settings, tables, 16)
+            lines, pixels, settings, tables, writes = read_case(folder)
+            epochs, status = run_block(lines, pixels, settings, tables, 16, writes)
             expected = []
             for records in epochs:
                 expected += [gen_cases.EPOCH_MARKER] + [pack_record(r) for r in records]
@@ -219,11 +258,36 @@ class CaseTest(unittest.TestCase):
             self.assertEqual(sizes[1:], [len(read_words(folder / f"{name}.hex"))
                                          for name in ("expected", "regs", "status", "pixels")])
 
+    def test_resets_case_keeps_the_reset_threshold(self):
+        with tempfile.TemporaryDirectory() as scratch:
+            gen_cases.generate(gen_cases.resets, 12, Path(scratch))
+            folder = Path(scratch) / "resets"
+            regs = read_words(folder / "regs.hex")
+            self.assertNotIn(registers.EDGE_THRESHOLD, regs[0::2])
+            self.assertEqual(read_words(folder / "reset.hex"),
+                             [registers.ID, 0x43475032, registers.EDGE_THRESHOLD, 48])
+            lines, pixels, settings, tables, writes = read_case(folder)
+            self.assertEqual(settings.edge_threshold, registers.EDGE_THRESHOLD_RESET)
+            self.assertEqual(writes, [(11, registers.EDGE_THRESHOLD, 64)])
+
+            # Every epoch has records that the threshold of release 1.5 would not give
+            at_reset, _ = run_block(lines, pixels, settings, tables, 12)
+            at_old_value, _ = run_block(lines, pixels, replace(settings, edge_threshold=64), tables, 12)
+            self.assertEqual(len(at_reset), 4)
+            for new, old in zip(at_reset, at_old_value):
+                self.assertNotEqual(new, old)
+
+            # The write changes only its own epoch, since the core reset at line 23 undoes it
+            written, _ = run_block(lines, pixels, settings, tables, 12, writes)
+            self.assertNotEqual(written[1], at_reset[1])
+            for epoch in (0, 2, 3):
+                self.assertEqual(written[epoch], at_reset[epoch])
+
     def test_generation_is_repeatable(self):
         with tempfile.TemporaryDirectory() as first, tempfile.TemporaryDirectory() as second:
             for folder in (first, second):
                 gen_cases.generate(gen_cases.skew, 16, Path(folder))
-            for name in ("scene", "regs", "lines", "pixels", "expected", "status"):
+            for name in ("scene", "regs", "lines", "pixels", "expected", "status", "reset"):
                 left = (Path(first) / "skew" / f"{name}.hex").read_text()
                 right = (Path(second) / "skew" / f"{name}.hex").read_text()
                 self.assertEqual(left, right, name)

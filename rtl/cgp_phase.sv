@@ -33,6 +33,7 @@ module cgp_phase (
   input  logic [5:0]  cycles_valid,      // channels 0 to 3, matcher, tracker
   input  logic [5:0][15:0] cycles,
   output logic [15:0] max_line_cycles,
+  input  logic        max_line_cycles_clear, // a register write to MAX_LINE_CYCLES
 
   // STATUS
   output logic [15:0] line_number,
@@ -317,7 +318,9 @@ module cgp_phase (
     candidate_q <= candidate;
   end
 
-  assign maximum_enable = (candidate_valid_q & (candidate_q > max_line_cycles_q)) | ~rst_n;
+  // A register write clears the maximum. A line figure presented in the cycle of the clear counts after it,
+  // so the maximum then holds that figure, whether or not it passed the old maximum.
+  assign maximum_enable = (candidate_valid_q & (candidate_q > max_line_cycles_q)) | max_line_cycles_clear | ~rst_n;
 
   cgp_clock_gate u_maximum_gate (
     .clk     (clk),
@@ -330,7 +333,7 @@ module cgp_phase (
     if (!rst_n) begin
       max_line_cycles_q <= 16'd0;
     end else begin
-      max_line_cycles_q <= candidate_q;
+      max_line_cycles_q <= (max_line_cycles_clear & ~candidate_valid_q) ? 16'd0 : candidate_q;
     end
   end
 

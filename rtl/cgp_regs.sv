@@ -46,7 +46,8 @@ module cgp_regs (
   input  logic        records_dropped,
   input  logic [1:0]  overrun,           // matcher, tracker
   input  logic [15:0] max_line_cycles,
-  input  logic [6:0]  active_wires
+  input  logic [6:0]  active_wires,
+  output logic        max_line_cycles_clear  // a write to MAX_LINE_CYCLES, to cgp_phase
 );
 
   // ADDRESS MAP
@@ -78,7 +79,12 @@ module cgp_regs (
   localparam logic [7:0] ADDR_MAX_LINE_CYCLES = 8'h27;
   localparam logic [7:0] ADDR_ACTIVE_WIRES    = 8'h28;
 
-  localparam logic [31:0] ID_VALUE = 32'h43475031;
+  localparam logic [31:0] ID_VALUE = 32'h43475032;     // last byte: layout revision
+
+  // Bits 6 to 4 of EDGE_THRESHOLD are stored inverted. The reset value 48 then keeps the flops and reset
+  // levels that the layout holds for the old value 64, since a metal-only change can't swap a flop.
+  localparam logic [9:0] EDGE_THRESHOLD_RESET    = 10'd48;
+  localparam logic [9:0] EDGE_THRESHOLD_INVERTED = 10'h070;
 
   // SETTINGS AND ACCESS STATE
   logic [9:0]  edge_threshold_q;
@@ -162,7 +168,7 @@ module cgp_regs (
 
   always_ff @(posedge bank_clk or negedge rst_n) begin
     if (!rst_n) begin
-      edge_threshold_q <= 10'd64;
+      edge_threshold_q <= EDGE_THRESHOLD_RESET ^ EDGE_THRESHOLD_INVERTED;
       line_window_q    <= 8'd85;
       disp_min_q       <= 20'h0589E;
       disp_max_q       <= 20'h18000;
@@ -183,7 +189,7 @@ module cgp_regs (
     end else begin
       if (access & reg_write) begin
         case (reg_addr)
-          ADDR_EDGE_THRESHOLD: edge_threshold_q <= reg_wdata[9:0];
+          ADDR_EDGE_THRESHOLD: edge_threshold_q <= reg_wdata[9:0] ^ EDGE_THRESHOLD_INVERTED;
           ADDR_LINE_WINDOW:    line_window_q    <= reg_wdata[7:0];
           ADDR_DISP_MIN:       disp_min_q       <= reg_wdata[19:0];
           ADDR_DISP_MAX:       disp_max_q       <= reg_wdata[19:0];
@@ -234,9 +240,25 @@ module cgp_regs (
   assign increment[4] = {1'b0, records_dropped};
   assign increment[5] = {1'b0, overrun[0]} + {1'b0, overrun[1]};
 
+  // A write to a counter's address clears it, whatever the data. An increment in the cycle of the clear counts
+  // after it, so the counter then holds that cycle's increment (up to 2 for OVERRUNS) and no event is lost.
+  logic       clear_write;
+  logic [5:0] count_clear;
+
+  assign clear_write = access & reg_write;
+
+  always_comb begin
+    for (int i = 0; i < 6; i++) begin
+      count_clear[i] = clear_write & (reg_addr == ADDR_LINES_ACCEPTED + 8'(i));
+    end
+  end
+
+  assign max_line_cycles_clear = clear_write & (reg_addr == ADDR_MAX_LINE_CYCLES);
+
   cgp_clock_gate u_gate_counters (
     .clk     (clk),
-    .enable  (clear_q | line_accepted | line_dropped | points_dropped | tracker_full | records_dropped | (|overrun)),
+    .enable  (clear_q | line_accepted | line_dropped | points_dropped | tracker_full | records_dropped | (|overrun) |
+              (|count_clear)),
     .scan_en (scan_en),
     .gclk    (count_clk)
   );
@@ -252,7 +274,11 @@ module cgp_regs (
       count_q <= '0;
     end else begin
       for (int i = 0; i < 6; i++) begin
-        count_q[i] <= count_sum[i][16] ? 16'hFFFF : count_sum[i][15:0];
+        if (count_clear[i]) begin
+          count_q[i] <= {14'd0, increment[i]};
+        end else begin
+          count_q[i] <= count_sum[i][16] ? 16'hFFFF : count_sum[i][15:0];
+        end
       end
     end
   end
@@ -262,7 +288,7 @@ module cgp_regs (
     read_value = 32'd0;
     case (reg_addr)
       ADDR_ID:              read_value = ID_VALUE;
-      ADDR_EDGE_THRESHOLD:  read_value[9:0]  = edge_threshold_q;
+      ADDR_EDGE_THRESHOLD:  read_value[9:0]  = edge_threshold_q ^ EDGE_THRESHOLD_INVERTED;
       ADDR_LINE_WINDOW:     read_value[7:0]  = line_window_q;
       ADDR_DISP_MIN:        read_value[19:0] = disp_min_q;
       ADDR_DISP_MAX:        read_value[19:0] = disp_max_q;
@@ -294,7 +320,7 @@ module cgp_regs (
   // OUTPUTS
   assign reg_ack        = ack_q;
   assign reg_rdata      = rdata_q;
-  assign edge_threshold = edge_threshold_q;
+  assign edge_threshold = edge_threshold_q ^ EDGE_THRESHOLD_INVERTED;
   assign line_window    = line_window_q;
   assign disp_min       = disp_min_q;
   assign disp_max       = disp_max_q;

@@ -418,6 +418,7 @@ module godetia_cgp #(
   logic        line_accepted;
   logic        line_dropped;
   logic [15:0] max_line_cycles;
+  logic        max_line_cycles_clear;
 
   cgp_regs u_regs (
     .clk             (core_clk),
@@ -458,7 +459,8 @@ module godetia_cgp #(
     .records_dropped (records_dropped),
     .overrun         (overrun),
     .max_line_cycles (max_line_cycles),
-    .active_wires    (active_wires)
+    .active_wires    (active_wires),
+    .max_line_cycles_clear (max_line_cycles_clear)
   );
 
   // LINE-PHASE CONTROLLER
@@ -484,6 +486,7 @@ module godetia_cgp #(
     .cycles_valid    (cycles_valid),
     .cycles          (cycles),
     .max_line_cycles (max_line_cycles),
+    .max_line_cycles_clear (max_line_cycles_clear),
     .line_number     (line_number),
     .line_accepted   (line_accepted),
     .line_dropped    (line_dropped)

@@ -11,14 +11,19 @@ class Block:
     """Godetia-CGP from camera lines to records and status counters."""
 
     def __init__(self, settings, tables, edges_per_line):
-        self.settings = settings
+        self.configuration = settings
         self.tables = tables
         self.edges_per_line = edges_per_line
         self.epochs = []
         self.core_reset()
 
     def core_reset(self):
-        """Clear every counter and hypothesis and start a new epoch of records."""
+        """Clear every counter and hypothesis and start a new epoch of records.
+
+        The settings return to the configuration, which the testbench writes again after a core reset. A
+        register that it leaves out is back at its reset value, which the configuration holds.
+        """
+        self.settings = self.configuration
         self.counters = LineCounters()
         self.last_open = None
         self.tracker = Tracker()
@@ -71,6 +76,17 @@ class Block:
             self.points_dropped = min(self.points_dropped + dropped, registers.COUNTER_MAX)
             self.records.extend(self.tracker.update(number, points, self.settings))
 
+    def clear_counter(self, address):
+        """A register write to a status counter clears it. Writes to other status addresses change nothing."""
+        if address == registers.LINES_ACCEPTED:
+            self.counters.lines_accepted = 0
+        elif address == registers.LINES_DROPPED:
+            self.counters.lines_dropped = 0
+        elif address == registers.POINTS_DROPPED:
+            self.points_dropped = 0
+        elif address == registers.TRACKER_FULL:
+            self.tracker.tracker_full = 0
+
     def status(self):
         """Status registers as (address, value) pairs, in the order of status.hex."""
         return [
@@ -84,11 +100,17 @@ class Block:
         ]
 
 
-def run_block(lines, pixels, settings, tables, edges_per_line):
-    """Run a whole line table; returns (records of each epoch, status pairs)."""
+def run_block(lines, pixels, settings, tables, edges_per_line, writes=()):
+    """Run a whole line table; returns (records of each epoch, status pairs).
+
+    Each (line, address, data) of writes takes effect from the line after its own.
+    """
     block = Block(settings, tables, edges_per_line)
     start = 0
     for index, line in enumerate(lines):
         block.run_line(line, pixels[index], start)
         start += line.gap
+        changes = [(address, data) for written, address, data in writes if written == index]
+        if changes:
+            block.settings = registers.settings_from_writes(changes, block.settings)
     return block.epochs, block.status()

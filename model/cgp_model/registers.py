@@ -29,8 +29,12 @@ OVERRUNS = 0x26
 MAX_LINE_CYCLES = 0x27
 ACTIVE_WIRES = 0x28
 
-ID_VALUE = 0x43475031
+ID_VALUE = 0x43475032                 # last byte: layout revision
+EDGE_THRESHOLD_RESET = 48
 COUNTER_MAX = 0xFFFF
+
+# Reads after a core reset that every case carries in reset.hex
+RESET_READS = ((ID, ID_VALUE), (EDGE_THRESHOLD, EDGE_THRESHOLD_RESET))
 
 
 def to_signed(value, bits):
@@ -43,7 +47,7 @@ def to_signed(value, bits):
 class Settings:
     """Configuration registers as numbers; ratios and x_offset are signed."""
 
-    edge_threshold: int = 64
+    edge_threshold: int = EDGE_THRESHOLD_RESET
     line_window: int = 85
     disp_min: int = 0x02000
     disp_max: int = 0x0C000
