@@ -48,9 +48,7 @@ PLACED_DATABASE := $(if $(FLOW_RESULTS),$(FLOW_RESULTS)/3_place.odb)
 include tools/tools.mk
 -include signoff/own.mk
 include flow/handoff.mk
-include eco/eco.mk
-include spare/spare.mk
-include eco/eco2.mk
+include tb/unit/unit.mk
 
 # SYNTHESIS
 $(SYNTH_DIR)/inputs.sha256: FORCE
@@ -91,47 +89,29 @@ early: $(EARLY_INPUT)
 # The sign-off command and the project's own checks both run, so that one failure does not hide the other.
 # The own utilization check reads the floorplan's and the placement's DEF, which the flow writes only on request.
 # The whole run writes its figures to runs/signoff.csv; SIGNOFF_RECORD= leaves the record alone.
+# The mutants of the register lines that layout revisions 2 and 3 changed run while the layout is built, and
+# their log is printed once the layout is done.
 SIGNOFF_RECORD ?= --record
-# Because the recipe calls make, 'make -n signoff' runs it too.
-# Release 1.6 is release 1.4 with ECO 1 (eco/), the spare stage (spare/) and the metal-only ECO 2 on top.
-# Every layout is built while both ECOs' new-logic mutants run. The four sign-offs then run two at a time,
-# each on a share of the cores, since four in series would take over two hours. Each side job logs to a file
-# of its own, which is printed when it ends.
-SIGNOFF_PAIR_THREADS := 7
-SIGNOFF_MUTANTS ?= yes
-SIGNOFF_LAYOUTS := $(SYNTH_NETLIST) layout-views signoff/$(TOP).power.toml $(FLOW_FINAL) $(FLOW_RESULTS)/2_floorplan.def \
-	$(PLACED_DEF) $(ECO_FINAL) $(ECO_NETLIST) $(SPARE_FINAL) $(ECO2_FINAL) $(ECO2_NETLIST)
 SIGNOFF_LOGS := build/signoff-logs
-SIGNOFF_PAIR := THREADS=$(SIGNOFF_PAIR_THREADS) SIGNOFF_MUTANTS=
-side_by_side = $(MAKE) --no-print-directory $(1) $(SIGNOFF_PAIR) > $(SIGNOFF_LOGS)/$(1).log 2>&1 & first=$$!; \
-	$(MAKE) --no-print-directory $(2) $(SIGNOFF_PAIR) > $(SIGNOFF_LOGS)/$(2).log 2>&1 & second=$$!; \
-	wait $$first || status=1; cat $(SIGNOFF_LOGS)/$(1).log; wait $$second || status=1; cat $(SIGNOFF_LOGS)/$(2).log
+SIGNOFF_LAYOUT := $(SYNTH_NETLIST) layout-views signoff/$(TOP).power.toml $(FLOW_FINAL) $(FLOW_RESULTS)/2_floorplan.def \
+	$(PLACED_DEF)
 
-signoff: $(ECO_DESIGN) $(ECO2_DESIGN)
+signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
-	status=0; $(MAKE) --no-print-directory signoff-mutants > $(SIGNOFF_LOGS)/signoff-mutants.log 2>&1 & mutants=$$!; \
-	    $(MAKE) --no-print-directory signoff-layouts || status=1; \
-	    wait $$mutants || status=1; cat $(SIGNOFF_LOGS)/signoff-mutants.log; \
-	    $(call side_by_side,signoff-base,spare-signoff); \
-	    $(call side_by_side,eco-signoff,eco2-signoff); \
-	    exit $$status
+	status=0; $(MAKE) --no-print-directory unit-mutants > $(SIGNOFF_LOGS)/unit-mutants.log 2>&1 & mutants=$$!; \
+	    $(MAKE) --no-print-directory signoff-layout || status=1; \
+	    wait $$mutants || status=1; cat $(SIGNOFF_LOGS)/unit-mutants.log; \
+	    $(MAKE) --no-print-directory signoff-base || status=1; exit $$status
 
-signoff-layouts: $(SIGNOFF_LAYOUTS)
+signoff-layout: $(SIGNOFF_LAYOUT)
 
-# The patched copies are built before, and the mutants' make is kept from checking their stamps again while
-# the layouts' make does.
-signoff-mutants:
-	status=0; $(MAKE) --no-print-directory -o $(ECO_DESIGN) eco-mutants || status=1; \
-	    $(MAKE) --no-print-directory -o $(ECO2_DESIGN) eco2-mutants ECO2_MUTANT_JOBS=3 || status=1; exit $$status
-
-signoff-base: $(SYNTH_NETLIST) layout-views signoff/$(TOP).power.toml $(FLOW_FINAL) $(FLOW_RESULTS)/2_floorplan.def \
-		$(PLACED_DEF)
+signoff-base: $(SIGNOFF_LAYOUT)
 	$(SIGNOFF) --out build/signoff-all $(SIGNOFF_RECORD); status=$$?; $(MAKE) --no-print-directory own || status=1; \
 	    exit $$status
 
-ci: bench equiv early $(if $(FLOW_RESULTS),check-place check-floorplan) eco-bench eco2-ci
+ci: bench equiv early $(if $(FLOW_RESULTS),check-place check-floorplan) unit
 
 clean:
 	rm -rf build/synth build/lint build/equiv build/signoff-*
 
-.PHONY: synth equiv lint validate bench size early signoff signoff-layouts signoff-mutants signoff-base ci clean
+.PHONY: synth equiv lint validate bench size early signoff signoff-layout signoff-base ci clean
