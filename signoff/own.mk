@@ -141,6 +141,36 @@ $(OWN_WORK)/scan/shift.log: $(OWN_WORK)/scan/files.f $(OWN_WORK)/scan/chains.arg
 own-scan: $(OWN_WORK)/scan/shift.log
 	$(OWN_PYTHON) scripts/scan_chains.py judge --log $<
 
+# SCAN UNLOAD AFTER RESET
+# Reset levels come from the synthesis netlist that the layout started from, and the settings registers
+# from the register map. OWN_SCAN_RESET_EXPECT="NAME=VALUE ..." replaces a register's value, as for a
+# layout revision that stores it otherwise. The stamp reruns the expectations when it changes.
+OWN_SYNTH_NETLIST     ?= $(OWN_RESULTS)/1_2_yosys.v
+OWN_REGISTER_MAP      := doc/interface.rst
+OWN_SCAN_RESET_EXPECT ?=
+OWN_SCAN_RESET        := $(OWN_WORK)/scan_reset
+
+$(OWN_SCAN_RESET)/settings.sha256: FORCE
+	$(call stamp,$(OWN_REGISTER_MAP),$(OWN_SYNTH_NETLIST) $(OWN_SCAN_RESET_EXPECT))
+
+$(OWN_SCAN_RESET)/expected.txt: $(OWN_DEF) $(OWN_SYNTH_NETLIST) $(OWN_SCAN_RESET)/settings.sha256 \
+		scripts/scan_reset.py scripts/scan_chains.py
+	$(OWN_PYTHON) scripts/scan_reset.py expect --def $(OWN_DEF) --synthesis $(OWN_SYNTH_NETLIST) \
+	    --registers $(OWN_REGISTER_MAP) $(addprefix --expect ,$(OWN_SCAN_RESET_EXPECT)) --output $@
+
+$(OWN_SCAN_RESET)/files.f: $(OWN_NETLIST) tb/scan_reset/cgp_scan_reset_tb.sv
+	@mkdir -p $(@D)
+	printf '%s\n' $(OWN_CELL_MODELS) $(OWN_SRAM_MODELS) $^ > $@
+
+$(OWN_SCAN_RESET)/unload.log: $(OWN_SCAN_RESET)/files.f $(OWN_SCAN_RESET)/expected.txt tools/sim.mk
+	timeout $(OWN_SIM_TIMEOUT) $(call own_sim,$<,cgp_scan_reset_tb,+expected=$(word 2,$^)) > $@ 2>&1; \
+	    echo "simulator exit $$?" >> $@
+
+own-scan-reset: $(OWN_SCAN_RESET)/unload.log $(OWN_SCAN_RESET)/expected.txt
+	$(OWN_PYTHON) scripts/scan_reset.py judge --log $< --expected $(word 2,$^)
+
+.PHONY: own-scan-reset
+
 # WRITE-SIDE GATES
 # The bench sees only the ports, where a write-side gate that never closes looks like one that works. A
 # monitor around the bench's stop run counts each gate's closed stretches and wakes on the RTL.
@@ -172,7 +202,7 @@ own-utilization: $(OWN_FLOORPLAN_DEF) $(sort $(OWN_PLACED_DEF) $(OWN_DEF)) scrip
 
 # ALL
 # Every check runs, and the target fails if any of them did.
-OWN_CHECKS := clock-table power fourstate scan wake utilization
+OWN_CHECKS := clock-table power fourstate scan scan-reset wake utilization
 
 own:
 	@failed=""; for check in $(OWN_CHECKS); do \
