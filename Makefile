@@ -89,8 +89,8 @@ early: $(EARLY_INPUT)
 # The sign-off command and the project's own checks both run, so that one failure does not hide the other.
 # The own utilization check reads the floorplan's and the placement's DEF, which the flow writes only on request.
 # The whole run writes its figures to runs/signoff.csv; SIGNOFF_RECORD= leaves the record alone.
-# The mutants of the register lines that layout revisions 2 and 3 changed run while the layout is built, and
-# their log is printed once the layout is done.
+# The mutants of the register lines that layout revisions 2 and 3 changed take about an hour on four cores.
+# They run beside the layout and its sign-off, and their log is printed at the end.
 SIGNOFF_RECORD ?= --record
 SIGNOFF_LOGS := build/signoff-logs
 SIGNOFF_LAYOUT := $(SYNTH_NETLIST) layout-views signoff/$(TOP).power.toml $(FLOW_FINAL) $(FLOW_RESULTS)/2_floorplan.def \
@@ -99,9 +99,8 @@ SIGNOFF_LAYOUT := $(SYNTH_NETLIST) layout-views signoff/$(TOP).power.toml $(FLOW
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	status=0; $(MAKE) --no-print-directory unit-mutants > $(SIGNOFF_LOGS)/unit-mutants.log 2>&1 & mutants=$$!; \
-	    $(MAKE) --no-print-directory signoff-layout || status=1; \
-	    wait $$mutants || status=1; cat $(SIGNOFF_LOGS)/unit-mutants.log; \
-	    $(MAKE) --no-print-directory signoff-base || status=1; exit $$status
+	    $(MAKE) --no-print-directory signoff-base || status=1; \
+	    wait $$mutants || status=1; cat $(SIGNOFF_LOGS)/unit-mutants.log; exit $$status
 
 signoff-layout: $(SIGNOFF_LAYOUT)
 

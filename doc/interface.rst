@@ -121,10 +121,10 @@ and is acknowledged as any write. Writes to ``ID``, ``LINE_NUMBER`` and
 functional ECO on the release 1.4 layout; the design up to release 1.4 leaves
 a counter unchanged on a write.
 
-``EDGE_THRESHOLD`` resets to 48 and ``ID`` reads 0x43475032 from release 1.6,
-the metal-only ECO on the release 1.5 layout. The last byte of ``ID`` gives
-the layout revision as an ASCII digit (``ID`` spells CGP2). In every release
-up to 1.5, ``ID`` reads 0x43475031 and ``EDGE_THRESHOLD`` resets to 64.
+In release 2.0 ``ID`` reads 0x43475033 and ``EDGE_THRESHOLD`` resets to 48.
+The last byte of ``ID`` gives the layout revision as an ASCII digit (``ID``
+spells CGP3). The values of earlier releases are given under
+`Release history of ID and EDGE_THRESHOLD`_.
 
 .. list-table::
    :header-rows: 1
@@ -137,7 +137,7 @@ up to 1.5, ``ID`` reads 0x43475031 and ``EDGE_THRESHOLD`` resets to 64.
    * - 0x00
      - ``ID``
      - 31:0
-     - 0x43475032
+     - 0x43475033
      - read only, [7:0] layout revision
    * - 0x01
      - ``EDGE_THRESHOLD``
@@ -270,29 +270,55 @@ up to 1.5, ``ID`` reads 0x43475031 and ``EDGE_THRESHOLD`` resets to 64.
      - 0
      - active hypotheses after the last update
 
-Scan unload of EDGE_THRESHOLD
------------------------------
+Release history of ID and EDGE_THRESHOLD
+----------------------------------------
 
-From release 1.6 the flops of ``EDGE_THRESHOLD`` hold bits 6 to 4 inverted.
-A metal-only change keeps every flop and its reset level, and the new reset
-value needs the opposite levels in these three bits. The register port and
-the extractors see the register's value. A scan unload shows the stored
-pattern, because the next scan flop takes each of these bits from the flop
-itself.
+Release 2.0 is a full-layer revision, layout revision 3, whose sources
+contain the changes of releases 1.5 and 1.6. A full-layer revision gives each
+flop the reset level it needs, so ``EDGE_THRESHOLD`` is stored as written and
+a scan unload shows the value that the register reads.
 
 .. list-table::
    :header-rows: 1
 
-   * - ``EDGE_THRESHOLD`` reads
-     - its bits 9:0 in a scan unload
-   * - 48, after reset
+   * - release
+     - layout
+     - ``ID``
+     - ``EDGE_THRESHOLD`` after reset
+     - bits 9:0 in a scan unload after reset
+     - bits 9:0 in a scan unload after a write of v
+   * - 1.0 to 1.4
+     - full layout
+     - 0x43475031
+     - 64
      - 0x040
-   * - any value v
-     - v with bits 6 to 4 inverted (v XOR 0x070)
+     - v
+   * - 1.5
+     - functional ECO on the release 1.4 layout
+     - 0x43475031
+     - 64
+     - 0x040
+     - v
+   * - 1.6
+     - metal-only ECO on the release 1.5 layout, layout revision 2
+     - 0x43475032
+     - 48
+     - 0x040
+     - v XOR 0x070
+   * - 2.0
+     - full-layer revision, layout revision 3
+     - 0x43475033
+     - 48
+     - 0x030
+     - v
 
-Up to release 1.5 a scan unload shows the register's value, which is 64
-(0x040) after reset. A scan unload after reset therefore gives 0x040 in every
-release.
+In release 1.6 the flops of bits 6 to 4 hold the complement of the register's
+value. A metal-only change keeps every flop and its reset level, and the reset
+value 48 needs the opposite levels of 64 in these three bits. The register
+port and the extractors saw the register's value, while the next scan flop
+took each of these bits from the flop itself. A scan unload after reset
+therefore gives 0x040 in every release up to 1.6 and 0x030 in release 2.0.
+Scan patterns that expect 0x040 there must be renewed for release 2.0.
 
 Where requests meet
 -------------------

@@ -411,3 +411,35 @@ Limits
   while the machine ran other jobs, over the 40 s that the sign-off command
   asks for, and the check passed. The 36 s above were measured with the
   machine nearly idle.
+
+Release 2.0
+===========
+
+Release 2.0 is a full-layer revision, layout revision 3. Its sources contain
+patches 0001 to 0006, applied in order, and the register change of revision
+3 follows them: ``EDGE_THRESHOLD`` is a plain register again, with the reset
+value 48, and ``ID`` reads 0x43475033 (interface notes, Release history of ID
+and EDGE_THRESHOLD). make no longer applies the patches, and release 2.0 has
+one layout and one sign-off configuration. The patches stay in this folder as
+the record of releases 1.5 and 1.6. The two unit benches and their mutant
+scripts moved to ``tb/unit`` and now run on the checkout itself (testbench
+notes, Unit benches).
+
+Release 1.6's four layouts rebuild from commit 68c660e, whose make still has
+the ECO stages. Each final DEF must then have the checksum of run 034, and
+the run record of run 034 (Release 1.6: four layouts and four whole
+sign-offs from one make) gives their sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - sha256 of ``6_final.def``, first 16 digits
+   * - release 1.4
+     - 0f371ea57c19af8b
+   * - ECO 1, release 1.5
+     - 2a18a617943984ee
+   * - spare stage
+     - 7996d4d55744b35d
+   * - ECO 2, release 1.6
+     - b660436ea6fa95d2

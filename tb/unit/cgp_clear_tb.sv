@@ -18,6 +18,7 @@ module cgp_clear_tb;
   localparam logic [7:0] ADDR_OVERRUNS        = 8'h26;
   localparam logic [7:0] ADDR_MAX_LINE_CYCLES = 8'h27;
   localparam logic [7:0] ADDR_ACTIVE_WIRES    = 8'h28;
+  localparam logic [31:0] ID_VALUE            = 32'h43475033;
 
   logic        reg_req = 1'b0;
   logic        reg_write = 1'b0;
@@ -286,7 +287,7 @@ module cgp_clear_tb;
     expect_all("reads and writes that do not clear, in the cycle of every event");
     expect_reg(ADDR_LINE_NUMBER, 32'h0123, "LINE_NUMBER after a write");
     expect_reg(ADDR_ACTIVE_WIRES, 32'h2A, "ACTIVE_WIRES after a write");
-    expect_reg(ADDR_ID, 32'h43475031, "ID after a write");
+    expect_reg(ADDR_ID, ID_VALUE, "ID after a write");
 
     // Saturation, then a clear from 65,535 with and without an event
     @(negedge clk);

@@ -13,10 +13,10 @@ module cgp_threshold_tb;
 
   localparam logic [7:0]  ADDR_ID             = 8'h00;
   localparam logic [7:0]  ADDR_EDGE_THRESHOLD = 8'h01;
-  localparam logic [31:0] ID_VALUE            = 32'h43475032;
+  localparam logic [7:0]  ADDR_RAY_DATA       = 8'h11;
+  localparam logic [31:0] ID_VALUE            = 32'h43475033;
   localparam logic [9:0]  THRESHOLD_RESET     = 10'd48;
-  localparam logic [9:0]  STORED_RESET        = 10'h040;   // the reset levels of the flops up to release 1.5
-  localparam logic [9:0]  INVERTED            = 10'h070;   // bits 6 to 4
+  localparam logic [15:0] LINE_NUMBER         = 16'h0123;
 
   logic        reg_req = 1'b0;
   logic        reg_write = 1'b0;
@@ -25,6 +25,8 @@ module cgp_threshold_tb;
   wire         reg_ack;
   wire  [31:0] reg_rdata;
   wire  [9:0]  edge_threshold;
+  wire  [3:0]  ray_req;
+  logic [3:0]  ray_ack = 4'b0000;
 
   cgp_regs u_regs (
     .clk                   (clk),
@@ -51,13 +53,13 @@ module cgp_threshold_tb;
     .gate_x                (),
     .gate_h                (),
     .max_miss              (),
-    .ray_req               (),
+    .ray_req               (ray_req),
     .ray_write             (),
     .ray_index             (),
     .ray_wdata             (),
-    .ray_ack               (4'b0000),
-    .ray_rdata             ('0),
-    .line_number           (16'h0000),
+    .ray_ack               (ray_ack),
+    .ray_rdata             ({4{32'h5A5A_0C3C}}),
+    .line_number           (LINE_NUMBER),
     .line_accepted         (1'b0),
     .line_dropped          (1'b0),
     .points_dropped        (1'b0),
@@ -68,6 +70,10 @@ module cgp_threshold_tb;
     .active_wires          (7'h00),
     .max_line_cycles_clear ()
   );
+
+  // Ray tables answer one cycle after a request, so that accesses to RAY_DATA complete.
+  always @(posedge clk)
+    ray_ack <= ray_req & ~ray_ack;
 
   // RESULTS
 
@@ -105,13 +111,13 @@ module cgp_threshold_tb;
       fail($sformatf("%s: register %h reads %h, expected %h", what, address, data, value));
   endtask
 
-  // The stored pattern is what a scan unload of these flops shows. The extractors see the register's value.
+  // The flops hold the register's value as it reads, which is also what a scan unload shows.
   task automatic expect_threshold(logic [9:0] value, string what);
     checks++;
-    if (u_regs.edge_threshold_q !== (value ^ INVERTED))
-      fail($sformatf("%s: the flops hold %h, expected %h", what, u_regs.edge_threshold_q, value ^ INVERTED));
+    if (u_regs.edge_threshold_q !== value)
+      fail($sformatf("%s: the flops hold %h, expected %h", what, u_regs.edge_threshold_q, value));
     if (edge_threshold !== value)
-      fail($sformatf("%s: the extractors see %0d, expected %0d", what, edge_threshold, value));
+      fail($sformatf("%s: the extractors see %h, expected %h", what, edge_threshold, value));
     expect_reg(ADDR_EDGE_THRESHOLD, {22'h0, value}, what);
   endtask
 
@@ -127,13 +133,43 @@ module cgp_threshold_tb;
     rst_n = 1'b0;
     #1.0;
     checks++;
-    if (u_regs.edge_threshold_q !== STORED_RESET)
-      fail($sformatf("%s: the flops hold %h during reset, expected %h", what, u_regs.edge_threshold_q, STORED_RESET));
+    if (u_regs.edge_threshold_q !== THRESHOLD_RESET)
+      fail($sformatf("%s: the flops hold %h during reset, expected %h", what, u_regs.edge_threshold_q,
+                     THRESHOLD_RESET));
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
     repeat (2) @(negedge clk);
     expect_threshold(THRESHOLD_RESET, what);
     expect_reg(ADDR_ID, ID_VALUE, what);
+  endtask
+
+  // NEIGHBOURS
+  // Every address one bit away from ID or EDGE_THRESHOLD, with its reset value (unlisted ones read 0).
+  // RAY_DATA is only written, since its read returns the ray table and not the register bank.
+
+  localparam int NEIGHBOURS = 14;
+
+  logic [7:0]  neighbour [NEIGHBOURS] = '{8'h02, 8'h03, 8'h04, 8'h05, 8'h08, 8'h09, 8'h10, 8'h20, 8'h21,
+                                          8'h40, 8'h41, 8'h80, 8'h81, 8'h11};
+  logic [31:0] neighbour_reset [NEIGHBOURS] = '{32'd85, 32'h0589E, 32'h18000, 32'd900, 32'h0200, 32'd20, 32'h0,
+                                                {16'h0, LINE_NUMBER}, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0};
+
+  task automatic expect_neighbours(string what);
+    for (int i = 0; i < NEIGHBOURS; i++)
+      if (neighbour[i] != ADDR_RAY_DATA)
+        expect_reg(neighbour[i], neighbour_reset[i], what);
+  endtask
+
+  // Each neighbour is written with the complement of the threshold, which must stay as it was.
+  task automatic write_neighbours(logic [9:0] value);
+    logic [31:0] ignored;
+    for (int i = 0; i < NEIGHBOURS; i++) begin
+      access(1'b1, neighbour[i], (32'($urandom) & 32'hFFFF_FC00) | {22'h0, ~value}, ignored);
+      expect_threshold(value, $sformatf("after a write to %h", neighbour[i]));
+    end
+    access(1'b1, ADDR_ID, (32'($urandom) & 32'hFFFF_FC00) | {22'h0, ~value}, ignored);
+    expect_threshold(value, "after a write to ID");
+    expect_reg(ADDR_ID, ID_VALUE, "ID after a write");
   endtask
 
   // MAIN
@@ -145,13 +181,11 @@ module cgp_threshold_tb;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
     repeat (2) @(negedge clk);
-    checks++;
-    if (STORED_RESET !== (THRESHOLD_RESET ^ INVERTED))
-      fail("the stored reset pattern and the reset value disagree");
     expect_threshold(THRESHOLD_RESET, "after power-on reset");
     expect_reg(ADDR_ID, ID_VALUE, "after power-on reset");
+    expect_neighbours("after power-on reset");
 
-    // Writes: each bit set alone and cleared alone, ends, both reset values, and words with high bits set
+    // Writes: each bit set alone and cleared alone, ends, the reset values of every release, high bits set
     write_threshold(32'h0);
     write_threshold(32'h3FF);
     for (int bit_index = 0; bit_index < 10; bit_index++) begin
@@ -160,16 +194,24 @@ module cgp_threshold_tb;
     end
     write_threshold(32'd48);
     write_threshold(32'd64);
+    write_threshold(32'hFFFF_FC00 | 32'd48);
     repeat (16)
       write_threshold($urandom);
 
-    // Core reset from a written value, and ID after a write
-    write_threshold(32'h38F);
-    core_reset("core reset from 0x38F");
-    write_threshold(32'h070);
+    // Writes elsewhere leave the threshold alone
+    write_threshold(32'h155);
+    write_neighbours(10'h155);
+    write_threshold(32'h2AA);
+    write_neighbours(10'h2AA);
+
+    // Core reset from the complement of the reset value and from all ones
+    write_threshold(32'h3CF);
+    core_reset("core reset from 0x3CF");
+    expect_neighbours("after core reset from 0x3CF");
+    write_threshold(32'h3FF);
     access(1'b1, ADDR_ID, $urandom, ignored);
     expect_reg(ADDR_ID, ID_VALUE, "ID after a write");
-    core_reset("core reset from 0x070");
+    core_reset("core reset from 0x3FF");
 
     // Outcome
     $display("%0d checks", checks);

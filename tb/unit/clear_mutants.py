@@ -6,9 +6,10 @@ import os
 import shutil
 import subprocess
 import sys
+import time
 from pathlib import Path
 
-ROOT = Path(__file__).resolve().parent.parent
+ROOT = Path(__file__).resolve().parents[2]
 KIT = Path(os.environ.get("PDK_ROOT", "/nonexistent")) / "sky130A/libs.ref/sky130_fd_sc_hd/verilog"
 VERILATOR = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
              "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "-DFUNCTIONAL", "-DUNIT_DELAY=",
@@ -23,7 +24,7 @@ CLEAR_VALUE = "count_q[i] <= {14'd0, increment[i]};"
 ENABLE = "| max_line_cycles_clear | ~rst_n;"
 NEXT_VALUE = "max_line_cycles_q <= (max_line_cycles_clear & ~candidate_valid_q) ? 16'd0 : candidate_q;"
 
-# name, file, text that 0001 adds, its replacement
+# name, file, text of the counter clear in rtl/, its replacement
 MUTANTS = [
     ("clear_write without reg_write", "cgp_regs.sv", CLEAR_WRITE, "assign clear_write = access;"),
     ("clear_write without access", "cgp_regs.sv", CLEAR_WRITE, "assign clear_write = reg_write;"),
@@ -124,6 +125,7 @@ def build_and_run(source, rtl, work, bench, plusargs, unit, threads):
         else:
             run([str(work / "unit/unit")], work / "unit.log", source, 600)
             verdicts["unit"] = "pass" if passed(work / "unit.log", "CLEAR BENCH PASS") else "fail"
+        shutil.rmtree(work / "unit", ignore_errors=True)
 
     if plusargs:
         command = VERILATOR + ["-j", str(threads), "--Mdir", str(work / "bench"), "--top-module", design["bench"]["top"],
@@ -133,7 +135,13 @@ def build_and_run(source, rtl, work, bench, plusargs, unit, threads):
         else:
             run([str(work / "bench/bench")] + plusargs.split() + ["+period_ns=12"], work / "bench.log", source, 900)
             verdicts["bench"] = "pass" if passed(work / "bench.log", "BENCH PASS") else "fail"
+        shutil.rmtree(work / "bench", ignore_errors=True)
     return verdicts
+
+
+def unmatched(rtl, mutants):
+    """Names of the mutants whose original text is not found exactly once in its file."""
+    return [name for name, file_name, original, _ in mutants if (rtl / file_name).read_text().count(original) != 1]
 
 
 def plant(source, work, mutant):
@@ -149,22 +157,31 @@ def plant(source, work, mutant):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Plant each mutant of the counter-clear logic and run its tests.")
-    parser.add_argument("--source", type=Path, default=ROOT, help="sources with 0001 to 0003 applied")
+    parser = argparse.ArgumentParser(description="Plant each mutant of the counter clear logic and run its tests.")
+    parser.add_argument("--source", type=Path, default=ROOT, help="checkout whose rtl/ is mutated")
     parser.add_argument("--bench", type=Path, help="top-level testbench (default: the source's)")
     parser.add_argument("--run", default="+test=backpressure +seed=4", help="plusargs of the top-level run, or ''")
-    parser.add_argument("--unit", default="eco/cgp_clear_tb.sv", help="unit testbench, or ''")
-    parser.add_argument("--work", type=Path, default=ROOT / "build/eco_mutants")
+    parser.add_argument("--unit", default="tb/unit/cgp_clear_tb.sv", help="unit testbench, or ''")
+    parser.add_argument("--work", type=Path, default=ROOT / "build/unit/clear_mutants")
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--threads", type=int, default=2, help="compile threads of each job")
     parser.add_argument("--only", help="mutants whose name contains this text")
     args = parser.parse_args()
+    start = time.monotonic()
 
     source = args.source.resolve()
     bench = (args.bench or source / "tb/godetia_cgp_tb.sv").resolve()
     unit = (source / args.unit).resolve() if args.unit else None
     if not KIT.is_dir():
         print(f"no cell models in {KIT}")
+        return 2
+    mutants = [m for m in MUTANTS if not args.only or args.only in m[0]]
+    if not mutants:
+        print(f"no mutant is named with {args.only!r}")
+        return 2
+    missing = unmatched(source / "rtl", mutants)
+    if missing:
+        print("text not found exactly once in rtl/: " + ", ".join(missing))
         return 2
     shutil.rmtree(args.work, ignore_errors=True)
     args.work.mkdir(parents=True)
@@ -177,8 +194,6 @@ def main():
     if not verdicts or any(verdict != "pass" for verdict in verdicts.values()):
         print(f"the unchanged design does not pass, see {baseline}")
         return 2
-
-    mutants = [m for m in MUTANTS if not args.only or args.only in m[0]]
 
     def job(index, mutant):
         work = args.work / f"m{index:02d}"
@@ -205,8 +220,9 @@ def main():
         print(f"{mutant[0]:44s} {verdicts.get('unit', '-'):6s} {verdicts.get('bench', '-'):6s} {outcome}")
     for name, reason in EQUIVALENT:
         print(f"{name:44s} {'-':6s} {'-':6s} equivalent, not run: {reason}")
-    print(f"new-logic mutants: {killed} of {len(mutants)} killed, {len(mutants) - killed - broken} survived, "
+    print(f"counter clear mutants: {killed} of {len(mutants)} killed, {len(mutants) - killed - broken} survived, "
           f"{broken} not built")
+    print(f"{len(mutants)} mutants and the baseline in {(time.monotonic() - start) / 60:.1f} minutes")
     return 0 if killed == len(mutants) else 1
 
 

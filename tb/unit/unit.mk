@@ -1,8 +1,47 @@
 # UNIT BENCHES
-unit:
-	@echo "unit benches not yet written"; exit 1
+# Each bench runs in the simulator of the own checks and passes on its own pass line with exit 0. A missing
+# tool, file or pass line, or a run past the time limit, fails.
+UNIT_DIR     := build/unit
+UNIT_TIMEOUT := 300
+UNIT_CELLS   := $(KIT)/sky130_fd_sc_hd/verilog/primitives.v $(KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
 
+UNIT_FILES_clear     := $(UNIT_CELLS) rtl/cgp_sync.sv rtl/cgp_clock_gate.sv rtl/cgp_regs.sv rtl/cgp_phase.sv \
+                        tb/unit/cgp_clear_tb.sv
+UNIT_FILES_threshold := $(UNIT_CELLS) rtl/cgp_sync.sv rtl/cgp_clock_gate.sv rtl/cgp_regs.sv \
+                        tb/unit/cgp_threshold_tb.sv
+UNIT_PASS_clear      := CLEAR BENCH PASS
+UNIT_PASS_threshold  := THRESHOLD BENCH PASS
+
+define unit_bench
+unit-$(1): tools/sim.mk
+	@mkdir -p $(UNIT_DIR)/$(1)
+	printf '%s\n' $(UNIT_FILES_$(1)) > $(UNIT_DIR)/$(1)/files.f
+	timeout $(UNIT_TIMEOUT) $$(call own_sim,$(UNIT_DIR)/$(1)/files.f,cgp_$(1)_tb,) > $(UNIT_DIR)/$(1)/run.log 2>&1; \
+	    echo "simulator exit $$$$?" >> $(UNIT_DIR)/$(1)/run.log
+	@grep -h "ERROR\|checks\|checked" $(UNIT_DIR)/$(1)/run.log | head -n 20
+	@if grep -qx "$(UNIT_PASS_$(1))" $(UNIT_DIR)/$(1)/run.log && grep -qx "simulator exit 0" $(UNIT_DIR)/$(1)/run.log; \
+	    then echo "UNIT $(1) PASS"; else echo "UNIT $(1) FAIL, see $(UNIT_DIR)/$(1)/run.log"; exit 1; fi
+endef
+$(eval $(call unit_bench,clear))
+$(eval $(call unit_bench,threshold))
+
+unit: unit-clear unit-threshold
+
+# MUTANTS OF THE REGISTER CHANGES
+# The scripts plant each mutant in a copy of rtl/ under build/unit and compile the unit bench and the
+# top-level bench with Verilator, as they did for both ECOs. Jobs times threads stays at four cores, since
+# make signoff runs them beside the layout.
+UNIT_MUTANT_JOBS    ?= 4
+UNIT_MUTANT_THREADS ?= 1
+unit_mutants = $(PYTHON) tb/unit/$(1)_mutants.py --source $(CURDIR) --work $(CURDIR)/$(UNIT_DIR)/$(1)_mutants \
+	--jobs $(UNIT_MUTANT_JOBS) --threads $(UNIT_MUTANT_THREADS) > $(UNIT_DIR)/$(1)_mutants.log 2>&1
+
+# Both scripts run even when the first fails, so that one failure does not hide the other.
 unit-mutants:
-	@echo "mutants not yet written"; exit 1
+	@mkdir -p $(UNIT_DIR)
+	@status=0; \
+	    $(call unit_mutants,clear) || status=1; tail -n 46 $(UNIT_DIR)/clear_mutants.log; \
+	    $(call unit_mutants,threshold) || status=1; tail -n 124 $(UNIT_DIR)/threshold_mutants.log; \
+	    if [ $$status -ne 0 ]; then echo "UNIT MUTANTS FAIL"; exit 1; fi; echo "UNIT MUTANTS PASS"
 
-.PHONY: unit unit-mutants
+.PHONY: unit unit-clear unit-threshold unit-mutants
