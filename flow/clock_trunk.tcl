@@ -49,11 +49,27 @@ proc clock_cell {master name input_net x y status} {
   return $net
 }
 
+# PAIRED STAGES
+# A second inverter beside a trunk stage, on the same input and output nets,
+# halves the drive's share of the stage delay. Every repair of the flow
+# refuses a net with two drivers (RSZ-9360), dont-touch or not, so the second
+# inverter takes only its input here, and clock_pairs.tcl joins its output
+# after the routed ECO, the last repair.
+proc pair_stage {name input_net output_net x y} {
+  upvar #0 clock_cells clock_cells
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_INVERTER)]
+  set inst [odb::dbInst_create $block $master "${name}_pair"]
+  [$inst findITerm A] connect $input_net
+  place_on_row $inst [expr {$x + double([$master getWidth]) / [$block getDbUnitsPerMicron]}] $y FIRM
+  lappend clock_cells $inst
+}
+
 # TRUNK
 # Single inverters at the given x positions, in order along the run. Each
 # segment is returned as its net, span and polarity, so that a tap can pick
 # the segment that passes it. The last segment ends at x_end.
-proc build_trunk_at {name from_net polarity positions x_end y} {
+proc build_trunk_at {name from_net polarity positions x_end y {paired 0}} {
   upvar #0 trunk_nets trunk_nets
   set segments {}
   set net $from_net
@@ -62,7 +78,11 @@ proc build_trunk_at {name from_net polarity positions x_end y} {
   foreach x $positions {
     incr stage
     lappend segments [list $net $start $x $polarity]
+    set input_net $net
     set net [clock_cell $::env(CLOCK_TRUNK_INVERTER) "clk_trunk_${name}_$stage" $net $x $y FIRM]
+    if {$paired} {
+      pair_stage "clk_trunk_${name}_$stage" $input_net $net $x $y
+    }
     lappend trunk_nets $net
     set polarity [expr {!$polarity}]
     set start $x
@@ -287,9 +307,33 @@ set positions {}
 for {set index 0} {$index < $shared_count} {incr index} {
   lappend positions [expr {$shared_start + ($split_x - $shared_start) * $index / double($shared_count)}]
 }
-set shared_segments [build_trunk_at shared $core_root 1 $positions [expr {$split_x + 1}] $trunk_y]
-set split_net [lindex $shared_segments end 0]
-set split_polarity [lindex $shared_segments end 3]
+set paired [expr {$::env(CLOCK_TRUNK_PAIRED) ne "0"}]
+if {$::env(CLOCK_SPLIT_STAGES) eq "arm"} {
+  # One stage per arm at the split: the last shared stage is built twice, and
+  # each copy drives its own wire to its arm, so that neither drives both.
+  set last_x [lindex $positions end]
+  set shared_segments [build_trunk_at shared $core_root 1 [lrange $positions 0 end-1] $last_x $trunk_y $paired]
+  set feed_net [lindex $shared_segments end 0]
+  set split_polarity [expr {![lindex $shared_segments end 3]}]
+  set offset 0
+  foreach arm {west east} {
+    set split_net($arm) [clock_cell $::env(CLOCK_TRUNK_INVERTER) "clk_trunk_split_$arm" $feed_net \
+      [expr {$last_x + $offset}] $trunk_y FIRM]
+    if {$paired} {
+      pair_stage "clk_trunk_split_$arm" $feed_net $split_net($arm) [expr {$last_x + $offset}] $trunk_y
+    }
+    lappend trunk_nets $split_net($arm)
+    set offset 10
+  }
+  set centre_segments [list [list $split_net(west) $last_x [expr {$split_x + 1}] $split_polarity]]
+  puts [format "Clock trunk split      one stage per arm at %.1f um" $last_x]
+} else {
+  set shared_segments [build_trunk_at shared $core_root 1 $positions [expr {$split_x + 1}] $trunk_y $paired]
+  set split_net(west) [lindex $shared_segments end 0]
+  set split_net(east) $split_net(west)
+  set split_polarity [lindex $shared_segments end 3]
+  set centre_segments [lrange $shared_segments end end]
+}
 
 # Each arm starts with an inverter at the split and spaces its inverters
 # evenly, so that no stage is a stub: the last segment runs to the far tap
@@ -304,8 +348,8 @@ foreach arm {west east} far {chan0 chan3} {
   for {set index 0} {$index < $count} {incr index} {
     lappend positions [expr {$split_x + ($tap_x($far) - $split_x) * $index / double($count)}]
   }
-  set arm_segments($arm) [lrange [build_trunk_at $arm $split_net $split_polarity $positions \
-    [expr {$tap_x($far) + ($tap_x($far) > $split_x ? 1e6 : -1e6)}] $trunk_y] 1 end]
+  set arm_segments($arm) [lrange [build_trunk_at $arm $split_net($arm) $split_polarity $positions \
+    [expr {$tap_x($far) + ($tap_x($far) > $split_x ? 1e6 : -1e6)}] $trunk_y $paired] 1 end]
 }
 
 set tap_y [expr {$trunk_y + $row_height}]
@@ -313,7 +357,7 @@ set tap_net(chan0) [tap_net $arm_segments(west) chan0 $tap_x(chan0) $tap_y]
 set tap_net(chan1) [tap_net $arm_segments(west) chan1 $tap_x(chan1) $tap_y 0]
 set tap_net(chan2) [tap_net $arm_segments(east) chan2 $tap_x(chan2) $tap_y 0]
 set tap_net(chan3) [tap_net $arm_segments(east) chan3 $tap_x(chan3) $tap_y]
-set tap_net(centre) [tap_net [lrange $shared_segments end end] centre $tap_x(centre) $tap_y]
+set tap_net(centre) [tap_net $centre_segments centre $tap_x(centre) $tap_y]
 set gate_tap(chan0) chan0
 set gate_tap(chan1) chan1
 set gate_tap(chan2) chan2
@@ -608,7 +652,7 @@ foreach inst $clock_cells {
 }
 foreach inst $clock_cells {
   foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
       set_dont_touch [get_nets [[$iterm getNet] getName]]
     }
   }

@@ -41,12 +41,11 @@ CTS_SCRIPTS       = $(addprefix flow/,clock.mk geometry.tcl conb_padding.tcl clo
 ROUTE_SCRIPTS     = $(addprefix flow/,route.mk clock.mk conb_padding.tcl global_route_setup.tcl global_route_post.tcl \
 	clock_pad.tcl clock_regions.tcl report_clock.tcl geometry.tcl)
 ECO_SCRIPTS       = $(addprefix flow/,route.mk clock.mk eco.tcl extract.tcl conb_padding.tcl global_route_setup.tcl \
-	geometry.tcl clock_regions.tcl \
-	clock_pad.tcl)
+	geometry.tcl clock_regions.tcl clock_pad.tcl clock_pairs.tcl)
 REPORT_SCRIPTS    = $(addprefix flow/,extract.tcl report_route.tcl report_clock.tcl clock_regions.tcl geometry.tcl)
 FINISH_SCRIPTS    = $(addprefix flow/,route.mk gds_pins.py)
 
-.PHONY: floorplan place cts route eco finish check-floorplan check-place picture pictures outline-freeze \
+.PHONY: floorplan place cts route global-route eco finish check-floorplan check-place picture pictures outline-freeze \
 	layout-views report-route
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.def
@@ -136,10 +135,15 @@ $(FLOW_STAMPS)/route.sha256: $(FLOW_RESULTS)/4_cts.odb FORCE
 $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_STAMPS)/route.sha256
 	$(FLOW_MAKE) do-5_1_grt do-5_2_route do-5_3_fillcell
 
+# Clock trials are judged at global routing, before the detailed route.
+global-route: $(FLOW_STAMPS)/route.sha256
+	$(FLOW_MAKE) do-5_1_grt
+
 # ECO
 # The last setup, hold and skew misses of the extracted design are repaired
 # on the routed database, in the functional mode and then in scan shift. A
-# round with nothing failing copies its database through unchanged.
+# round with nothing failing copies its database through unchanged. Paired
+# trunk stages, where built, are joined after the last repair.
 $(FLOW_STAMPS)/eco.sha256: $(FLOW_RESULTS)/5_3_fillcell.odb FORCE
 	$(call stamp,$(FLOW_RESULTS)/5_3_fillcell.odb $(ECO_SCRIPTS) constraints/shift.sdc,)
 
@@ -148,7 +152,8 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/eco.sha256
 	$(call FLOW_SCRIPT,extract.tcl,5_4_extract) EXTRACT_STAGE=5_3_fillcell EXTRACT_SDC=5_1_grt.sdc
 	$(call FLOW_SCRIPT,eco.tcl,5_4_eco) ECO_MODE=func ECO_INPUT=5_3_fillcell ECO_SDC=5_1_grt.sdc ECO_OUTPUT=5_4_eco
 	$(call FLOW_SCRIPT,extract.tcl,5_5_extract) EXTRACT_STAGE=5_4_eco EXTRACT_SDC=5_4_eco.sdc
-	$(call FLOW_SCRIPT,eco.tcl,5_5_eco_shift) ECO_MODE=shift ECO_INPUT=5_4_eco ECO_SDC=shift.sdc ECO_OUTPUT=5_route
+	$(call FLOW_SCRIPT,eco.tcl,5_5_eco_shift) ECO_MODE=shift ECO_INPUT=5_4_eco ECO_SDC=shift.sdc ECO_OUTPUT=5_5_eco_shift
+	$(call FLOW_SCRIPT,clock_pairs.tcl,5_6_clock_pairs) PAIR_INPUT=5_5_eco_shift PAIR_OUTPUT=5_route
 
 # FINISH
 # Final database, DEF, netlist and SPEF, then the GDS. Streamed from the

@@ -57,6 +57,11 @@ proc driver_of {pin_name} {
   }
   if {[lindex $result 0] eq "none"} {
     set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    # A paired trunk stage drives its net twice in parallel: the walk follows
+    # the first copy by name.
+    if {[llength $driver] > 1} {
+      set driver [lindex [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $driver] 0]
+    }
     if {[llength $driver] == 1} {
       set cell [get_cells -of_objects $driver]
       set master [get_property $cell ref_name]
