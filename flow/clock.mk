@@ -10,6 +10,11 @@ export CLOCK_TRUNK_STAGE_LENGTH = 1250
 # stages each, the second a little beyond the inner tap (um).
 export CLOCK_CAM_STAGE_LENGTH   = 1300
 export CLOCK_CAM_INNER_LEAD     = 20
+# The stage ahead of the split drives both arms (shared) or is built once for
+# each arm (arm). Paired stages put a second inverter beside each clk_core
+# trunk stage (1) on the same nets.
+export CLOCK_SPLIT_STAGES       = shared
+export CLOCK_TRUNK_PAIRED       = 0
 # Met3 spacing of the trunk nets, in um; empty for the default rule.
 export CLOCK_TRUNK_SPACING      = 0.6
 export CLOCK_TAP_INVERTER       = sky130_fd_sc_hd__clkinv_8
@@ -67,6 +72,9 @@ export CLOCK_LEAF_PAD_TOLERANCE = 0.06
 # At global routing a region pad is kept only while its distribution stays
 # this far at most above the target (ns).
 export CLOCK_REGION_PAD_OVER  = 0.0
+# On the routed database these clocks get their region pads chosen again
+# where a padded distribution ends above the unpadded ones.
+export CLOCK_REGION_REDO_CLOCKS = clk_cam
 export CLOCK_SINK_SLEW         = 0.2
 export CLOCK_PAD_CELLS        = sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2 \
                                 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkbuf_1 \

@@ -17,6 +17,9 @@ if {![info exists pad_levels]} {
 if {![info exists pad_leaf_clocks]} {
   set pad_leaf_clocks {clk_core clk_cam}
 }
+if {![info exists pad_region_redo_clocks]} {
+  set pad_region_redo_clocks {}
+}
 
 set block [ord::get_db_block]
 set tolerance $::env(CLOCK_PAD_TOLERANCE)
@@ -317,6 +320,28 @@ foreach clock {clk_core clk_cam} {
     set region_over [expr {[info exists pad_region_over] ? $pad_region_over : $tolerance}]
     foreach name $distributions($clock) {
       pad_group $name $clock $target $pad_cells $tolerance $pad_parasitics $region_over
+    }
+  }
+
+  # Region pads are chosen on the routes' estimates, which leave out their
+  # own new wires. Once extracted, the camera clock's reset synchronizers
+  # stood 0.20 ns above the unpadded write sides and set the routed leaf
+  # target for every write side (run 035). On the routed database the
+  # region pads of such a distribution are chosen again, up to the latest
+  # unpadded one.
+  if {"region" ni $pad_levels && $clock in $pad_region_redo_clocks} {
+    set unpadded -1e9
+    foreach name $distributions($clock) {
+      if {[llength [region_pads $name]] == 0} {
+        set unpadded [expr {max($unpadded, [tree_middle_of [distribution_tops $name] $clock])}]
+      }
+    }
+    foreach name $distributions($clock) {
+      if {[llength [region_pads $name]] > 0 &&
+          [tree_middle_of [distribution_tops $name] $clock] > $unpadded + $tolerance} {
+        remove_region_pads $name
+        pad_group $name $clock $unpadded $pad_cells $tolerance $pad_parasitics 0
+      }
     }
   }
 

@@ -39,6 +39,7 @@ export OUTLINE_FROZEN       ?= 1
 export FLOORPLAN_UTILIZATION = 45
 export DIE_ASPECT_RATIO      = 5
 export DIE_MARGIN_MIN        = 10
+export CORE_WEST_MARGIN      = 10
 export MACRO_TOP_PITCH       = 6.9
 export MACRO_TOP_OFFSET_MIN  = 0.7
 export MACRO_TOP_OFFSET_MAX  = 1.2

@@ -78,6 +78,7 @@ global_route -start_incremental
 if {$skew_over} {
   set pad_parasitics ""
   set pad_levels {leaf}
+  set pad_region_redo_clocks $::env(CLOCK_REGION_REDO_CLOCKS)
   source $::env(FLOW_DIR)/clock_pad.tcl
 }
 # Slew and load first, then timing, which is kept from removing buffers as in

@@ -82,10 +82,14 @@ set core_height [expr {$core_top - $core_bottom}]
 # DIE AND CORE WIDTH
 set die_height [expr {$core_top + $margin}]
 set die_width [expr {$aspect * $die_height}]
+# The core stands CORE_WEST_MARGIN from the west edge, where the clock pin is,
+# so that the pin's wire to the root select is short; the rest of the width
+# is left east of it.
 set side [expr {($die_width - $needed_area / $core_height) / 2}]
-set core_left [expr {ceil($side / $site_width - 1e-6) * $site_width}]
-set core_right [expr {$core_left + floor(($die_width - 2 * $core_left) / $site_width + 1e-6) * $site_width}]
-set core_width [expr {$core_right - $core_left}]
+set side [expr {ceil($side / $site_width - 1e-6) * $site_width}]
+set core_width [expr {floor(($die_width - 2 * $side) / $site_width + 1e-6) * $site_width}]
+set core_left [expr {ceil($::env(CORE_WEST_MARGIN) / $site_width - 1e-6) * $site_width}]
+set core_right [expr {$core_left + $core_width}]
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $core_left $core_bottom $core_right $core_top]
