@@ -82,9 +82,17 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY          = 0.55
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL        = $(FLOW_DIR)/post_resize.tcl
-export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/conb_padding.tcl
+export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/spare_place.tcl
+export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/spare_fix.tcl
 export SCAN_CHAINS            = 8
 export SCAN_CAMERA_CHAIN      = 7
+
+# SPARE CELLS
+# Clusters are planned on the globally placed design and kept this far from
+# the clock trunks' rows (um): a cluster's centre, and each of its cells.
+export SPARE_CLUSTER_KEEP     = 20
+export SPARE_TRUNK_KEEP       = 5
+export SPARE_CLUSTERS         = chan0 5 chan1 5 chan2 4 chan3 5 matcher 14 tracker 10 centre 4
 
 # ROUTING LAYERS
 # met5 carries the supply straps only.

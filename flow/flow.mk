@@ -35,7 +35,7 @@ FLOW_SCRIPT = $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/$(1) RUN_LOG_NAME_STEM=
 FLOORPLAN_SCRIPTS = $(addprefix flow/,config.mk outline.tcl geometry.tcl pins.tcl scan_swap.tcl macros.tcl \
 	regions.tcl tapcell.tcl clock_taps.tcl pdn.tcl power_sources.tcl)
 PLACE_SCRIPTS     = $(addprefix flow/,config.mk geometry.tcl scan_stitch.tcl region_members.tcl post_resize.tcl \
-	port_buffers.tcl conb_padding.tcl)
+	port_buffers.tcl conb_padding.tcl spare_place.tcl spare_fix.tcl) scripts/spare_plan.py
 CTS_SCRIPTS       = $(addprefix flow/,clock.mk geometry.tcl conb_padding.tcl clock_trunk.tcl clock_leaf_gates.tcl \
 	clock_pad.tcl clock_regions.tcl cts_repair.tcl report_clock.tcl)
 ROUTE_SCRIPTS     = $(addprefix flow/,route.mk clock.mk conb_padding.tcl global_route_setup.tcl global_route_post.tcl \

@@ -139,15 +139,28 @@ def keep_off(x, y, wires, keep):
     return x, y
 
 
+def read_trunks(path):
+    """Trunk runs given before the tree is built, one a line: layer x1 y1 x2 y2 in database units."""
+    wires = []
+    with open(path) as handle:
+        for line in handle:
+            if line.strip():
+                layer, x1, y1, x2, y2 = line.split()
+                wires.append((layer, int(x1), int(y1), int(x2), int(y2)))
+    return wires
+
+
 def plan(arguments):
     components, trunk_wires, units = read_def(arguments.def_file)
+    if arguments.trunks:
+        trunk_wires += read_trunks(arguments.trunks)
     regions = regions_of(components)
     keep = int(arguments.keep * units)
     clusters = []
     rows = []
     for region in REGIONS:
         cells = regions.get(region, [])
-        count = max(1, round(SPARE_SHARE * len(cells) / GATES_PER_CLUSTER))
+        count = arguments.clusters.get(region) or max(1, round(SPARE_SHARE * len(cells) / GATES_PER_CLUSTER))
         points = numpy.array([(x, y) for _, _, x, y in cells])
         centres = kmeans(points, count)
         for index, (x, y) in enumerate(centres):
@@ -158,7 +171,7 @@ def plan(arguments):
         rows.append((region, len(cells), count, count * GATES_PER_CLUSTER, spacing, occupied / units ** 2 / 1e6))
 
     with open(arguments.tcl, "w") as handle:
-        handle.write("# Written by scripts/spare_plan.py from the routed layout.\n")
+        handle.write("# Written by scripts/spare_plan.py from the placed layout.\n")
         handle.write("set spare_types {\n")
         for kind, master, number in CLUSTER + [TIE, DIODE]:
             handle.write(f"  {{{kind} {master} {number}}}\n")
@@ -190,8 +203,8 @@ def measure(arguments):
             spares.setdefault(match.group(3), []).append((name, x, y))
         elif REGISTER.search(master) and not name.startswith("spare_"):
             registers.append((x, y))
-    if not spares or not registers:
-        print("spare_plan: no spares or no registers in the layout", file=sys.stderr)
+    if not spares or not registers or not trunk_wires:
+        print("spare_plan: no spares, registers or trunk wires in the layout", file=sys.stderr)
         return 1
     points = numpy.array(registers, dtype=float)
     status = 0
@@ -213,11 +226,23 @@ def measure(arguments):
     return status
 
 
+def cluster_counts(text):
+    words = text.split()
+    counts = {region: int(count) for region, count in zip(words[0::2], words[1::2])}
+    unknown = sorted(set(counts) - set(REGIONS))
+    if len(words) % 2 or unknown:
+        raise argparse.ArgumentTypeError(f"region count pairs expected, got {text!r}")
+    return counts
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="routed layout")
     parser.add_argument("--keep", type=float, default=20.0, help="distance of a cluster from a trunk wire, um")
     parser.add_argument("--cell-keep", type=float, default=5.0, help="distance of a spare from a trunk wire, um")
+    parser.add_argument("--clusters", type=cluster_counts, default={},
+                        help="clusters by region, as region count pairs, in place of the share")
+    parser.add_argument("--trunks", help="trunk runs of a layout placed before the tree")
     parser.add_argument("--tcl", help="cluster list for the layout script")
     parser.add_argument("--summary", required=True, help="table of the plan or of the measurement")
     parser.add_argument("--measure", action="store_true", help="measure the spares of a layout")
