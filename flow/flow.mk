@@ -42,7 +42,7 @@ ROUTE_SCRIPTS     = $(addprefix flow/,route.mk clock.mk conb_padding.tcl global_
 	clock_pad.tcl clock_regions.tcl report_clock.tcl geometry.tcl)
 ECO_SCRIPTS       = $(addprefix flow/,route.mk clock.mk eco.tcl extract.tcl conb_padding.tcl global_route_setup.tcl \
 	geometry.tcl clock_regions.tcl \
-	clock_pad.tcl)
+	clock_pad.tcl spare_hold.tcl spare_release.tcl hold_route.tcl def_to_db.tcl) scripts/def_splice.py
 REPORT_SCRIPTS    = $(addprefix flow/,extract.tcl report_route.tcl report_clock.tcl clock_regions.tcl geometry.tcl)
 FINISH_SCRIPTS    = $(addprefix flow/,route.mk gds_pins.py)
 
@@ -139,7 +139,9 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_STAMPS)/route.sha256
 # ECO
 # The last setup, hold and skew misses of the extracted design are repaired
 # on the routed database, in the functional mode and then in scan shift. A
-# round with nothing failing copies its database through unchanged.
+# round with nothing failing copies its database through unchanged. The
+# spares' tie nets are routed last, with every other net held, once the
+# blockages over the spares are gone.
 $(FLOW_STAMPS)/eco.sha256: $(FLOW_RESULTS)/5_3_fillcell.odb FORCE
 	$(call stamp,$(FLOW_RESULTS)/5_3_fillcell.odb $(ECO_SCRIPTS) constraints/shift.sdc,)
 
@@ -148,7 +150,14 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/eco.sha256
 	$(call FLOW_SCRIPT,extract.tcl,5_4_extract) EXTRACT_STAGE=5_3_fillcell EXTRACT_SDC=5_1_grt.sdc
 	$(call FLOW_SCRIPT,eco.tcl,5_4_eco) ECO_MODE=func ECO_INPUT=5_3_fillcell ECO_SDC=5_1_grt.sdc ECO_OUTPUT=5_4_eco
 	$(call FLOW_SCRIPT,extract.tcl,5_5_extract) EXTRACT_STAGE=5_4_eco EXTRACT_SDC=5_4_eco.sdc
-	$(call FLOW_SCRIPT,eco.tcl,5_5_eco_shift) ECO_MODE=shift ECO_INPUT=5_4_eco ECO_SDC=shift.sdc ECO_OUTPUT=5_route
+	$(call FLOW_SCRIPT,eco.tcl,5_5_eco_shift) ECO_MODE=shift ECO_INPUT=5_4_eco ECO_SDC=shift.sdc ECO_OUTPUT=5_5_eco_shift
+	$(call FLOW_SCRIPT,spare_release.tcl,5_6_spare_release) SPARE_INPUT=5_5_eco_shift SPARE_OUTPUT=5_6_spare_held
+	$(call FLOW_SCRIPT,hold_route.tcl,5_6_spare_route) HOLD_DEF=$(FLOW_RESULTS)/5_6_spare_held.def \
+		HOLD_NETS=$(FLOW_RESULTS)/spare_nets.txt HOLD_OUTPUT=$(FLOW_RESULTS)/5_6_spare_routed.def HOLD_REPORTS=$(FLOW_REPORTS)
+	$(PYTHON_EXE) scripts/def_splice.py --base $(FLOW_RESULTS)/5_6_spare_held.def \
+		--routed $(FLOW_RESULTS)/5_6_spare_routed.def --nets $(FLOW_RESULTS)/spare_nets.txt --output $(FLOW_RESULTS)/5_6_spare.def
+	$(call FLOW_SCRIPT,def_to_db.tcl,5_6_def_to_db) DB_DEF=$(FLOW_RESULTS)/5_6_spare.def DB_OUTPUT=$(FLOW_RESULTS)/5_route.odb
+	cp $(FLOW_RESULTS)/5_5_eco_shift.sdc $(FLOW_RESULTS)/5_route.sdc
 
 # FINISH
 # Final database, DEF, netlist and SPEF, then the GDS. Streamed from the
