@@ -38,6 +38,7 @@ FORCE:
 # The tools' own commands stand in tools/tools.mk, and the layout's stages, with the run-time SRAM views that
 # sign-off reads too, in flow/flow.mk.
 -include flow/flow.mk
+-include flow/spare.mk
 
 # The layout names the netlist by its full path.
 $(CURDIR)/$(SYNTH_NETLIST): $(SYNTH_NETLIST) ;
