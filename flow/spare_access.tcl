@@ -17,20 +17,6 @@ if {[llength $spares] == 0} {
   utl::error FLW 965 "The layout holds no spare cells."
 }
 
-# TIE NETS
-# A metal-only fix cuts a spare's tie connection, so the tie nets and their
-# wires go.
-set tie_nets 0
-foreach inst $spares {
-  if {[string match *_tie0 [$inst getName]]} {
-    set net [[$inst findITerm LO] getNet]
-    if {$net ne "NULL"} {
-      odb::dbNet_destroy $net
-      incr tie_nets
-    }
-  }
-}
-
 # Wires of a net of its own on every met1 track across one spare between
 # its rails, for the case that the check must fail.
 if {[info exists ::env(SPARE_ACCESS_COVER)] && $::env(SPARE_ACCESS_COVER) ne ""} {
@@ -49,6 +35,59 @@ if {[info exists ::env(SPARE_ACCESS_COVER)] && $::env(SPARE_ACCESS_COVER) ne ""}
   }
   $encoder end
   puts "Spare access: met1 wires laid across [$inst getName]"
+}
+
+# SPARES UNDER WIRES
+# The spares that a met1 signal wire crosses between the rails, for the
+# record. The routing below decides.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+array set row_spares {}
+foreach inst $spares {
+  set box [$inst getBBox]
+  lappend row_spares([expr {[$box yMin] / $row_height}]) [list $inst [$box xMin] \
+    [expr {[$box yMin] + $rail_keep}] [$box xMax] [expr {[$box yMax] - $rail_keep}]]
+}
+array set covered {}
+set shape_iterator [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL" || [string match spare_*_tie_lo [$net getName]]} {
+    continue
+  }
+  $shape_iterator begin $wire
+  while {[$shape_iterator next $shape]} {
+    if {[$shape isVia] || [[$shape getTechLayer] getName] ne "met1"} {
+      continue
+    }
+    set x1 [$shape xMin]
+    set y1 [$shape yMin]
+    set x2 [$shape xMax]
+    set y2 [$shape yMax]
+    for {set row [expr {$y1 / $row_height}]} {$row <= $y2 / $row_height} {incr row} {
+      foreach item [lindex [array get row_spares $row] 1] {
+        lassign $item inst box_x1 box_y1 box_x2 box_y2
+        if {$x1 < $box_x2 && $x2 > $box_x1 && $y1 < $box_y2 && $y2 > $box_y1} {
+          set covered([$inst getName]) 1
+        }
+      }
+    }
+  }
+}
+puts "Spare access: [array size covered] of [llength $spares] spares under met1 signal wires"
+
+# TIE NETS
+# A metal-only fix cuts a spare's tie connection, so the tie nets and their
+# wires go.
+set tie_nets 0
+foreach inst $spares {
+  if {[string match *_tie0 [$inst getName]]} {
+    set net [[$inst findITerm LO] getNet]
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+      incr tie_nets
+    }
+  }
 }
 
 # TEST NETS
