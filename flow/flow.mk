@@ -38,7 +38,7 @@ PLACE_SCRIPTS     = $(addprefix flow/,config.mk geometry.tcl scan_stitch.tcl reg
 	port_buffers.tcl conb_padding.tcl spare_place.tcl spare_fix.tcl) scripts/spare_plan.py
 CTS_SCRIPTS       = $(addprefix flow/,clock.mk geometry.tcl conb_padding.tcl clock_trunk.tcl clock_leaf_gates.tcl \
 	clock_pad.tcl clock_regions.tcl cts_repair.tcl report_clock.tcl)
-ROUTE_SCRIPTS     = $(addprefix flow/,route.mk clock.mk conb_padding.tcl global_route_setup.tcl global_route_post.tcl \
+ROUTE_SCRIPTS     = $(addprefix flow/,route.mk clock.mk conb_padding.tcl global_route_setup.tcl spare_hold.tcl global_route_post.tcl \
 	clock_pad.tcl clock_regions.tcl report_clock.tcl geometry.tcl)
 ECO_SCRIPTS       = $(addprefix flow/,route.mk clock.mk eco.tcl extract.tcl conb_padding.tcl global_route_setup.tcl \
 	geometry.tcl clock_regions.tcl \
