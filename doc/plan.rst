@@ -464,11 +464,12 @@ the camera pins under their channels.
 Spare cells
 ~~~~~~~~~~~
 
-From release 1.6 the base layers hold spare gates, so that a late fix can
-be made in the metal and via layers alone. The set is generic: it gives the
-gates that a metal-only fix of this block needs in general (invert a signal,
-gate or force it under a condition, select between two, compare two), and it
-is planned by logic density, not for any one change.
+From release 2.0 the base flow places spare gates with the rest of the
+logic, so that a late fix can be made in the metal and via layers alone. The
+set is generic: it gives the gates that a metal-only fix of this block needs
+in general (invert a signal, gate or force it under a condition, select
+between two, compare two), and it is planned by logic density, not for any
+one change.
 
 Each cluster holds:
 
@@ -520,14 +521,18 @@ stored inverted, with inverters at its input and output.
 
 Count and spacing:
 
-- logic cells: 53,908 in ECO 1's layout, without the tree's and repair's
-  buffers and inverters, ties, taps and fill;
-- spare gates: 1% of that is 539, so 47 clusters of 12 gates, 564 gates in
-  all, with 47 tie cells and 94 diodes: 705 cells of 4,410 um2 (0.6% of the
-  cell area);
-- each region gets clusters in proportion to its logic cells, and their
-  centres are the k-means centres of its cells, so the clusters follow the
-  logic's density;
+- logic cells: 52,812 in the globally placed design, without the repair's
+  buffers and inverters, ties, taps and fill, and 53,908 in release 1.6's
+  routed layout;
+- spare gates: about 1% of the logic cells, in 47 clusters of 12 gates, 564
+  gates in all, with 47 tie cells and 94 diodes: 705 cells of 4,410 um2
+  (0.6% of the cell area);
+- each region keeps release 1.6's number of clusters. The share of the
+  placed design would round to 42, since it holds fewer logic cells than the
+  routed one and five regions round down, and we keep 47 so that the spare
+  budget does not change with the stage at which it is counted;
+- the cluster centres are the k-means centres of the region's cells, so the
+  clusters follow the logic's density;
 - the spacing is the square root of the area that the region's logic covers
   (40 um bins holding its cells) over its clusters.
 
@@ -535,68 +540,116 @@ Count and spacing:
    :header-rows: 1
 
    * - region
-     - logic cells
+     - logic cells (placed)
      - area covered (mm2)
      - clusters
      - spacing (um)
    * - channel 0
-     - 5,423
-     - 0.22
+     - 5,184
+     - 0.26
      - 5
-     - 209
+     - 226
    * - channel 1
-     - 5,573
+     - 5,350
+     - 0.28
+     - 5
+     - 235
+   * - channel 2
+     - 5,114
+     - 0.25
+     - 4
+     - 250
+   * - channel 3
+     - 5,340
      - 0.27
      - 5
-     - 232
-   * - channel 2
-     - 5,243
-     - 0.21
-     - 4
-     - 228
-   * - channel 3
-     - 5,482
-     - 0.24
-     - 5
-     - 220
+     - 233
    * - matcher
-     - 16,259
-     - 0.48
+     - 16,181
+     - 0.50
      - 14
-     - 185
+     - 188
    * - tracker
-     - 11,562
-     - 0.35
+     - 11,217
+     - 0.37
      - 10
-     - 186
+     - 193
    * - always-on centre (register block, line-phase controller, output)
-     - 4,366
-     - 0.24
+     - 4,426
+     - 0.26
      - 4
-     - 247
+     - 256
 
 A cell goes with the region of the named registers in its 40 um bin. The
-farthest register from a spare of a given type is 480 to 600 um away as
-built (run 032). The longest distances belong to the input units in the
-south gaps beside the line stores, which hold few cells and share their
-channel's clusters in the band.
+farthest register from a spare of a given type is 452 to 476 um away as
+built (release 2.0 layout). The longest distances belong to the input units
+in the south gaps beside the line stores, which hold few cells and share
+their channel's clusters in the band.
 
-Placement and ties:
+Placement:
 
-- Spares are added on ECO 1's routed database, with no existing cell moved.
-- A metal-only route cannot move other wires, so every spare stands on free
-  sites where no signal wire on met1 crosses between the rails, which leaves
-  room to reach its pins. The cells are placed one by one on the nearest such
-  sites to their cluster's centre.
-- Cluster centres keep 20 um and every spare 5 um from the clock trunks'
-  wires, so that no tie net or later connection comes within the trunks'
-  0.6 um spacing. ``clk_cam`` has 19 ps left on its 3.0 ns insertion.
-- Every spare input is tied to its cluster's LO net, and no output has a
-  load. No spare is on a scan chain or a clock net.
+- The clusters are planned in the step before detailed placement, on the
+  globally placed and repaired design (``scripts/spare_plan.py``).
+- The trunks are built only with the tree, but their rows are fixed by the
+  floorplan: ``clk_core`` runs along the row of ``u_clk_core_mux`` with its
+  taps one row above, the scan clock two rows below it, and ``clk_cam`` one
+  row above the south macros' keep-out, fed up the column of
+  ``u_clk_cam_mux``. Cluster centres keep 20 um from these runs, and no
+  spare goes on a row within 6 um of one, so that every spare stands at
+  least 5 um from the trunks' wires (``SPARE_TRUNK_KEEP``).
+- Each cell takes the free site nearest its cluster's centre, off the
+  macros and their keep-out, the fixed cells and the hard blockages, and
+  joins the region that it stands in. Every spare keeps one free site on
+  either side (placement padding in every later legalization too), so that
+  a neighbour's pin can be reached without a wire across the spare.
+- Detailed placement legalizes the rest around them. The spares are then
+  fixed and set dont_touch with their tie nets, so that the tree, the
+  repairs and the routed ECO neither move nor resize them and no repair
+  buffers a tie net.
+- Every spare input is tied to its cluster's LO net, the diodes stay
+  unconnected, and no output has a load. No spare is a flop, so none is on
+  a scan chain or a clock net.
 - Names are ``spare_<region>_<cluster>_<type><index>``, the tie cell
   ``..._tie0`` and its net ``..._tie_lo``.
-- Only the 47 tie nets are routed. Every other net is held, so the stage
-  reroutes 47 nets.
+
+Keeping met1 off the spares:
+
+- A later metal-only fix holds every other net, so its router cannot move a
+  wire that covers a spare's pins. In release 1.6, 635 of 705 spares placed
+  at their cluster centres lay under met1 signal wires, and 255 pins had no
+  access point.
+- From global routing to the end of the routed ECO, a met1 routing blockage
+  covers every spare between its rails (0.38 um in from each row edge, the
+  rail's half width and its spacing), and the tie nets are special nets,
+  which the router leaves unrouted. No signal wire can then cross a spare
+  on met1.
+- In the same stages met3 and met4, the trunks' layers, are blocked round
+  every spare by 5 um. The trunk rows alone did not keep the trunks away,
+  since the router can take a trunk segment far off its row: in the first
+  build a shared ``clk_core`` segment ran 170 um south, past a tracker
+  cluster, 0.5 um from a spare.
+- After the ECO the blockages are removed and the tie nets become ordinary
+  nets again. They are routed last with every other net held
+  (``flow/hold_route.tcl``), spliced into the layout
+  (``scripts/def_splice.py``) and read back as the routed database of the
+  final stages. A tie net runs inside its cluster, so it is short and
+  stays off the trunks' spacing.
+
+Check of the routed layout (``make own-spares``):
+
+- In a scratch session from the final DEF, the tie nets are cut, and every
+  spare's pins (inputs, outputs, the tie cell's LO and HI) are joined into
+  a test net of that spare, the two diodes of a cluster into one. The test
+  nets are routed with every other net held.
+- The check fails on any pin without an access point, any violation on a
+  test net, any unrouted test net, an antenna violation or a session that
+  ends in error. It prints the pins by cell and pin, and the spares under
+  met1 signal wires.
+- It then measures, for each spare type, the longest distance from a
+  register to the nearest spare of that type and the nearest trunk wire,
+  and fails below 5 um.
+- ``SPARE_ACCESS_COVER=NAME`` lays met1 wires of a net of its own on every
+  track across one spare first, a case that the check must fail.
 
 Antenna rules in a metal-only route. A new route may change layers in metal
 (the router's jumpers to met3 or met4 near the gate), which is the first
