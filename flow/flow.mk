@@ -35,13 +35,14 @@ FLOW_SCRIPT = $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/$(1) RUN_LOG_NAME_STEM=
 FLOORPLAN_SCRIPTS = $(addprefix flow/,config.mk outline.tcl geometry.tcl pins.tcl scan_swap.tcl macros.tcl \
 	regions.tcl tapcell.tcl clock_taps.tcl pdn.tcl power_sources.tcl)
 PLACE_SCRIPTS     = $(addprefix flow/,config.mk geometry.tcl scan_stitch.tcl region_members.tcl post_resize.tcl \
-	port_buffers.tcl conb_padding.tcl)
+	port_buffers.tcl conb_padding.tcl spare_place.tcl spare_fix.tcl) scripts/spare_plan.py
 CTS_SCRIPTS       = $(addprefix flow/,clock.mk geometry.tcl conb_padding.tcl clock_trunk.tcl clock_leaf_gates.tcl \
 	clock_pad.tcl clock_regions.tcl cts_repair.tcl report_clock.tcl)
-ROUTE_SCRIPTS     = $(addprefix flow/,route.mk clock.mk conb_padding.tcl global_route_setup.tcl global_route_post.tcl \
+ROUTE_SCRIPTS     = $(addprefix flow/,route.mk clock.mk conb_padding.tcl global_route_setup.tcl spare_hold.tcl global_route_post.tcl \
 	clock_pad.tcl clock_regions.tcl report_clock.tcl geometry.tcl)
 ECO_SCRIPTS       = $(addprefix flow/,route.mk clock.mk eco.tcl extract.tcl conb_padding.tcl global_route_setup.tcl \
-	geometry.tcl clock_regions.tcl clock_pad.tcl clock_pairs.tcl)
+	geometry.tcl clock_regions.tcl clock_pad.tcl clock_pairs.tcl spare_hold.tcl spare_release.tcl hold_route.tcl \
+	def_to_db.tcl) scripts/def_splice.py
 REPORT_SCRIPTS    = $(addprefix flow/,extract.tcl report_route.tcl report_clock.tcl clock_regions.tcl geometry.tcl)
 FINISH_SCRIPTS    = $(addprefix flow/,route.mk gds_pins.py)
 
@@ -143,7 +144,9 @@ global-route: $(FLOW_STAMPS)/route.sha256
 # The last setup, hold and skew misses of the extracted design are repaired
 # on the routed database, in the functional mode and then in scan shift. A
 # round with nothing failing copies its database through unchanged. Paired
-# trunk stages, where built, are joined after the last repair.
+# trunk stages, where built, are joined after the last repair. The spares'
+# tie nets are routed last, with every other net held, once the blockages
+# over the spares are gone.
 $(FLOW_STAMPS)/eco.sha256: $(FLOW_RESULTS)/5_3_fillcell.odb FORCE
 	$(call stamp,$(FLOW_RESULTS)/5_3_fillcell.odb $(ECO_SCRIPTS) constraints/shift.sdc,)
 
@@ -153,7 +156,14 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/eco.sha256
 	$(call FLOW_SCRIPT,eco.tcl,5_4_eco) ECO_MODE=func ECO_INPUT=5_3_fillcell ECO_SDC=5_1_grt.sdc ECO_OUTPUT=5_4_eco
 	$(call FLOW_SCRIPT,extract.tcl,5_5_extract) EXTRACT_STAGE=5_4_eco EXTRACT_SDC=5_4_eco.sdc
 	$(call FLOW_SCRIPT,eco.tcl,5_5_eco_shift) ECO_MODE=shift ECO_INPUT=5_4_eco ECO_SDC=shift.sdc ECO_OUTPUT=5_5_eco_shift
-	$(call FLOW_SCRIPT,clock_pairs.tcl,5_6_clock_pairs) PAIR_INPUT=5_5_eco_shift PAIR_OUTPUT=5_route
+	$(call FLOW_SCRIPT,clock_pairs.tcl,5_6_clock_pairs) PAIR_INPUT=5_5_eco_shift PAIR_OUTPUT=5_6_clock_pairs
+	$(call FLOW_SCRIPT,spare_release.tcl,5_6_spare_release) SPARE_INPUT=5_6_clock_pairs SPARE_OUTPUT=5_6_spare_held
+	$(call FLOW_SCRIPT,hold_route.tcl,5_6_spare_route) HOLD_DEF=$(FLOW_RESULTS)/5_6_spare_held.def \
+		HOLD_NETS=$(FLOW_RESULTS)/spare_nets.txt HOLD_OUTPUT=$(FLOW_RESULTS)/5_6_spare_routed.def HOLD_REPORTS=$(FLOW_REPORTS)
+	$(PYTHON_EXE) scripts/def_splice.py --base $(FLOW_RESULTS)/5_6_spare_held.def \
+		--routed $(FLOW_RESULTS)/5_6_spare_routed.def --nets $(FLOW_RESULTS)/spare_nets.txt --output $(FLOW_RESULTS)/5_6_spare.def
+	$(call FLOW_SCRIPT,def_to_db.tcl,5_6_def_to_db) DB_DEF=$(FLOW_RESULTS)/5_6_spare.def DB_OUTPUT=$(FLOW_RESULTS)/5_route.odb
+	cp $(FLOW_RESULTS)/5_5_eco_shift.sdc $(FLOW_RESULTS)/5_route.sdc
 
 # FINISH
 # Final database, DEF, netlist and SPEF, then the GDS. Streamed from the

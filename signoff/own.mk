@@ -202,7 +202,7 @@ own-utilization: $(OWN_FLOORPLAN_DEF) $(sort $(OWN_PLACED_DEF) $(OWN_DEF)) scrip
 
 # ALL
 # Every check runs, and the target fails if any of them did.
-OWN_CHECKS := clock-table power fourstate scan scan-reset wake utilization
+OWN_CHECKS := clock-table power fourstate scan scan-reset wake utilization spares
 
 own:
 	@failed=""; for check in $(OWN_CHECKS); do \
