@@ -439,9 +439,19 @@ utilization counting cells and macros:
   (479.78 x 397.50 um), 2.186 mm2;
 - cells: 0.55 mm2 in the 12-edge synthesis before scan;
 - core: (2.186 + 0.55) / 0.45 = 6.09 mm2, 5435.36 x 1120.64 um in 412 rows;
-- die: 5748.40 x 1149.68 um, with at least 10 um between core and die on
-  every side, so the port-1 tie-offs on the macros' outer edges can be
-  routed.
+- die: five times its height of 19.04 + 1120.64 + 10.00 = 1149.68 um, so
+  5748.40 um wide. The south margin of 7 rows (19.04 um) puts both macro
+  rows' top edges on their grid, and the north margin is the 10 um minimum;
+- west margin: since release 2.0 the core stands against the west edge,
+  at the 10 um minimum rounded up to the site (10.12 um), so the wire from
+  the clock pin to the root select is 10 um. Up to release 1.6 the core was
+  centred, 156.40 um from the west edge, and the longer wire cost every
+  ``clk_core`` sink 0.13 ns;
+- east margin: the rest of the width, 5748.40 - 10.12 - 5435.36 =
+  302.92 um, is left empty.
+
+Every margin is at least 10 um, so the port-1 tie-offs on the macros' outer
+edges can be routed.
 
 The macros stand in two rows with a logic band of 306 um between them. The
 four line stores sit flush with the core's south edge, mirrored (MX) so their
