@@ -28,11 +28,13 @@ SEGMENTS = [
     ("distribution", re.compile(r"^clk_(drive|mid|branch)_|^clkbuf_")),
     ("leaf", re.compile(r"^clk_cluster_|\.u_cell(_leaf[0-9]+)?(_drive)?/(GCLK|X)$")),
 ]
+# The budget of the far channels' and the write sides' latest sinks, from the segments measured in runs 018,
+# 027, 034 and 035 (the clock plan derives it), not from the Liberty tables.
 SEGMENT_BUDGET = {
-    "clk_core": {"selection": 0.45, "trunk": 1.45, "tap cell": 0.0, "regional gate": 0.35, "padding": 0.0,
-                 "distribution": 1.0, "leaf": 0.35},
-    "clk_cam": {"selection": 0.45, "trunk": 0.95, "tap cell": 0.2, "regional gate": 0.35, "padding": 0.0,
-                "distribution": 0.65, "leaf": 0.35},
+    "clk_core": {"selection": 0.38, "trunk": 1.85, "tap cell": 0.0, "regional gate": 0.38, "padding": 0.27,
+                 "distribution": 1.10, "leaf": 0.30},
+    "clk_cam": {"selection": 0.59, "trunk": 0.93, "tap cell": 0.0, "regional gate": 0.52, "padding": 0.20,
+                "distribution": 0.38, "leaf": 0.33},
 }
 
 
