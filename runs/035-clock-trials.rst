@@ -181,6 +181,13 @@ Segments of the latest sinks, T1 with the camera fix (flow extraction, ns):
 The trunk to the far taps (1.79 ns for 4.9 mm, 0.37 ns/mm) and the
 distribution below the gates (1.05 to 1.12 ns) still limit ``clk_core``.
 
+A whole sign-off of this layout (``-D layout=`` of T1's folder, without
+``--record``) passed 29 checks and failed only ``record``, whose figures
+were still release 1.6's (setup +0.912 ns at ss against +0.527 recorded,
+and 1,546 excepted endpoints against 1,340). Its own clock table on the
+sign-off extraction gave ``clk_core`` 4.303 ns with 0.532 ns of skew and
+``clk_cam`` 2.903 ns with 0.421 ns. The spare cells were merged after it.
+
 What was not run
 ----------------
 

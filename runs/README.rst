@@ -323,3 +323,21 @@ uncertainty; area is the standard-cell area without macros.
      - 0
      - 0
      - 0.749
+   * - 035 release 2.0 clock trials
+     - 4479bab to 0fc8429
+     - folded sources equal release 1.6's copy but for revision 3; core 10 um from the west edge kept (clk_core 4.237 ns, flow extraction), one stage per arm and paired stages dropped; camera pads chosen again on the routed layout (clk_cam 3.062 to 2.869 ns); whole sign-off of the kept layout without spares fails only its record
+     - +0.91 (sign-off)
+     - 0
+     - +0.40 ss, +0.10 ff
+     - 0
+     - 0
+     - 0.741
+   * - 036 release 2.0, one whole sign-off, own checks, new-line mutants
+     - 11f8df1
+     - SIGNOFF PASS (29); spares in the base flow, 1833 of 1833 pins reached; clk_core 4.364 ns, clk_cam 2.938 ns; 39 of 39 and 116 of 116 mutants killed
+     - +0.66
+     - 0
+     - +0.41 ss, +0.10 ff; shift +0.10
+     - 0
+     - 0
+     - 0.744
