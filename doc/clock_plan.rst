@@ -32,7 +32,9 @@ of its own inside the outline.
 Structure
 ---------
 
-- Each clock passes a root select of two NAND stages at its pin.
+- Each clock passes a root select of two NAND stages at its pin. The core
+  stands 10 um from the west edge, so ``clk_core`` reaches its select over
+  10 um of wire.
 - ``clk_core`` runs as a trunk of single clkinv_16 along the middle of the
   band on met3, shared for 2.71 mm to the middle of the strip and then split
   into a west and an east arm of 2.23 mm, three evenly spaced inverters each.
@@ -45,111 +47,81 @@ Structure
   level, and the leaves (leaf gates of up to 8 flops, clusters of up to 16).
   The always-on leaf gates of more than 32 flops (the output unit's rows and
   the register bank) are kept whole, stand within 250 um of the centre tap
-  and hang on drives of their own there. Registers of the always-on parts that change only on an event (the
-  line-phase controller's figures and line numbers, each FIFO's read
-  pointer) sit on leaf gates too. Delay cells below each gate pad the
-  regions to one arrival: at the tree on the placement's estimates, again
-  from scratch at global routing against the latest unpadded region, and
-  the early leaves once more on the routed layout.
+  and hang on drives of their own there. Delay cells below each gate pad
+  the regions to one arrival: at the tree, again at global routing against
+  the latest unpadded region, and the early leaves on the routed layout,
+  where the camera clock's region pads are chosen again.
 - ``clk_cam`` rises from its pin and splits into two arms of two clkinv_16,
   whose last segments feed the outer taps, with a tap above each input unit.
   Each arm's second inverter stands just beyond its inner tap, which takes
-  the first segment through a clkinv_8. Each FIFO write side has a gate at its tap (sdlclkp, open
-  on the port's valid, while the FIFO's write side has work, and in reset),
-  and clkbuf_16 drives of up to twelve leaves below it. Only the ``clk_cam``
-  reset synchronizer hangs ahead of the gates, padded up to them.
+  the first segment through a clkinv_8. Each FIFO write side has a gate at
+  its tap (sdlclkp, open on the port's valid, while the FIFO's write side
+  has work, and in reset), and clkbuf_16 drives of up to twelve leaves below
+  it. Only the ``clk_cam`` reset synchronizer hangs ahead of the gates,
+  padded up to them.
+- No spare cell is a flop or sits on a clock net, and every spare keeps at
+  least 5 um from the trunks' wires.
+
+Budget
+------
+
+The budget of the latest sinks is built from the segments that the routed
+layouts took, at ss with 5% OCV on the sign-off extraction (runs 018, 027,
+034 and 035), not from the Liberty tables. The trunk costs 0.37 to 0.40
+ns/mm on met3, since a clkinv_16 stage's delay is almost all its drive into
+the wire, and the three levels below a gate take 1.03 to 1.12 ns.
+
+=================================================  ======================  =====================
+segment (ns)                                       ``clk_core``, far tap   ``clk_cam``, write side
+=================================================  ======================  =====================
+selection, pin to the root select's output         0.38                    0.59
+trunk, 4.9 mm and 2.6 mm                           1.85                    0.93
+regional or write-side gate                        0.38                    0.52
+padding                                            0.27                    0.20
+distribution                                       1.10                    0.38
+leaf                                               0.30                    0.33
+insertion                                          4.28 (limit 3.6)        2.95 (limit 3.0)
+=================================================  ======================  =====================
+
+The core's offset saves 0.13 ns of selection against release 1.6. One
+trunk stage per arm at the split and paired trunk stages were tried once
+and dropped (run 035), and one level fewer below the gates (run 018) and
+capped padding targets (run 027) had been tried before. With one clkinv_16
+a stage and four stages below each gate, this kit and outline give about
+4.3 ns for ``clk_core``.
 
 Regions
 -------
 
-Measured on the release 1.6 layout (run 034, commit 68c660e) at ss with 5%
-OCV on the sign-off extraction, in ns. SRAM figures are estimates. Neither
-ECO reopened the tree: ECO 1 moved no insertion by more than 3 ps from
-release 1.4 (run 028), and the spare cells and ECO 2 rerouted no clock net
-and moved no insertion by more than 1 ps from release 1.5 (run 031).
+Measured on the release 2.0 layout (run 036, commit 11f8df1) at ss with 5%
+OCV on the sign-off extraction, in ns. SRAM figures are estimates.
 
-.. list-table::
-   :header-rows: 1
-
-   * - region
-     - sinks
-     - insertion
-     - nominal spread
-     - skew with OCV
-     - enable setup ss / hold ff
-   * - channel 0
-     - 1578 + 2 SRAM
-     - 4.411
-     - 0.216
-     - 0.508
-     - 7.419 / 1.184
-   * - channel 1
-     - 1544 + 2 SRAM
-     - 4.396
-     - 0.219
-     - 0.520
-     - 7.828 / 1.126
-   * - channel 2
-     - 1544 + 2 SRAM
-     - 4.422
-     - 0.207
-     - 0.520
-     - 8.429 / 0.917
-   * - channel 3
-     - 1578 + 2 SRAM
-     - 4.412
-     - 0.185
-     - 0.511
-     - 8.033 / 1.014
-   * - matcher
-     - 3493
-     - 4.411
-     - 0.231
-     - 0.518
-     - 7.757 / 1.105
-   * - tracker
-     - 2572 + 1 SRAM
-     - 4.381
-     - 0.177
-     - 0.494
-     - 7.764 / 1.101
-   * - centre, always-on
-     - 1667
-     - 4.413
-     - 0.232
-     - 0.517
-     - 
-   * - ``clk_core``
-     - 13976 + 9 SRAM
-     - 4.422 (limit 3.6)
-     - 0.244
-     - 0.520 (limit 0.6)
-     - 
-   * - ``clk_cam``
-     - 706
-     - 2.981 (limit 3.0)
-     - 0.184
-     - 0.406 (limit 0.5)
-     - 
+=================  ==============  =================  ==============  =================  =========================
+region             sinks           insertion          nominal spread  skew with OCV      enable setup ss / hold ff
+=================  ==============  =================  ==============  =================  =========================
+channel 0          1578 + 2 SRAM   4.364              0.234           0.580              8.387 / 0.935
+channel 1          1544 + 2 SRAM   4.330              0.235           0.545              8.325 / 0.955
+channel 2          1544 + 2 SRAM   4.321              0.225           0.545              8.458 / 0.880
+channel 3          1578 + 2 SRAM   4.304              0.155           0.519              7.336 / 1.180
+matcher            3493            4.300              0.194           0.536              7.742 / 1.151
+tracker            2572 + 1 SRAM   4.301              0.213           0.552              7.853 / 1.099
+centre, always-on  1667            4.303              0.243           0.580
+``clk_core``       13976 + 9 SRAM  4.364 (limit 3.6)  0.302           0.580 (limit 0.6)
+``clk_cam``        706             2.938 (limit 3.0)  0.224           0.440 (limit 0.5)
+=================  ==============  =================  ==============  =================  =========================
 
 A region's skew is its worst pair with any other sink of the clock. Both
 skews and the ``clk_cam`` insertion target are met; the ``clk_core``
-insertion target is not. The latest ``clk_core`` sink, in channel 2, takes
-0.50 ns to the select, 1.63 ns of trunk, 0.17 ns of tap cell, 0.30 ns of
-regional gate, 0.28 ns of padding, 1.07 ns of distribution and 0.48 ns of
-leaf gate; the far channels' latest sinks take 1.84 and 1.90 ns of trunk
-for 4.9 mm. The trunk's clkinv_16 stages cost 0.22 to 0.39 ns each on the
-extracted met3, 0.37 to 0.39 ns/mm to the far taps, against 0.3 in the
-budget, and the three levels below each gate 1.0 to 1.1 ns, against 1.0.
-With one inverter a stage and four stages below each gate, this kit and
-outline give about 4.4 ns: the select and the trunk to the far taps take
-2.34 to 2.40 ns, and the gate, distribution and leaf of the far channels
-1.68 to 1.74 ns, and balancing the regions adds 0.26 to 0.38 ns of
-padding. The latest
-``clk_cam`` sink, a storage row of channel 0, takes 0.60 ns to the select,
-0.93 ns of trunk, 0.52 ns of write-side gate, 0.37 ns of drive, 0.23 ns of
-leaf padding and 0.33 ns of row gate; the run records give the budget per
-segment and the attempts.
+insertion target is not. The latest ``clk_core`` sink, in channel 0's
+always-on part, takes 0.38 ns to the select, 1.91 ns of trunk, 1.14 ns of
+padding, 0.73 ns of distribution and 0.22 ns of leaf; channel 3's takes
+1.97 ns of trunk, 0.38 ns of gate, 0.21 ns of padding, 1.08 ns of
+distribution and 0.28 ns of leaf. The latest ``clk_cam`` sink, a storage
+row of a write side, takes 0.60 ns to the select, 0.94 ns of trunk,
+0.55 ns of write-side gate, 0.38 ns of drive and 0.47 ns of row gate, with
+no padding. In shift mode ``scan_clk`` reaches its registers at 6.17 ns on
+the mean, 0.90 ns later than in release 1.6, because two repair inverters
+stand between its port buffer and the core's root select (run 036).
 
 Rules for the top level
 -----------------------

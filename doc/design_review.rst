@@ -417,3 +417,129 @@ any metal-only change on this block.
        type runs out. Timing decides whether the farther spare serves.
      - ECO 2's mapping drew its inverters from three clusters, 29 to 109 um
        from their logic, and met timing (run 033).
+
+Release 2.0 (layout revision 3)
+-------------------------------
+
+The full-layer revision folds both ECOs into the sources, places the spare
+cells in the base flow and moves the core against the west edge. Its plan
+had a review of its own (V1 to V5), and R1 to R5 are the hazards of the
+revision itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - ECO 1's unit bench expects ``ID`` 0x43475031 and ECO 2's 0x43475032,
+       and ECO 2's checks the complement storage of ``EDGE_THRESHOLD``, so
+       both fail on the folded sources, and 88 of ECO 2's 100 mutants
+       replace text that no longer exists.
+     - serious
+     - Both benches are rewritten for revision 3 and plain storage and run
+       in CI (``make unit``). The threshold mutants are a new list of 116
+       on the ``ID`` and ``EDGE_THRESHOLD`` lines as they stand, and the
+       inversion mutants are retired with a note.
+     - ``make unit`` in CI; ``make unit-mutants`` in ``make signoff``
+       (39 of 39 and 116 of 116 killed in run 036).
+   * - V2
+     - The first clock levers planned had been tried (one level fewer in
+       run 018, capped padding in run 027), and a budget from the Liberty
+       tables repeated the last budget's error (0.3 ns/mm of trunk against
+       0.37 to 0.39 measured).
+     - serious
+     - The tried levers are dropped. The three untried ones get one trial
+       each at global routing, and the clock plan's budget is built from
+       the measured segments.
+     - Run 035: the core against the west edge is kept (0.09 ns), one stage
+       per arm and paired stages are dropped with their causes.
+   * - V3
+     - Spares routed like any other net lose their metal-only access: run
+       032 found 635 of 705 spares under met1 signal wires, and a route
+       with every other net held stopped at 255 spare pins.
+     - serious
+     - The tie nets are held out of the main routing and routed last,
+       rather than first, with met1 blocked over each spare until then.
+       See R3.
+     - See R3.
+   * - V4
+     - The locked scan bench ties both resets high, so no run shows the
+       flops' reset values in a scan unload, and editing that bench fails
+       the lock check. The stored pattern of ``EDGE_THRESHOLD`` after reset
+       (0x040 in release 1.6, 0x030 in revision 3) was seen by no run.
+     - medium
+     - A bench of its own resets the block in test mode for 64 ns, unloads
+       every chain and compares each flop with its reset level from the
+       synthesis netlist, and the settings registers with the register map.
+     - ``make own-scan-reset``: fails on release 1.6's layout
+       (``EDGE_THRESHOLD`` unloads 0x040 against 0x030) and passes there
+       against 0x040; passes on release 2.0's layout with 0x030 (run 036,
+       1,891 flops compared).
+   * - V5
+     - The locked bench and cases moved with release 2.0, so ``make
+       signoff`` at commit 68c660e fails its lock check in this workspace,
+       and the README's claim that it gives release 1.6 would not repeat.
+     - medium
+     - The README says that release 1.6's four layouts rebuild from
+       68c660e with run 034's DEF checksums, and that run 034 records their
+       sign-off.
+     - Run 034's record (checksums and verdicts).
+   * - R1
+     - A patch folded out of order or in part leaves the sources between
+       two releases, which no configuration signs off.
+     - serious
+     - The six patches are applied in order by ``patch``, which stops on a
+       rejected hunk, in a commit of their own. The tree is then compared
+       file by file with release 1.6's patched copy before the register
+       change of revision 3 goes in.
+     - Run 035: the sources differ from the copy only in the storage of
+       ``EDGE_THRESHOLD`` and the ``ID`` value; the lock check in CI.
+   * - R2
+     - A register whose stored form changes between layout revisions
+       (``EDGE_THRESHOLD``: 0x040 stored for 48 in release 1.6, 0x030 in
+       2.0) breaks a test program or a scan pattern that expects the old
+       form.
+     - serious
+     - The interface notes give ``ID``, the reset value and the scan
+       unload of every release. The unit bench checks the stored value,
+       and the own bench unloads it from the layout.
+     - ``make unit`` (CI) and ``make own-scan-reset`` in run 036.
+   * - R3
+     - Spare pins covered by signal wires: spares placed on a routed
+       layout, or before routing with nothing keeping met1 off them, end
+       under met1 signal wires that a metal-only fix must hold. Release
+       1.6's layout with the spares dropped in had 648 of 705 covered and
+       262 pins without an access point.
+     - serious
+     - The spares are placed before detailed placement with a free site on
+       either side. From global routing to the end of the routed ECO, met1
+       is blocked over each spare between its rails and the tie nets are
+       held out. met3 and met4 are blocked 5 um round each spare, to keep
+       the trunks off. The tie nets are then routed last with every other
+       net held.
+     - ``make own-spares`` (every spare pin routed with every other net
+       held): 1833 of 1833 pins in run 036. It failed on both bad inputs: release
+       1.6's layout with spares dropped in, and a met1 wire laid across one
+       spare.
+   * - R4
+     - A trunk net with two drivers, which no repair accepts and sign-off's
+       structure check refuses unless listed.
+     - medium
+     - Not built in release 2.0. Paired stages were tried with the second
+       inverters joined after the last repair.
+     - Run 035, trial T3: sign-off's structure check listed the nine nets.
+   * - R5
+     - The core's offset in the die moves every pin on the north and south
+       edges 146 um west of its release 1.6 place, and leaves 303 um of
+       the die's east end empty.
+     - medium
+     - The die and the west-edge pins are unchanged. The integration notes
+       give the new pin places, and the hand-off LEF is written from the
+       release layout. The floorplan check holds every margin at 10 um or
+       more.
+     - ``make check-floorplan`` in CI; ``make handoff`` of run 036.

@@ -13,11 +13,9 @@ Views
 -----
 
 ``make handoff`` writes the views from the release layout into
-``build/handoff``. For release 1.6 that is ECO 2's database: release 1.4's
-layout with the counter clear of release 1.5, the spare cells and the
-metal-only change of release 1.6 (``eco/README.rst``). Outline, pins, clock
-tree and the placement of every earlier cell are those of release 1.4. It copies the layout's
-final files once, so that every view comes from the same database.
+``build/handoff``. For release 2.0 that is the flow's own final database,
+with the spare cells placed and tied off in its base layers. It copies the
+layout's final files once, so that every view comes from the same database.
 
 .. list-table::
    :header-rows: 1
@@ -99,7 +97,10 @@ Placement and supply
 --------------------
 
 Every signal pin sits on the outline, with the processor subsystem's ports
-on the north edge and the camera receiver's on the south edge.
+on the north edge and the camera receiver's on the south edge. Release 2.0
+moved the core to 10 um from the west edge, and every north and south pin
+with it, 146.28 um west of its place in release 1.6. The outline, the west
+pins and the straps are unchanged.
 
 .. list-table:: Pins by edge (x or y is the pin's centre, um)
    :header-rows: 1
@@ -116,42 +117,42 @@ on the north edge and the camera receiver's on the south edge.
    * - south
      - ``cam0_pixel[7:0]``, ``cam0_valid``, ``cam0_line_start``
      - met2, 0.14 x 0.49 um
-     - x = 263.35 to 304.75
+     - x = 117.07 to 158.47
    * - south
      - ``cam1_*``
      - met2
-     - x = 1243.61 to 1285.01
+     - x = 1097.33 to 1138.73
    * - south
      - ``clk_cam``, ``rst_cam_n``
      - met2
-     - x = 2869.71, 2878.91
+     - x = 2722.97, 2732.17
    * - south
      - ``cam2_*``
      - met2
-     - x = 4428.19 to 4469.59
+     - x = 4281.91 to 4323.31
    * - south
      - ``cam3_*``
      - met2
-     - x = 5425.93 to 5467.33
+     - x = 5279.65 to 5321.05
    * - north
      - ``rec_data[63:0]``, ``rec_valid``, ``rec_ready``
      - met2, 0.14 x 0.49 um
-     - x = 1934.07 to 2113.47
+     - x = 1787.79 to 1967.19
    * - north
      - ``reg_req``, ``reg_write``, ``reg_addr[7:0]``, ``reg_wdata[31:0]``,
        ``reg_ack``, ``reg_rdata[31:0]``
      - met2
-     - x = 3251.05 to 3455.29
+     - x = 3104.31 to 3308.55
    * - north
      - ``scan_in[7:0]``
      - met2
-     - x = 176.41, 1154.37, 3655.85, 4633.81, 2132.33, 2482.85, 3240.93,
-       186.53
+     - x = 30.13, 1008.09, 3509.57, 4487.53, 1986.05, 2336.11, 3094.19,
+       40.25
    * - north
      - ``scan_out[7:0]``
      - met2
-     - x = 945.99, 1923.95, 4333.89, 5311.85, 2472.73, 3230.81, 3615.83,
-       5321.97
+     - x = 799.71, 1777.67, 4187.61, 5165.57, 2325.99, 3084.07, 3469.55,
+       5175.69
 
 The supply pins are the block's twelve met5 straps, which run the whole
 width of the die (x = 0 to 5748.40 um).
@@ -176,9 +177,9 @@ The straps are meant to be the chip's own met5 straps over the block, so the
 chip's straps continue them on the same centre lines. The chip must feed
 every strap at both ends, beyond the west and east edges, because the block's
 static drop was analysed with that feed. Its worst rail then drops 0.65%
-(10.4 mV) in the whole sign-offs of run 028, of release 1.5 (run 031) and of
-release 1.6 (run 034),
-and the chip's own drop to the
+(10.4 mV) in the whole sign-offs of run 028, of release 1.5 (run 031), of
+release 1.6 (run 034) and of release 2.0 (run 036), and the chip's own drop
+to the
 strap ends adds to this. The SRAMs' supplies (``vccd1``, ``vssd1``) are
 joined to the straps inside the block.
 
@@ -256,11 +257,13 @@ in shift; it was not measured again on the release layout.
 
 ``make handoff`` measures the arrivals below on the release layout and
 writes them into both SDC files, where each clock carries a table of all
-three corners. The figures here are those of the release 1.6 layout (run
-034) at ss, on the hand-off SPEF. They moved by 1 ps at most from release
-1.5 (run 031), and by 3 ps at most from release 1.4 (run 028). The port mean is taken over the registers that
-the budgeted ports reach, and it is the arrival the chip balances its clock
-against.
+three corners. The figures here are those of the release 2.0 layout (run
+036) at ss, on the hand-off SPEF. Against release 1.6 the ``clk_core``
+arrivals are 0.08 to 0.11 ns earlier and the ``clk_cam`` ones 0.04 ns
+earlier, and ``scan_clk`` arrives 0.90 ns later, since two repair
+inverters stand between its port buffer and the core's root select. The
+port mean is taken over the registers that the budgeted ports reach, and it
+is the arrival the chip balances its clock against.
 
 .. list-table:: Arrivals after the clock pin at ss, release layout
    :header-rows: 1
@@ -271,20 +274,20 @@ against.
      - port mean
      - port registers
    * - ``clk_core``
-     - 4.025 ns
-     - 3.824 / 4.226 ns
-     - 4.042 ns
-     - 73, 3.974 to 4.066 ns
+     - 3.917 ns
+     - 3.721 / 4.112 ns
+     - 3.963 ns
+     - 73, 3.917 to 3.994 ns
    * - ``clk_cam``
-     - 2.696 ns
-     - 2.561 / 2.831 ns
-     - 2.724 ns
-     - 44, 2.622 to 2.795 ns
+     - 2.652 ns
+     - 2.519 / 2.784 ns
+     - 2.680 ns
+     - 44, 2.599 to 2.744 ns
    * - ``scan_clk``, shift
-     - 5.270 ns
-     - 5.006 / 5.533 ns
-     - 5.279 ns
-     - 2024, 5.067 to 5.388 ns
+     - 6.170 ns
+     - 5.861 / 6.478 ns
+     - 6.170 ns
+     - 2023, 5.162 to 6.330 ns
 
 Resets
 ------

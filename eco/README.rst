@@ -145,6 +145,10 @@ check starts at release 1.4's final DEF and keeps ports, pins, pin order,
 outline, the clock tree and placement, with the removed cells listed. Its
 goals were set from the synthesized difference before the ECO was first run.
 
+.. image:: ../doc/layout_eco.png
+   :width: 600
+   :alt: ECO 1's new cells among the frozen cells of the register block (release 1.5)
+
 Which test covers which case
 ----------------------------
 
@@ -357,6 +361,10 @@ Which test covers which case
      - unit run only
    * - read-back of all ones, zero, each bit and random words
      - regs (all ones, zero, one random word); unit run (all of them)
+
+.. image:: ../doc/layout_spares.png
+   :width: 600
+   :alt: ECO 2's eight spares in green and the free spares in yellow (release 1.6)
 
 Results
 -------
