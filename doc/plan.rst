@@ -526,7 +526,7 @@ There are no spare flops. A spare flop would need a clock pin on a leaf net,
 which adds a sink to a tree that sign-off has balanced and changes the clock
 table, and a scan path, which would lengthen a chain that the test program
 knows. A change of state is made instead on the flops that the layout
-already has, as release 1.6 does for a new reset value: the register is
+already has, as release 1.6 did for a new reset value: the register was
 stored inverted, with inverters at its input and output.
 
 Count and spacing:
