@@ -29,7 +29,9 @@ excerpt of the log is in ``036-signoff-report.txt``, and the figures are in
 the development run of the same commit's flow.
 
 CI (``.ci/run`` with an empty HOME) passed on a fresh clone of 11f8df1 in
-8 minutes, beside the end of this run.
+8 minutes, beside the end of this run, and again on a fresh clone of
+c507275, the commit that records this run and updates the documents, in
+8 minutes.
 
 Spare cells in the base flow
 ----------------------------
