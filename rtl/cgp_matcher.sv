@@ -23,6 +23,7 @@ module cgp_matcher #(
   input  logic [15:0] h_offset,
 
   // POINTS TO THE TRACKER
+  input  logic        tracker_idle,
   output logic        point_valid,
   output logic [32:0] point_data,
   output logic        points_end,        // pulse after the last point of a line
@@ -734,7 +735,8 @@ module cgp_matcher #(
           if (point_ready) begin
             written_q <= written_q + 1'b1;
           end
-          if (written_q == kept_q) begin
+          // The tracker takes a point list only while idle, so the merge waits for it to finish the last line.
+          if (written_q == kept_q && tracker_idle) begin
             phase_q       <= MERGE;
             fetch_index_q <= '0;
           end

@@ -10,6 +10,7 @@ module cgp_tracker #(
   input  logic [32:0] point_data,
   input  logic        points_end,
   input  logic [15:0] points_line,
+  output logic        idle,              // a point list can be taken
 
   // SETTINGS
   input  logic [15:0] gate_x,
@@ -59,6 +60,7 @@ module cgp_tracker #(
   logic   running;
 
   assign running = state_q != IDLE;
+  assign idle    = ~running;
 
   // POINT COLLECTION
   logic [POINTS-1:0][32:0] points_q;

@@ -334,6 +334,7 @@ module godetia_cgp #(
   logic [32:0] point_data;
   logic        points_end;
   logic [15:0] points_line;
+  logic        tracker_idle;
   logic        matcher_busy;
   logic        points_dropped;
   logic [1:0]  overrun;                  // matcher, tracker
@@ -356,6 +357,7 @@ module godetia_cgp #(
     .merge_height   (merge_height),
     .x_offset       (x_offset),
     .h_offset       (h_offset),
+    .tracker_idle   (tracker_idle),
     .point_valid    (point_valid),
     .point_data     (point_data),
     .points_end     (points_end),
@@ -385,6 +387,7 @@ module godetia_cgp #(
     .point_data      (point_data),
     .points_end      (points_end),
     .points_line     (points_line),
+    .idle            (tracker_idle),
     .gate_x          (gate_x),
     .gate_h          (gate_h),
     .max_miss        (max_miss),
