@@ -65,9 +65,11 @@ set_max_delay 12.0 -ignore_clock_latency -from $asynchronous_inputs
 set_false_path -hold -from $asynchronous_inputs
 
 # reg_ack and reg_rdata are launched by core registers and held until the host lowers reg_req, which it
-# sees through its own synchronizer.
+# sees through its own synchronizer. reg_rdata is launched one cycle ahead of reg_ack, and its tighter bound
+# leaves it settled at the pins at least 3.4 ns before reg_ack rises (12 - 8 ns, less the 0.6 ns skew limit).
 set host_outputs [get_ports {reg_ack reg_rdata[*]}]
-set_max_delay 12.0 -ignore_clock_latency -to $host_outputs
+set_max_delay 12.0 -ignore_clock_latency -to [get_ports reg_ack]
+set_max_delay 8.0 -ignore_clock_latency -to [get_ports {reg_rdata[*]}]
 set_false_path -hold -to $host_outputs
 
 # SCAN PORTS

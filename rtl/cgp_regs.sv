@@ -79,7 +79,7 @@ module cgp_regs (
   localparam logic [7:0] ADDR_MAX_LINE_CYCLES = 8'h27;
   localparam logic [7:0] ADDR_ACTIVE_WIRES    = 8'h28;
 
-  localparam logic [31:0] ID_VALUE = 32'h43475033;     // last byte: layout revision
+  localparam logic [31:0] ID_VALUE = 32'h43475034;     // last byte: layout revision
   localparam logic [9:0]  EDGE_THRESHOLD_RESET = 10'd48;
 
   // SETTINGS AND ACCESS STATE
@@ -107,6 +107,7 @@ module cgp_regs (
   // HANDSHAKE
   logic        req_sync;
   logic        ack_q;
+  logic        read_done_q;              // reg_rdata loaded, reg_ack rises next
   logic [3:0]  ray_req_q;
   logic        access;
   logic        ray_access;
@@ -125,15 +126,16 @@ module cgp_regs (
   );
 
   // The address, write flag and write data are only looked at while the synchronized request is high.
-  assign access     = req_sync & ~ack_q & ~(|ray_req_q);
+  assign access     = req_sync & ~ack_q & ~read_done_q & ~(|ray_req_q);
   assign ray_access = access & (reg_addr == ADDR_RAY_DATA);
   assign ray_done   = |(ray_req_q & ray_ack);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      clear_q   <= 1'b1;
-      ack_q     <= 1'b0;
-      ray_req_q <= 4'b0000;
+      clear_q     <= 1'b1;
+      read_done_q <= 1'b0;
+      ack_q       <= 1'b0;
+      ray_req_q   <= 4'b0000;
     end else begin
       clear_q <= 1'b0;
 
@@ -143,7 +145,10 @@ module cgp_regs (
         ray_req_q <= 4'b0000;
       end
 
-      if ((access & ~ray_access) | ray_done) begin
+      // The host samples reg_rdata once it sees reg_ack, so a read raises reg_ack one cycle after reg_rdata.
+      read_done_q <= (access & ~reg_write & ~ray_access) | (ray_done & ~ray_write_q);
+
+      if ((access & reg_write & ~ray_access) | (ray_done & ray_write_q) | read_done_q) begin
         ack_q <= 1'b1;
       end else if (~req_sync) begin
         ack_q <= 1'b0;
