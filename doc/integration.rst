@@ -68,8 +68,12 @@ reads 6.68 ns at ss, 3.63 ns at tt and 2.39 ns at ff. The writer leaves out
 the block's bounds on its asynchronous ports. ``reg_ack``, ``reg_rdata`` and
 ``scan_out`` appear as plain clock-to-output arcs of the clock that launches
 them, and the asynchronous inputs as setup arcs against the clock of their
-first register, with no hold arc. The chip bounds these ports by one core
-period, as the block does, rather than timing them against ``clk_core``.
+first register, with no hold arc. The chip bounds these ports as the block
+does, rather than timing them against ``clk_core``: one core period, and
+8 ns for ``reg_rdata``, so that it settles at least 3.4 ns before a read's
+``reg_ack`` rises (interface notes, Register port). No other output is
+sampled on a strobe by an asynchronous receiver, since the record stream is
+timed against ``clk_core`` and ``scan_out`` against ``scan_clk``.
 
 ``make handoff`` also reads every view back. The abstract's pins and layers
 must agree with each timing view. The netlist must link with the cell and
@@ -218,7 +222,9 @@ Clocks and timing
 The chip's clock source sees one pin load per clock, since the trees are
 inside the block. ``clk_core`` and ``clk_cam`` need no phase relation. Every
 crossing between them is synchronized inside the block and bounded there to
-one core period.
+one core period. ``clk_cam`` may stop once two more rising edges have
+followed the one that took the last valid pixel, and may start again at any
+time.
 
 The port budgets count from the mean clock arrival at the block's registers,
 as the specification's timing section states.

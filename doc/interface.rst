@@ -102,8 +102,17 @@ the block lowers ``reg_ack`` once it sees ``reg_req`` low. ``reg_rdata`` holds
 from ``reg_ack`` rising until the next access. The inputs must hold still from
 ``reg_req`` rising until ``reg_ack`` rises.
 
+A read raises ``reg_ack`` one ``clk_core`` cycle after ``reg_rdata`` takes
+its new value, and the block's constraints bound ``reg_rdata`` to 8 ns and
+``reg_ack`` to 12 ns from their registers. At the pins ``reg_rdata`` is
+therefore settled at least 3.4 ns before ``reg_ack`` rises, and the host may
+sample it as soon as it sees ``reg_ack`` high. A write raises ``reg_ack`` in
+the cycle of the access.
+
 While core reset is asserted ``reg_ack`` is low and no access is made. A
-``reg_req`` that is high when core reset ends is served as a new access.
+``reg_req`` that is high when core reset ends is served as a new access. A
+host that sees ``reg_ack`` fall while it still holds ``reg_req`` keeps
+``reg_req`` high until ``reg_ack`` rises again.
 
 An access to an address that is not listed reads 0 and a write to it, or to a
 read-only register, has no effect; both are acknowledged.
@@ -112,7 +121,8 @@ Register map
 ------------
 
 Addresses are word addresses. Configuration registers are read and write,
-with the reset values given. Status counters are 16 bits and saturate at
+with the reset values given. Bits above a register's field read 0, and a
+write ignores them. Status counters are 16 bits and saturate at
 65,535. Core reset clears them, and so does a register write to a counter:
 a write to any address from ``LINES_ACCEPTED`` (0x21) to
 ``MAX_LINE_CYCLES`` (0x27) clears that counter, whatever the written data,
@@ -153,12 +163,12 @@ spells CGP3). The values of earlier releases are given under
      - ``DISP_MIN``
      - 19:0
      - 0x0589E
-     - least slope difference of pair A (LSB 2^-16)
+     - least slope difference of pair A, unsigned (LSB 2^-16)
    * - 0x04
      - ``DISP_MAX``
      - 19:0
      - 0x18000
-     - greatest slope difference of pair A
+     - greatest slope difference of pair A, unsigned
    * - 0x05
      - ``BASELINE_A``
      - 15:0
@@ -263,7 +273,7 @@ spells CGP3). The values of earlier releases are given under
      - ``MAX_LINE_CYCLES``
      - 15:0
      - 0
-     - most core cycles a unit spent on one line
+     - most core cycles a unit spent on one line (specification, Schedule)
    * - 0x28
      - ``ACTIVE_WIRES``
      - 6:0
@@ -393,7 +403,9 @@ testbench run that checks it.
        alone)
    * - Register request across a core reset
      - The access in progress is lost and ``reg_ack`` falls. A ``reg_req``
-       still high when the reset ends is served as a new access.
+       still high when the reset ends is served as a new access. A host that
+       sees ``reg_ack`` fall while it still holds ``reg_req`` keeps ``reg_req``
+       high until ``reg_ack`` rises again.
      - resets
    * - Register request in the first ``clk_core`` cycle after a reset ends
      - Served. After a core reset it reads the reset values.
@@ -425,7 +437,10 @@ testbench run that checks it.
    * - Camera reset after a line was accepted
      - The line is still converted and sent, and no line is dropped. A line is
        accepted when ``LINES_ACCEPTED`` counts it. A camera reset that reaches
-       the core before the line is complete drops it instead.
+       the core before the line is complete drops it instead. A camera reset
+       asserted at most 16 core cycles after the line's last pixel reaches the
+       pins drops the line, and one asserted 21 or more cycles after leaves it
+       accepted. Between the two, either outcome is allowed.
      - crossing, acceptance
    * - Core reset during a line
      - The line is lost without being counted, and the next line is line 0.
@@ -441,7 +456,8 @@ testbench run that checks it.
        Between the two either outcome is allowed.
      - skew
    * - ``line_start`` before pixel 1,024 of the camera's previous line
-     - The group of the cut line is dropped in all channels and counted.
+     - The group of the cut line is dropped in all channels and counted, and
+       that ``line_start`` opens the next group.
      - stop
    * - A camera that stops part-way through a line and resumes in another
        line without ``line_start``

@@ -191,7 +191,8 @@ For each line with a point list (points k = 0 to m-1):
    ``TRACKER_FULL``.
 6. Records. Every hypothesis active after the update gives one record, in slot
    order. A new hypothesis has ``new`` set and ``matched`` clear, a coasting
-   one has both clear, and ``merged`` is that of the point it took.
+   one has both clear, and ``merged`` is that of the point it took, and 0 for
+   a coasting one.
 
 The tracker runs only for lines that reach the matcher, so no hypothesis
 coasts through warm-up or dropped lines.
@@ -226,8 +227,8 @@ Output unit
 
 The output unit sends records on ``rec_`` with valid and ready from a
 16-record FIFO. DMA back-pressure never stalls the tracker. When the records of
-line n are ready, any record of line n-1 that is not yet in the FIFO is
-dropped and counted in ``RECORDS_DROPPED``, and the records of line n enter the
+line n are ready, even where line n has no records, any record of line n-1
+that is not yet in the FIFO is dropped and counted in ``RECORDS_DROPPED``, and the records of line n enter the
 FIFO in slot order as it drains. The records received of one line are
 therefore a prefix, in slot order, of the line's records, and each carries the
 line's full count.
@@ -258,7 +259,11 @@ Line acceptance
   dropped and closed, so a late ``line_start`` opens a group of its own.
 - A group that is still incomplete 2,048 core cycles (one line period) after
   it opened is dropped and closed. A whole line takes about 1,365 core cycles,
-  so only a line that stopped part-way reaches the limit. Without it, a camera
+  so only a line that stopped part-way reaches the limit. A line counts as
+  complete once its last pixel has passed the extractor's 16-cycle pipeline.
+  At the pins, a group whose last pixel comes at most 2,028 core cycles after
+  its first ``line_start`` completes in time, and one whose last pixel comes
+  2,038 or more cycles after is dropped. Without it, a camera
   that stops in the middle of a line and comes back in the middle of another,
   without ``line_start``, would complete the stopped line with the other
   line's tail.
@@ -271,8 +276,10 @@ Schedule
 Work is data-driven. Extraction runs as the pixels arrive. The ray lookup
 starts when the group is accepted; the matcher when all four lists have
 arrived; the tracker when the matcher's point list is complete; the record
-hand-off when the tracker's update ends. So the last lines before a camera
-stop are finished and sent, and the regions then close.
+hand-off when the tracker's update ends. The tracker takes a point list only
+while it is idle, so the matcher holds its merge, which sends the points,
+until the tracker has finished the previous line. So the last lines before a
+camera stop are finished and sent, and the regions then close.
 
 A line arrives at most every 2,048 core cycles (24.58 us, 40.7 kHz). Two
 oscillators of 50 ppm and one cycle of synchronizer jitter bring the detected
@@ -308,15 +315,34 @@ because each point is compared with eight later points per cycle. The
 triangulation divides one bit per cycle, so the matcher is the unit that
 grows fastest with E.
 
+The units overlap, so a line's work ends later than any one figure. The
+tracker finishes line n at most 40 + E + matcher + tracker cycles after the
+line's last pixel, 1,394 at E = 12 and 2,352 at E = 24. From E = 21 this is
+more than one line period, and the matcher of line n+1 may then wait, at
+most 305 cycles after that line's last pixel at E = 24, before its merge.
+The wait counts in the matcher's figure, which stays below the table's value
+because the merge that follows takes only M cycles. The record hand-off of
+line n runs beside the tracker's update of line n+1 and reads the store in
+the cycles that the update leaves free.
+
+``MAX_LINE_CYCLES`` holds the most cycles any unit spent on one line since
+reset, and the workload test prints it as ``FIGURE line_cycles``. An
+extractor's figure counts the cycles in which its region runs, so a pause in
+its camera's line is left out. The table holds for lines without pauses.
+
 A unit that is still busy with line n when line n+1 reaches it drops line n+1
-and counts it in ``OVERRUNS``. At the specified line rate no port stimulus
-reaches the matcher's overrun path: at E = 12 the matcher is idle at most
-664 core cycles after a line's last pixel (40 + E to start, then
-E² + 32E + M + 38), the next line's headers come at least 1,365 cycles after
-that pixel, and all four lists of a line carry one line number. The path and
-its mismatch check stay as a guard against a faulty camera link. ``MAX_LINE_CYCLES`` holds the most cycles any
-unit spent on one line since reset; the workload test prints it as
-``FIGURE line_cycles``.
+and counts it in ``OVERRUNS``. For lines without pauses no port stimulus
+reaches an overrun path at any E: the matcher is idle at most 40 + E +
+E² + 32E + M + 38 cycles after a line's last pixel (1,609 at E = 24, a wait
+included), the next line's headers come at least 2,047 cycles after that
+pixel, all four lists of a line carry one line number, and the tracker is
+sent a list only while it is idle. A camera that pauses part-way through a
+line can complete it up to 2,038 cycles after its group opened, and the next
+line's headers can then come about 1,390 cycles after its last pixel. The
+matcher is idle by then up to E = 21 (1,369 cycles), but at E = 22 to 24
+(1,447 to 1,609 cycles) such a next line can reach a busy matcher and is
+counted in ``OVERRUNS``. The overrun paths and the mismatch check stay as a
+guard against a faulty camera link.
 
 Registers
 ---------
