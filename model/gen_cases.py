@@ -76,9 +76,19 @@ class Case:
         self.lines.append(CameraLine(**line))
         self.scenes.append((wires, sky))
 
+    def add_pixels(self, pixels, **line):
+        """A line whose pixels are given in place of a scene: one value, one row for every camera, or a row each."""
+        line.setdefault("delays", self.small_skews())
+        self.lines.append(CameraLine(**line))
+        self.scenes.append(np.broadcast_to(np.asarray(pixels, dtype=np.uint8), (len(CAMERAS), LINE_PIXELS)))
+
     def pixels(self):
         pixels = np.zeros((len(self.lines), len(CAMERAS), LINE_PIXELS), dtype=np.uint8)
-        for index, (line, (wires, sky)) in enumerate(zip(self.lines, self.scenes)):
+        for index, (line, scene) in enumerate(zip(self.lines, self.scenes)):
+            if isinstance(scene, np.ndarray):
+                pixels[index] = scene
+                continue
+            wires, sky = scene
             for k, camera in enumerate(CAMERAS):
                 if line.counts[k] > 0:
                     pixels[index, k] = render_line(camera, wires, self.rng, sky=sky)
@@ -303,7 +313,27 @@ def boundary(edges_per_line):
     return case
 
 
+def rate(edges_per_line):
+    # Six lines of random pixels in every camera, then flat lines. With the windows and the tolerance wide
+    # open, every list from line 2 to line 7 is full, nearly every candidate is confirmed and the tracker fills
+    # all 64 slots. Line 8 is the first with empty lists, and its point list ends while the tracker may still be
+    # busy with line 7. The gates are closed, so a point is owned only where it falls exactly on a prediction,
+    # and the wires coast from their second line on. MAX_MISS keeps every wire to the end of the case.
+    if edges_per_line != 24:
+        raise ValueError("the rate case is written for EDGES_PER_LINE = 24")
+    settings = replace(geometry_settings(), slope_tol=0xFFFF, disp_min=1, disp_max=0xFFFFF, merge_width=0,
+                       gate_x=0, gate_h=0, max_miss=15)
+    case = Case("rate", seed=909, settings=settings)
+    for line in range(12):
+        pixels = case.rng.integers(0, 256, size=(len(CAMERAS), LINE_PIXELS)) if line < 6 else 100
+        case.add_pixels(pixels, delays=(0, 0, 0, 0))
+    return case
+
+
 CASES = (workload, crossing, dense, wires64, stop, skew, resets, boundary)
+
+# Cases for another edge count, written only with --case and into a folder of their own
+SEPARATE_CASES = (rate,)
 
 
 # FILES
@@ -444,7 +474,7 @@ def main():
 
     if not 12 <= args.edges_per_line <= 24:
         parser.error("EDGES_PER_LINE must be 12 to 24")
-    builders = [b for b in CASES if not args.case or b.__name__ in args.case]
+    builders = [b for b in CASES + SEPARATE_CASES if b.__name__ in args.case] if args.case else list(CASES)
     if args.case and len(builders) != len(args.case):
         parser.error(f"unknown case in {args.case}")
 
