@@ -25,7 +25,38 @@ endef
 $(eval $(call unit_bench,clear))
 $(eval $(call unit_bench,threshold))
 
-unit: unit-clear unit-threshold
+unit: unit-clear unit-threshold rate
+
+# TOP-LEVEL BENCH IN THE SIMULATOR
+# Each run wraps the locked top-level bench in a top module of its own and passes on BENCH PASS with exit 0.
+# The rate run sets EDGES_PER_LINE to 24 and plays the line-rate case.
+TOP_RUN_DIR     := build/top
+TOP_RUN_TIMEOUT := 600
+TOP_RUN_FILES   := $(UNIT_CELLS) $(SRAMS:%=tb/models/%.sv) $(RTL_FILES) \
+                   $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+TOP_RUN_BENCH_rate    := cgp_rate_tb
+TOP_RUN_ARGS_rate     := +test=workload +cases=tests/cases24 +case=rate +seed=1
+TOP_RUN_PASS_rate     := BENCH PASS
+
+define top_run
+$(1): tools/sim.mk
+	@mkdir -p $(TOP_RUN_DIR)/$(1)
+	printf '%s\n' $(TOP_RUN_FILES) tb/$(1)/$(TOP_RUN_BENCH_$(1)).sv > $(TOP_RUN_DIR)/$(1)/files.f
+	timeout $(TOP_RUN_TIMEOUT) $$(call own_sim,$(TOP_RUN_DIR)/$(1)/files.f,$(TOP_RUN_BENCH_$(1)),$(TOP_RUN_ARGS_$(1))) \
+	    > $(TOP_RUN_DIR)/$(1)/run.log 2>&1; echo "simulator exit $$$$?" >> $(TOP_RUN_DIR)/$(1)/run.log
+	@grep -h "ERROR\|FIGURE\|^records\|^BENCH" $(TOP_RUN_DIR)/$(1)/run.log | head -n 30
+	@if grep -qx "BENCH PASS" $(TOP_RUN_DIR)/$(1)/run.log && grep -qx "$(TOP_RUN_PASS_$(1))" $(TOP_RUN_DIR)/$(1)/run.log && \
+	    grep -qx "simulator exit 0" $(TOP_RUN_DIR)/$(1)/run.log; \
+	    then echo "$(1) PASS"; else echo "$(1) FAIL, see $(TOP_RUN_DIR)/$(1)/run.log"; exit 1; fi
+endef
+$(eval $(call top_run,rate))
+
+# The rate case is written for its own edge count, so the general check of the cases leaves it out.
+rate: rate-case
+
+rate-case:
+	$(PYTHON) model/gen_cases.py --edges-per-line 24 --case rate --out tests/cases24 --check
 
 # MUTANTS OF THE REGISTER CHANGES
 # The scripts plant each mutant in a copy of rtl/ under build/unit and compile the unit bench and the
@@ -44,4 +75,4 @@ unit-mutants:
 	    $(call unit_mutants,threshold) || status=1; tail -n 124 $(UNIT_DIR)/threshold_mutants.log; \
 	    if [ $$status -ne 0 ]; then echo "UNIT MUTANTS FAIL"; exit 1; fi; echo "UNIT MUTANTS PASS"
 
-.PHONY: unit unit-clear unit-threshold unit-mutants
+.PHONY: unit unit-clear unit-threshold unit-mutants rate rate-case
