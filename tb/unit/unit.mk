@@ -25,19 +25,23 @@ endef
 $(eval $(call unit_bench,clear))
 $(eval $(call unit_bench,threshold))
 
-unit: unit-clear unit-threshold rate
+unit: unit-clear unit-threshold rate regport
 
 # TOP-LEVEL BENCH IN THE SIMULATOR
 # Each run wraps the locked top-level bench in a top module of its own and passes on BENCH PASS with exit 0.
-# The rate run sets EDGES_PER_LINE to 24 and plays the line-rate case.
+# The rate run sets EDGES_PER_LINE to 24 and plays the line-rate case, and the regport run adds the register
+# port monitor to the regs run, which must also report reads checked and none changed.
 TOP_RUN_DIR     := build/top
 TOP_RUN_TIMEOUT := 600
 TOP_RUN_FILES   := $(UNIT_CELLS) $(SRAMS:%=tb/models/%.sv) $(RTL_FILES) \
                    $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
 TOP_RUN_BENCH_rate    := cgp_rate_tb
+TOP_RUN_BENCH_regport := cgp_regport_tb
 TOP_RUN_ARGS_rate     := +test=workload +cases=tests/cases24 +case=rate +seed=1
+TOP_RUN_ARGS_regport  := +test=regs +seed=9
 TOP_RUN_PASS_rate     := BENCH PASS
+TOP_RUN_PASS_regport  := REGPORT [1-9][0-9]* reads checked, 0 with reg_rdata changing as reg_ack rose
 
 define top_run
 $(1): tools/sim.mk
@@ -45,12 +49,13 @@ $(1): tools/sim.mk
 	printf '%s\n' $(TOP_RUN_FILES) tb/$(1)/$(TOP_RUN_BENCH_$(1)).sv > $(TOP_RUN_DIR)/$(1)/files.f
 	timeout $(TOP_RUN_TIMEOUT) $$(call own_sim,$(TOP_RUN_DIR)/$(1)/files.f,$(TOP_RUN_BENCH_$(1)),$(TOP_RUN_ARGS_$(1))) \
 	    > $(TOP_RUN_DIR)/$(1)/run.log 2>&1; echo "simulator exit $$$$?" >> $(TOP_RUN_DIR)/$(1)/run.log
-	@grep -h "ERROR\|FIGURE\|^records\|^BENCH" $(TOP_RUN_DIR)/$(1)/run.log | head -n 30
+	@grep -h "ERROR\|FIGURE\|^records\|^REGPORT\|^BENCH" $(TOP_RUN_DIR)/$(1)/run.log | head -n 30
 	@if grep -qx "BENCH PASS" $(TOP_RUN_DIR)/$(1)/run.log && grep -qx "$(TOP_RUN_PASS_$(1))" $(TOP_RUN_DIR)/$(1)/run.log && \
 	    grep -qx "simulator exit 0" $(TOP_RUN_DIR)/$(1)/run.log; \
 	    then echo "$(1) PASS"; else echo "$(1) FAIL, see $(TOP_RUN_DIR)/$(1)/run.log"; exit 1; fi
 endef
 $(eval $(call top_run,rate))
+$(eval $(call top_run,regport))
 
 # The rate case is written for its own edge count, so the general check of the cases leaves it out.
 rate: rate-case
@@ -75,4 +80,4 @@ unit-mutants:
 	    $(call unit_mutants,threshold) || status=1; tail -n 124 $(UNIT_DIR)/threshold_mutants.log; \
 	    if [ $$status -ne 0 ]; then echo "UNIT MUTANTS FAIL"; exit 1; fi; echo "UNIT MUTANTS PASS"
 
-.PHONY: unit unit-clear unit-threshold unit-mutants rate rate-case
+.PHONY: unit unit-clear unit-threshold unit-mutants rate regport rate-case
