@@ -72,12 +72,20 @@ UNIT_MUTANT_THREADS ?= 1
 unit_mutants = $(PYTHON) tb/unit/$(1)_mutants.py --source $(CURDIR) --work $(CURDIR)/$(UNIT_DIR)/$(1)_mutants \
 	--jobs $(UNIT_MUTANT_JOBS) --threads $(UNIT_MUTANT_THREADS) > $(UNIT_DIR)/$(1)_mutants.log 2>&1
 
-# Both scripts run even when the first fails, so that one failure does not hide the other.
+# MUTANTS OF THE MERGE WAIT AND THE READ ACKNOWLEDGE
+# Each mutant runs the rate and regport runs above on a copy of rtl/, through this makefile.
+rate-mutants:
+	@mkdir -p $(UNIT_DIR)
+	$(PYTHON) tb/unit/rate_mutants.py --work $(CURDIR)/$(UNIT_DIR)/rate_mutants --jobs $(UNIT_MUTANT_JOBS) \
+	    > $(UNIT_DIR)/rate_mutants.log 2>&1; status=$$?; cat $(UNIT_DIR)/rate_mutants.log; exit $$status
+
+# The scripts run even when one fails, so that one failure does not hide another.
 unit-mutants:
 	@mkdir -p $(UNIT_DIR)
 	@status=0; \
 	    $(call unit_mutants,clear) || status=1; tail -n 46 $(UNIT_DIR)/clear_mutants.log; \
 	    $(call unit_mutants,threshold) || status=1; tail -n 124 $(UNIT_DIR)/threshold_mutants.log; \
-	    if [ $$status -ne 0 ]; then echo "UNIT MUTANTS FAIL"; exit 1; fi; echo "UNIT MUTANTS PASS"
+	    $(MAKE) --no-print-directory rate-mutants || status=1; \
+	    if [ $$status -ne 0 ]; then echo "UNIT MUTANTS FAIL"; exit 1; fi; echo "UNIT MUTANTS PASS""
 
-.PHONY: unit unit-clear unit-threshold unit-mutants rate regport rate-case
+.PHONY: unit unit-clear unit-threshold unit-mutants rate regport rate-case rate-mutants
