@@ -451,3 +451,12 @@ sign-offs from one make) gives their sign-off.
      - 7996d4d55744b35d
    * - ECO 2, release 1.6
      - b660436ea6fa95d2
+
+The scripts of both ECOs and of the spare stage, which no later layout needs,
+stay in ``eco/release-1.6`` at the paths they had in commit 68c660e: the make
+includes (``eco/eco.mk``, ``eco/eco2.mk``, ``spare/spare.mk``), the layout and
+picture scripts, the cone and exception scripts under ``scripts/``, the three
+sign-off configurations under ``signoff/``, and the two unit benches and
+mutant scripts as they ran on the ECOs. They run at that commit, from its
+root, where its Makefile includes them. No make include or CI step of later
+commits reads this folder.
