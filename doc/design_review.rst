@@ -543,3 +543,65 @@ revision itself.
        release layout. The floorplan check holds every margin at 10 um or
        more.
      - ``make check-floorplan`` in CI; ``make handoff`` of run 036.
+
+Release 2.1 (layout revision 4)
+-------------------------------
+
+Three defects of release 2.0 are mended in one change, laid out once. D4 was
+found while the hand-offs of the chain were checked for the same sum as D1,
+and is not mended.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - At ``EDGES_PER_LINE`` = 24 the tracker still updates a full line when
+       the next line's empty point list ends, so it flags an overrun and
+       discards that line's 64 records. The matcher and tracker of one line
+       take up to 40 + E + matcher + tracker cycles after its last pixel,
+       more than one line period from E = 21.
+     - serious
+     - The matcher enters its merge, which sends the points, only while the
+       tracker is idle. The specification's Schedule section gives the sum
+       and the wait, which counts in the matcher's figure.
+     - ``make rate`` (CI): the locked bench at E = 24 on the rate case. It
+       failed before the mend (``OVERRUNS`` 1, line 8's 64 records missing)
+       and passes after it. Rate mutants (6 of 11 killed by it).
+   * - D2
+     - ``reg_rdata`` and ``reg_ack`` were launched on the same ``clk_core``
+       edge, with the read data register behind the bank's leaf gate and
+       both ports bounded to 12 ns, so an asynchronous host could take the
+       previous access's data.
+     - serious
+     - A read raises ``reg_ack`` one cycle after ``reg_rdata``, and the
+       constraints bound ``reg_rdata`` to 8 ns, which leaves it settled at
+       least 3.4 ns before ``reg_ack`` at the pins. Writes keep their
+       latency, so a clear held through a core reset is still served
+       within five edges.
+     - ``make regport`` (CI): 381 of 728 reads failed before the mend, none
+       after it. Rate mutants (9 of 11 killed by it). The 8 ns bound is
+       timed by sign-off.
+   * - D3
+     - ``constraints/flow.sdc`` was read by no step, and its comments and
+       exceptions disagreed with the design.
+     - medium
+     - Deleted. The flow notes describe only the two SDC files that the
+       flow reads.
+     - Run 008 keeps the trial.
+   * - D4
+     - A camera that pauses part-way through a line and completes it late
+       brings the next line's lists about 1,390 cycles after its last
+       pixel. At E = 22 to 24 the matcher can still be busy (1,447 to 1,609
+       cycles), and the next line is counted in ``OVERRUNS``.
+     - medium
+     - Not mended. The block is built at E = 12, where the matcher is idle
+       after 664 cycles. The specification's Schedule section states the
+       limit.
+     - Reasoning from the Schedule section's formulas only. No run plays a
+       paused line at E = 22 to 24.
