@@ -496,41 +496,52 @@ set cam_root [[$cam_cell findITerm Y] getNet]
 lassign [centre_of $cam_cell] cam_x cam_y
 set cam_trunk_y [expr {$south_top + $keepout + $row_height}]
 
-# SCAN CLOCK TO THE CAMERA ROOT
-# scan_clk enters at the west edge, and the placer's repair had strung weak
-# buffers and inverters along its 2.9 mm to the camera root select. In
-# shift mode that put the camera registers 1.31 ns after the mean arrival of
-# the port registers, over the sign-off's 1.2 ns (run 022). The old string
-# goes, and an even count of trunk inverters runs below the trunk to the
-# middle of the strip and feeds the select's test input.
-set cam_test_pin [[find_one $block {^u_clk_cam_mux[./]u_test$}] findITerm A]
-set scan_net [[$block findBTerm scan_clk] getNet]
-set net [$cam_test_pin getNet]
-$cam_test_pin disconnect
-set removed 0
-while {$net ne "NULL" && [$net getName] ne [$scan_net getName] && [llength [$net getBTerms]] == 0} {
-  set driver ""
-  set sinks 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } else {
-      incr sinks
+# SCAN CLOCK TO THE ROOT SELECTS
+# scan_clk enters at the west edge, and the placer's repair strings weak
+# buffers and inverters in front of both root selects' test inputs. Along the
+# 2.9 mm to the camera root select that put the camera registers 1.31 ns after
+# the mean arrival of the port registers in shift mode, over the sign-off's
+# 1.2 ns (run 022). In front of the core select such a string put the core
+# registers 0.9 ns late (run 036), and the shift round of the ECO then padded
+# camera-to-core paths with hold cells that broke functional setup (run 037).
+# Both strings go, up to the port's own buffer. The core select's test input
+# then hangs on that buffer, and an even count of trunk inverters runs below
+# the trunk to the middle of the strip and feeds the camera select. A string
+# may end on a net with other loads, whose polarity is unknown, so each select
+# is joined to the buffer's output and never to the end of its string.
+proc remove_string {pin stop_net} {
+  set net [$pin getNet]
+  $pin disconnect
+  set removed 0
+  while {$net ne "NULL" && [$net getName] ne [$stop_net getName] && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        incr sinks
+      }
     }
+    if {$sinks > 0 || $driver eq "" || \
+        ![regexp {__(clk)?(buf|inv)_[0-9]+$} [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set inst [$driver getInst]
+    set input [[$inst findITerm A] getNet]
+    if {[$input getName] eq [$stop_net getName]} {
+      break
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    set net $input
   }
-  if {$sinks > 0 || $driver eq "" || \
-      ![regexp {__(clk)?(buf|inv)_[0-9]+$} [[[$driver getInst] getMaster] getName]]} {
-    break
-  }
-  set inst [$driver getInst]
-  set input [[$inst findITerm A] getNet]
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $net
-  incr removed
-  set net $input
+  return [list $removed $net]
 }
-# The chain starts behind the port's own buffer, so that the port keeps a
-# single buffer as its load.
+
+# The port keeps its single buffer as its load.
+set scan_net [[$block findBTerm scan_clk] getNet]
 set scan_feed $scan_net
 set port_loads {}
 foreach iterm [$scan_net getITerms] {
@@ -541,6 +552,14 @@ foreach iterm [$scan_net getITerms] {
 if {[llength $port_loads] == 1} {
   set scan_feed [output_net [[lindex $port_loads 0] getInst]]
 }
+
+set core_test_pin [[find_one $block {^u_clk_core_mux[./]u_test$}] findITerm A]
+lassign [remove_string $core_test_pin $scan_net] removed net
+$core_test_pin connect $scan_feed
+puts "Clock trunk scan: $removed repair cells removed before the core select"
+
+set cam_test_pin [[find_one $block {^u_clk_cam_mux[./]u_test$}] findITerm A]
+lassign [remove_string $cam_test_pin $scan_net] removed net
 set scan_y [expr {$trunk_y - 2 * $row_height}]
 set scan_x0 [expr {$root_x + 15}]
 set count [expr {max(2, int(ceil(($cam_x - $scan_x0) / $stage_length)))}]
@@ -553,7 +572,7 @@ for {set index 0} {$index < $count} {incr index} {
 }
 set scan_segments [build_trunk_at scan $scan_feed 1 $positions $cam_x $scan_y]
 $cam_test_pin connect [lindex $scan_segments end 0]
-puts "Clock trunk scan: $removed repair cells removed"
+puts "Clock trunk scan: $removed repair cells removed before the camera select"
 
 foreach channel {0 1 2 3} {
   lassign $input_box($channel) box_x0 box_y0 box_x1 box_y1
