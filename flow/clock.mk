@@ -74,7 +74,7 @@ export CLOCK_LEAF_PAD_TOLERANCE = 0.06
 export CLOCK_REGION_PAD_OVER  = 0.0
 # On the routed database these clocks get their region pads chosen again
 # where a padded distribution ends above the unpadded ones.
-export CLOCK_REGION_REDO_CLOCKS = clk_cam
+export CLOCK_REGION_REDO_CLOCKS = clk_cam clk_core
 export CLOCK_SINK_SLEW         = 0.2
 export CLOCK_PAD_CELLS        = sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2 \
                                 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkbuf_1 \
