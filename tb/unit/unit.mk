@@ -86,6 +86,6 @@ unit-mutants:
 	    $(call unit_mutants,clear) || status=1; tail -n 46 $(UNIT_DIR)/clear_mutants.log; \
 	    $(call unit_mutants,threshold) || status=1; tail -n 124 $(UNIT_DIR)/threshold_mutants.log; \
 	    $(MAKE) --no-print-directory rate-mutants || status=1; \
-	    if [ $$status -ne 0 ]; then echo "UNIT MUTANTS FAIL"; exit 1; fi; echo "UNIT MUTANTS PASS""
+	    if [ $$status -ne 0 ]; then echo "UNIT MUTANTS FAIL"; exit 1; fi; echo "UNIT MUTANTS PASS"
 
 .PHONY: unit unit-clear unit-threshold unit-mutants rate regport rate-case rate-mutants
