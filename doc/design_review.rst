@@ -547,9 +547,10 @@ revision itself.
 Release 2.1 (layout revision 4)
 -------------------------------
 
-Three defects of release 2.0 are mended in one change, laid out once. D4 was
+Three defects of release 2.0 are mended in one change (D1 to D3). D4 was
 found while the hand-offs of the chain were checked for the same sum as D1,
-and is not mended.
+and is not mended. D5 is the layout weakness of release 2.0 that failed
+revision 4's first layout.
 
 .. list-table::
    :header-rows: 1
@@ -605,3 +606,16 @@ and is not mended.
        limit.
      - Reasoning from the Schedule section's formulas only. No run plays a
        paused line at E = 22 to 24.
+   * - D5
+     - In shift mode ``scan_clk`` reached the core root select through a
+       string of repair cells behind its port buffer, which the tree step
+       removed only in front of the camera select. In release 2.0 it made
+       the core registers 0.94 ns late. On revision 4's first layout it
+       failed the shift port skew (1.55 ns against 1.2), and the ECO's
+       shift round padded camera-to-core D paths with 4.5 ns of hold cells,
+       which failed functional setup by 1.49 ns.
+     - serious
+     - The tree step removes the strings in front of both selects and joins
+       the core select to the port buffer's output.
+     - Run 037 (both failures), run 038 (shift port skew 0.232 ns,
+       functional setup +0.760 ns at ss).
