@@ -93,35 +93,35 @@ a stage and four stages below each gate, this kit and outline give about
 Regions
 -------
 
-Measured on the release 2.0 layout (run 036, commit 11f8df1) at ss with 5%
+Measured on the release 2.1 layout (run 039, commit 475b2df) at ss with 5%
 OCV on the sign-off extraction, in ns. SRAM figures are estimates.
 
 =================  ==============  =================  ==============  =================  =========================
 region             sinks           insertion          nominal spread  skew with OCV      enable setup ss / hold ff
 =================  ==============  =================  ==============  =================  =========================
-channel 0          1578 + 2 SRAM   4.364              0.234           0.580              8.387 / 0.935
-channel 1          1544 + 2 SRAM   4.330              0.235           0.545              8.325 / 0.955
-channel 2          1544 + 2 SRAM   4.321              0.225           0.545              8.458 / 0.880
-channel 3          1578 + 2 SRAM   4.304              0.155           0.519              7.336 / 1.180
-matcher            3493            4.300              0.194           0.536              7.742 / 1.151
-tracker            2572 + 1 SRAM   4.301              0.213           0.552              7.853 / 1.099
-centre, always-on  1667            4.303              0.243           0.580
-``clk_core``       13976 + 9 SRAM  4.364 (limit 3.6)  0.302           0.580 (limit 0.6)
-``clk_cam``        706             2.938 (limit 3.0)  0.224           0.440 (limit 0.5)
+channel 0          1578 + 2 SRAM   4.255              0.210           0.537              8.529 / 0.874
+channel 1          1544 + 2 SRAM   4.226              0.198           0.507              8.500 / 0.897
+channel 2          1544 + 2 SRAM   4.237              0.211           0.518              8.589 / 0.864
+channel 3          1578 + 2 SRAM   4.248              0.184           0.529              8.482 / 0.908
+matcher            3493            4.222              0.201           0.506              7.901 / 1.073
+tracker            2572 + 1 SRAM   4.211              0.211           0.526              7.914 / 1.068
+centre, always-on  1668            4.256              0.265           0.537
+``clk_core``       13977 + 9 SRAM  4.256 (limit 3.6)  0.265           0.537 (limit 0.6)
+``clk_cam``        706             2.942 (limit 3.0)  0.229           0.445 (limit 0.5)
 =================  ==============  =================  ==============  =================  =========================
 
 A region's skew is its worst pair with any other sink of the clock. Both
 skews and the ``clk_cam`` insertion target are met; the ``clk_core``
-insertion target is not. The latest ``clk_core`` sink, in channel 0's
-always-on part, takes 0.38 ns to the select, 1.91 ns of trunk, 1.14 ns of
-padding, 0.73 ns of distribution and 0.22 ns of leaf; channel 3's takes
-1.97 ns of trunk, 0.38 ns of gate, 0.21 ns of padding, 1.08 ns of
-distribution and 0.28 ns of leaf. The latest ``clk_cam`` sink, a storage
-row of a write side, takes 0.60 ns to the select, 0.94 ns of trunk,
-0.55 ns of write-side gate, 0.38 ns of drive and 0.47 ns of row gate, with
-no padding. In shift mode ``scan_clk`` reaches its registers at 6.17 ns on
-the mean, 0.90 ns later than in release 1.6, because two repair inverters
-stand between its port buffer and the core's root select (run 036).
+insertion target is not. The latest ``clk_core`` sink, in the centre's
+always-on part, takes 0.38 ns to the select, 1.87 ns of trunk, 1.05 ns of
+padding, 0.76 ns of distribution and 0.20 ns of leaf; channel 3's takes
+1.88 ns of trunk, 0.38 ns of gate, no padding, 1.16 ns of distribution and
+0.45 ns of leaf. The routed ECO chooses the region pads of both clocks
+again on the extracted layout. Without that for ``clk_core``, three region
+pads chosen at global routing put the register bank 0.16 ns above the far
+channels and the skew at 0.627 ns (run 038). In shift mode ``scan_clk``
+reaches the core and the write sides through the same port buffer, and the
+shift port skew is 0.23 ns (runs 038 and 039).
 
 Rules for the top level
 -----------------------

@@ -131,9 +131,9 @@ and is acknowledged as any write. Writes to ``ID``, ``LINE_NUMBER`` and
 functional ECO on the release 1.4 layout; the design up to release 1.4 leaves
 a counter unchanged on a write.
 
-In release 2.0 ``ID`` reads 0x43475033 and ``EDGE_THRESHOLD`` resets to 48.
+In release 2.1 ``ID`` reads 0x43475034 and ``EDGE_THRESHOLD`` resets to 48.
 The last byte of ``ID`` gives the layout revision as an ASCII digit (``ID``
-spells CGP3). The values of earlier releases are given under
+spells CGP4). The values of earlier releases are given under
 `Release history of ID and EDGE_THRESHOLD`_.
 
 .. list-table::
@@ -147,7 +147,7 @@ spells CGP3). The values of earlier releases are given under
    * - 0x00
      - ``ID``
      - 31:0
-     - 0x43475033
+     - 0x43475034
      - read only, [7:0] layout revision
    * - 0x01
      - ``EDGE_THRESHOLD``
@@ -286,7 +286,9 @@ Release history of ID and EDGE_THRESHOLD
 Release 2.0 is a full-layer revision, layout revision 3, whose sources
 contain the changes of releases 1.5 and 1.6. A full-layer revision gives each
 flop the reset level it needs, so ``EDGE_THRESHOLD`` is stored as written and
-a scan unload shows the value that the register reads.
+a scan unload shows the value that the register reads. Release 2.1, layout
+revision 4, is a new layout of changed sources (the matcher's wait for the
+tracker and the read acknowledge) and keeps the register as in 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -321,13 +323,19 @@ a scan unload shows the value that the register reads.
      - 48
      - 0x030
      - v
+   * - 2.1
+     - full layout, layout revision 4
+     - 0x43475034
+     - 48
+     - 0x030
+     - v
 
 In release 1.6 the flops of bits 6 to 4 hold the complement of the register's
 value. A metal-only change keeps every flop and its reset level, and the reset
 value 48 needs the opposite levels of 64 in these three bits. The register
 port and the extractors saw the register's value, while the next scan flop
 took each of these bits from the flop itself. A scan unload after reset
-therefore gives 0x040 in every release up to 1.6 and 0x030 in release 2.0.
+therefore gives 0x040 in every release up to 1.6 and 0x030 from release 2.0.
 Scan patterns that expect 0x040 there must be renewed for release 2.0.
 
 Where requests meet

@@ -341,3 +341,30 @@ uncertainty; area is the standard-cell area without macros.
      - 0
      - 0
      - 0.744
+   * - 037 release 2.1 attempt
+     - b714b3a
+     - SIGNOFF FAIL (27 of 29): functional setup -1.49 ns from 4.5 ns of shift hold cells on camera-to-core D paths, shift port skew 1.55 ns; both from the repair string in front of the core root select
+     - -1.49
+     - -14.39
+     - +0.10 ff
+     - 0
+     - 0
+     - 0.749
+   * - 038 release 2.1 attempt
+     - 9f82224
+     - SIGNOFF PASS (29) with both strings removed (shift port skew 0.23 ns); own clock table misses clk_core skew (0.627 ns) on top of the insertion delay; unit mutants stopped by a make recipe error
+     - +0.76
+     - 0
+     - +0.42 ss, +0.11 ff; shift +0.11
+     - 0
+     - 0
+     - 0.747
+   * - 039 release 2.1, one whole sign-off, own checks
+     - 475b2df
+     - SIGNOFF PASS (29); clk_core region pads chosen again on the routed layout; clk_core 4.256 ns, skew 0.537 ns, clk_cam 2.942 ns; shift port skew 0.16 ns; unit mutants at b127401
+     - +0.74
+     - 0
+     - +0.43 ss, +0.10 ff; shift +0.10
+     - 0
+     - 0
+     - 0.748
