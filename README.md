@@ -9,92 +9,100 @@ it. A tracker follows up to 64 wires through crossings and overlaps and sends
 one 64-bit record per wire per line to the processor's DMA, one line from all
 four cameras every 2,048 core cycles.
 
-The block is one flat level, `godetia_cgp`, in sky130hd: 51,077 cells
+The block is one flat level, `godetia_cgp`, in sky130hd: 51,403 cells
 after synthesis with 12 edges per camera line (the planned size is 51,000),
 nine sky130 SRAM macros, 705 spare cells, and a gated `clk_core` trunk at
 83.33 MHz beside a 62.5 MHz camera clock whose FIFO write sides stop while
 their cameras do.
 
-<img src="doc/layout.png" width="720" alt="Routed layout of release 2.0: two rows of SRAMs with the logic band between them">
+<img src="doc/layout.png" width="720" alt="Routed layout of release 2.1: two rows of SRAMs with the logic band between them">
 
 ## Status
 
-Release 2.0 is layout revision 3, a full-layer revision of release 1.6. It
-carries both ECOs of releases 1.5 and 1.6 in its sources, with
-`EDGE_THRESHOLD` a plain register again (reset value 48) and `ID` reading
-0x43475033 (`doc/interface.rst`). The spare cells are placed by the base
-flow and kept clear of met1 signal wiring, so that a metal-only fix can
-reach every spare pin. The core stands 10 um from the west edge, next to the
-clock pin, and the camera clock's padding is chosen again on the routed
-layout.
+Release 2.1 is layout revision 4, a new layout of changed sources. The
+matcher holds its merge until the tracker is idle, so that no line is lost
+at the line rate for any `EDGES_PER_LINE` from 12 to 24 (specification,
+Schedule). A read raises `reg_ack` one core cycle after `reg_rdata`, and the
+constraints leave `reg_rdata` settled at the pins at least 3.4 ns before
+`reg_ack` rises (interface notes, Register port). `ID` reads 0x43475034.
+The tree step now removes the repair string in front of the core root
+select too, and the routed ECO chooses the region pads of both clocks again
+on the extracted layout.
 
-Run 036, one `make signoff` from commit `11f8df1` in a fresh clone with an
+Run 039, one `make signoff` from commit `475b2df` in a fresh clone with an
 empty build folder, built the layout, ran the whole sign-off in both modes
-at all three corners with the own checks, and the new-line mutants beside
-them. `make handoff` then wrote the hand-off views. The figures below come
-from that run; the later commits change documents and records only.
+at all three corners and the own checks. `make handoff` then wrote the
+hand-off views. The unit mutants ran in a fresh clone of `b127401`, which
+mends their make recipe and changes neither RTL nor benches. The figures
+below come from that run; the later commits change documents and records
+only.
 
 - Sign-off: `SIGNOFF PASS godetia_cgp: 29 passed`.
 - Own checks: all pass but the clock table, which misses the `clk_core` insertion delay.
-- New-line mutants: 39 of 39 and 116 of 116 killed.
+- Unit mutants: 39 of 39 (counter clear), 117 of 117 (threshold and `ID`) and 11 of 11 (matcher wait and read acknowledge) killed.
 
 The block is **not signed off** at every target: the `clk_core` insertion
 delay is missed, and it stands open in `signoff/pending`.
 
-| target | limit | measured, release 2.0 | release 1.6 | source (run 036) | status |
+| target | limit | measured, release 2.1 | release 2.0 | source (run 039) | status |
 |---|---|---|---|---|---|
-| setup, functional, ss / tt / ff | >= 0 | +0.66 / +3.99 / +4.69 ns | +0.52 / +3.65 / +4.57 ns | sign-off | met |
-| hold, functional, ss / tt / ff | >= 0 | +0.41 / +0.21 / +0.10 ns | +0.42 / +0.21 / +0.11 ns | sign-off | met |
-| setup and hold, shift | >= 0 | setup +5.53 ns at ss, hold +0.10 ns at ff | +6.93, +0.11 ns | sign-off | met |
-| clock-pin slew at tt | <= 150 ps | 129.0 ps | 131.4 ps | sign-off | met |
-| clk_core insertion, every sink | <= 3.6 ns | 4.364 ns | 4.422 ns | own clock table | **missed** |
-| clk_core skew with OCV | <= 0.6 ns | 0.580 ns | 0.520 ns | own clock table | met |
-| clk_cam insertion | <= 3.0 ns | 2.938 ns | 2.981 ns | own clock table | met |
-| clk_cam skew with OCV | <= 0.5 ns | 0.440 ns | 0.406 ns | own clock table | met |
-| regional gate enables, propagated clocks | met | setup >= 7.34 ns at ss, hold >= 0.88 ns at ff | >= 7.42, >= 0.92 ns | own clock table | met |
-| idle standard-cell power, cameras stopped | <= 15% of full | 12.0% (3.38 of 28.20 mW at ss) | 12.5% | own power ratio | met |
+| setup, functional, ss / tt / ff | >= 0 | +0.74 / +3.72 / +4.56 ns | +0.66 / +3.99 / +4.69 ns | sign-off | met |
+| hold, functional, ss / tt / ff | >= 0 | +0.43 / +0.20 / +0.10 ns | +0.41 / +0.21 / +0.10 ns | sign-off | met |
+| setup and hold, shift | >= 0 | setup +5.96 ns at ss, hold +0.10 ns at ff | +5.53, +0.10 ns | sign-off | met |
+| shift port skew | <= 1.2 ns | 0.164 ns | 0.976 ns | sign-off | met |
+| clock-pin slew at tt | <= 150 ps | 131.1 ps | 129.0 ps | sign-off | met |
+| clk_core insertion, every sink | <= 3.6 ns | 4.256 ns | 4.364 ns | own clock table | **missed** |
+| clk_core skew with OCV | <= 0.6 ns | 0.537 ns | 0.580 ns | own clock table | met |
+| clk_cam insertion | <= 3.0 ns | 2.942 ns | 2.938 ns | own clock table | met |
+| clk_cam skew with OCV | <= 0.5 ns | 0.445 ns | 0.440 ns | own clock table | met |
+| regional gate enables, propagated clocks | met | setup >= 7.90 ns at ss, hold >= 0.86 ns at ff | >= 7.34, >= 0.88 ns | own clock table | met |
+| idle standard-cell power, cameras stopped | <= 15% of full | 11.8% (3.32 of 28.10 mW at ss) | 12.0% | own power ratio | met |
 | static IR drop, worst rail | <= 2% | 0.65% (10.4 mV) | 0.65% | sign-off | met |
 | line cycles, workload | <= 2,048 (budget 2,040) | 1379 | 1379 | testbench | met |
-| size | 51,000 cells planned, 76,500 allowed | 50,868 logic cells | 51,209 | sign-off size | met |
+| line cycles at 24 edges, rate case | <= 2,048 (budget 2,040) | 1545, every record sent, `OVERRUNS` 0 | a line lost | `make rate` | met |
+| size | 51,000 cells planned, 76,500 allowed | 51,205 logic cells | 50,868 | sign-off size | met |
 | die area | <= 6,608,821 um2 | 6,608,821 um2 | the same | sign-off goals | met |
 | utilization | 45% at the floorplan, at most 10 points more after it | 47.6% at the floorplan, 49.2% routed | 47.6%, 49.2% | own utilization | met |
 | DRC, LVS, routing, antennas | clean | 0 DRC markers, LVS clean | clean | sign-off | met |
-| mutants, all / control | 85% / 70% | 86.7% / 90%; new-line mutants 39 of 39 and 116 of 116 killed | 86.7% / 90%; 39 of 39, 100 of 100 | sign-off and new-line mutants | met |
-| coverage, lines / branches | 90% | 99.4% / 98.8% | 99.4% / 98.8% | sign-off | met |
-| four-state, scan shift, scan unload after reset, write-side gates | pass | no unknown control output; every chain shifts; every chain unloads its reset values, `EDGE_THRESHOLD` 0x030; every gate closes and wakes | no unload check | own checks | met |
-| spare access | every spare pin | 1833 of 1833 pins reached with every other net held, no spare under met1 | not checked | own spare check | met |
+| mutants, all / control | 85% / 70% | passed, the same six survivors as release 2.0 | the same | sign-off | met |
+| unit mutants | every mutant killed | 39 of 39, 117 of 117, 11 of 11 killed | 39 of 39, 116 of 116 | `make unit-mutants` | met |
+| four-state, scan shift, scan unload after reset, write-side gates | pass | no unknown control output; every chain shifts; every chain unloads its reset values, `EDGE_THRESHOLD` 0x030; every gate closes and wakes | the same | own checks | met |
+| spare access | every spare pin | 1833 of 1833 pins reached with every other net held, no spare under met1 | the same | own spare check | met |
 
 Figures that touch the SRAMs rest on their typical-only timing views and are
 estimates. The block is one flat level, so flat timing across a hierarchy does
 not apply. The run records in `runs/` give each figure's run, and
 `runs/README.rst` the table of runs.
 
-What is closed: the RTL with both ECOs folded in, its testbench, unit benches
-and reference model, the constraints of both modes, synthesis, floorplan,
-power grid, scan, our own clock network with both skews and the `clk_cam`
-insertion delay, the idle power ratio, the spare cells and their access,
-routing, the GDS, the whole sign-off and the hand-off views.
+What is closed: the RTL with the matcher's wait and the read acknowledge,
+its testbench, unit benches and reference model, the constraints of both
+modes, synthesis, floorplan, power grid, scan, our own clock network with
+both skews and the `clk_cam` insertion delay, the idle power ratio, the
+spare cells and their access, routing, the GDS, the whole sign-off and the
+hand-off views.
 What is open:
 
-- `clk_core` insertion delay, 4.364 ns against 3.6 (4.422 ns in release
-  1.6). The latest sinks take 0.38 ns to select, 1.91 to 1.97 ns of trunk, 0.38 ns of regional gate, 1.03 to 1.08 ns of distribution, 0.22 to 0.28 ns of leaf and 0.21 ns of padding on the far channels. The trunk, at 0.37 to 0.39 ns/mm for the 4.9 mm to the
-  far taps, and the distribution below the gates set it: with single
-  clkinv_16 stages and four stages below each gate, this kit and outline
-  give about 4.2 to 4.3 ns (`doc/clock_plan.rst`). Of the three levers not
-  tried before, the core against the west edge gained 0.13 ns of selection
-  and is kept; one stage per arm at the split and paired trunk stages were
-  tried once each and dropped (run 035).
+- `clk_core` insertion delay, 4.256 ns against 3.6 (4.364 ns in release
+  2.0). The latest sinks take 0.38 ns to select, 1.87 to 1.88 ns of trunk,
+  0.38 ns of regional gate, 0.76 to 1.16 ns of distribution, 0.20 to
+  0.45 ns of leaf and up to 1.05 ns of padding. The trunk, at 0.37 to
+  0.39 ns/mm for the 4.9 mm to the far taps, and the distribution below the
+  gates set it: with single clkinv_16 stages and four stages below each
+  gate, this kit and outline give about 4.2 to 4.3 ns (`doc/clock_plan.rst`).
+  The core against the west edge is kept, and one stage per arm at the
+  split and paired trunk stages were tried once each and dropped (run 035).
 
-Weaknesses found and not fixed in this release (run 036):
+Weaknesses found and not fixed in this release:
 
-- In shift mode `scan_clk` reaches its registers 0.90 ns later than in
-  release 1.6 (6.17 ns on the mean at ss): the placement's repair put two
-  inverters between its port buffer and the core's root select, and the
-  tree step removes such strings only towards the camera clock's select.
-  The shift port skew, 0.976 ns against sign-off's 1.2, and the shift
-  slacks pass.
-- The spare cells cost about 0.25 ns of setup at ss (+0.912 ns without
-  them, +0.661 ns with them), which was not traced to its paths.
+- A camera that pauses part-way through a line and completes it late can
+  bring the next line to a busy matcher at `EDGES_PER_LINE` 22 to 24, which
+  drops that line as an overrun (specification, Schedule). The block is
+  built at 12, where this cannot occur. No run plays that case.
+- The spare cells cost about 0.25 ns of setup at ss in release 2.0, which
+  was not traced to its paths.
+- The rate and regport runs use a second top module beside the locked
+  bench, which only the simulator of the own checks accepts, so the
+  sign-off's bench check does not include them.
 - `signoff --release` was not run, since it fails on any open item.
 
 ## Releases
@@ -109,13 +117,18 @@ Weaknesses found and not fixed in this release (run 036):
 | 1.5 | `69b9bc3` | 031 | counter clear as a functional ECO on 1.4 | pass, ECO open on rerouted nets | 4.422 / 2.981 |
 | 1.6 | `68c660e` | 034 | spare cells and a metal-only ECO on 1.5 | pass, ECO 1 open on rerouted nets | 4.422 / 2.981 |
 | 2.0 | `11f8df1` | 036 | full-layer revision 3 | pass | 4.364 / 2.938 |
+| 2.1 | `475b2df` | 039 | layout revision 4: matcher wait, read acknowledge | pass | 4.256 / 2.942 |
 
 The insertion delays are the own clock table's. Release 1.6's four layouts
 (release 1.4, ECO 1, the spare stage and ECO 2) rebuild from commit
 `68c660e` with run 034's DEF checksums, and run 034 records their
 sign-off. The locked testbench and cases have since moved with release 2.0,
 so a sign-off at that commit in this workspace fails its lock check.
-`eco/README.rst` keeps the patches and notes of both ECOs.
+`eco/README.rst` keeps the patches and notes of both ECOs, and
+`eco/release-1.6` the ECO and spare-stage scripts, which run at `68c660e`
+and are read by no later make include or CI step. Release 2.0's layout
+rebuilds from `11f8df1` (run 036's DEF checksum de709367fa2b223d), and
+release 2.1's from `475b2df` (351929178b8c2927).
 
 ## Spare cells
 
@@ -130,9 +143,9 @@ spare between its rails, met3 and met4 are blocked round it, and the tie
 nets are held out; the tie nets are then routed last with every other net
 held. On the release layout the own check routes every one of the
 1,833 spare pins with every other net held, no spare lies under a
-met1 signal wire, and the nearest trunk wire is 5.6 um from a
-spare. The farthest register from a spare of any one type is 338 to 364 um
-away.
+met1 signal wire, and the nearest trunk wire is 6.8 um from a
+spare. The farthest register from a spare of any one type is 439 to 450 um
+away (run 039).
 
 ## Use
 
@@ -142,21 +155,22 @@ all installed on the machine, and the sky130A kit in `$PDK_ROOT`.
 
 | command | does |
 |---|---|
-| `make ci` | the CI checks, which `.ci/run` calls: lock, design, testbench, coverage and mutants; synthesis; the flow through placement with its constraint, placement and supply check; equivalence of the placed netlist with the RTL; the early sign-off on the placed DEF; the floorplan and scan check; the unit benches |
+| `make ci` | the CI checks, which `.ci/run` calls: lock, design, testbench, coverage and mutants; synthesis; the flow through placement with its constraint, placement and supply check; equivalence of the placed netlist with the RTL; the early sign-off on the placed DEF; the floorplan and scan check; the unit benches and the rate and regport runs |
 | `make synth` | synthesis |
 | `make floorplan place cts route eco finish` | the layout flow, stage by stage (`make global-route` stops a trial there) |
-| `make signoff` | the layout, the whole sign-off with `--record` into `runs/signoff.csv` and the own checks, with the new-line mutants beside them |
+| `make signoff` | the layout, the whole sign-off with `--record` into `runs/signoff.csv` and the own checks, with the unit mutants beside them |
 | `make own` | the own checks alone on the layout: clock table, idle ratio, four-state, scan shift, scan unload after reset, write-side gates, utilization and spare access |
-| `make unit`, `make unit-mutants` | the unit benches of the register changes and their mutants |
+| `make unit`, `make unit-mutants` | the unit benches of the register changes, the rate run (the locked bench at 24 edges per line) and the regport run (`reg_rdata` ahead of `reg_ack`), and the mutants of the lines they cover |
 | `make handoff` | GDS, abstract, Liberty per corner, netlist, SPEF and standalone SDC in `build/handoff` |
 
-CI (`.ci/run`, empty HOME) passed on a fresh clone of `11f8df1` in 8 minutes. It leaves the layout after placement to
+CI (`.ci/run`, empty HOME) passed on a fresh clone of `09e18ea` in 11.5 minutes. It leaves the layout after placement to
 `make signoff`: routing, the whole sign-off, the own checks and the
-new-line mutants.
+unit mutants.
 
 `build/` is a scratch folder, and every result rebuilds from the committed
 files. The test cases are committed with their generator,
-`python3 model/gen_cases.py`.
+`python3 model/gen_cases.py` (the rate case with `--edges-per-line 24
+--case rate --out tests/cases24`).
 
 ## Documents
 
@@ -165,7 +179,8 @@ files. The test cases are committed with their generator,
 - `doc/integration.rst` and `doc/clock_plan.rst`: notes for the SoC's top level.
 - `doc/design_review.rst`: the review findings, their fixes and their tests.
 - `eco/README.rst`: the counter clear of release 1.5 and the metal-only
-  change of release 1.6, folded into the sources in release 2.0.
-- `tb/README.rst`, `tests/cases/README.rst`, `flow/README.rst`,
+  change of release 1.6, folded into the sources in release 2.0, and
+  `eco/release-1.6`, their scripts.
+- `tb/README.rst`, `tests/cases/README.rst`, `tests/cases24/README.rst`, `flow/README.rst`,
   `signoff/own/README.rst`: the testbench, the cases, the layout flow and the
   project's own checks.
