@@ -121,7 +121,7 @@ again on the extracted layout. Without that for ``clk_core``, three region
 pads chosen at global routing put the register bank 0.16 ns above the far
 channels and the skew at 0.627 ns (run 038). In shift mode ``scan_clk``
 reaches the core and the write sides through the same port buffer, and the
-shift port skew is 0.23 ns (runs 038 and 039).
+shift port skew is 0.23 and 0.16 ns (runs 038 and 039).
 
 Rules for the top level
 -----------------------
