@@ -265,7 +265,7 @@ class CaseTest(unittest.TestCase):
             regs = read_words(folder / "regs.hex")
             self.assertNotIn(registers.EDGE_THRESHOLD, regs[0::2])
             self.assertEqual(read_words(folder / "reset.hex"),
-                             [registers.ID, 0x43475034, registers.EDGE_THRESHOLD, 48])
+                             [registers.ID, 0x43475035, registers.EDGE_THRESHOLD, 48])
             lines, pixels, settings, tables, writes = read_case(folder)
             self.assertEqual(settings.edge_threshold, registers.EDGE_THRESHOLD_RESET)
             self.assertEqual(writes, [(11, registers.EDGE_THRESHOLD, 64)])

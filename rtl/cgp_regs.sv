@@ -79,7 +79,7 @@ module cgp_regs (
   localparam logic [7:0] ADDR_MAX_LINE_CYCLES = 8'h27;
   localparam logic [7:0] ADDR_ACTIVE_WIRES    = 8'h28;
 
-  localparam logic [31:0] ID_VALUE = 32'h43475034;     // last byte: layout revision
+  localparam logic [31:0] ID_VALUE = 32'h43475035;     // last byte: layout revision
   localparam logic [9:0]  EDGE_THRESHOLD_RESET = 10'd48;
 
   // SETTINGS AND ACCESS STATE

@@ -29,7 +29,7 @@ OVERRUNS = 0x26
 MAX_LINE_CYCLES = 0x27
 ACTIVE_WIRES = 0x28
 
-ID_VALUE = 0x43475034                 # last byte: layout revision
+ID_VALUE = 0x43475035                 # last byte: layout revision
 EDGE_THRESHOLD_RESET = 48
 COUNTER_MAX = 0xFFFF
 

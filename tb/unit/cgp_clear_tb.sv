@@ -18,7 +18,7 @@ module cgp_clear_tb;
   localparam logic [7:0] ADDR_OVERRUNS        = 8'h26;
   localparam logic [7:0] ADDR_MAX_LINE_CYCLES = 8'h27;
   localparam logic [7:0] ADDR_ACTIVE_WIRES    = 8'h28;
-  localparam logic [31:0] ID_VALUE            = 32'h43475034;
+  localparam logic [31:0] ID_VALUE            = 32'h43475035;
 
   logic        reg_req = 1'b0;
   logic        reg_write = 1'b0;

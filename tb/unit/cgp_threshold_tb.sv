@@ -14,7 +14,7 @@ module cgp_threshold_tb;
   localparam logic [7:0]  ADDR_ID             = 8'h00;
   localparam logic [7:0]  ADDR_EDGE_THRESHOLD = 8'h01;
   localparam logic [7:0]  ADDR_RAY_DATA       = 8'h11;
-  localparam logic [31:0] ID_VALUE            = 32'h43475034;
+  localparam logic [31:0] ID_VALUE            = 32'h43475035;
   localparam logic [9:0]  THRESHOLD_RESET     = 10'd48;
   localparam logic [15:0] LINE_NUMBER         = 16'h0123;
 

@@ -11,7 +11,7 @@ from clear_mutants import KIT, VERILATOR, passed, plant, run, unmatched
 
 ROOT = Path(__file__).resolve().parents[2]
 
-ID_LINE = "localparam logic [31:0] ID_VALUE = 32'h43475034;"
+ID_LINE = "localparam logic [31:0] ID_VALUE = 32'h43475035;"
 ID_ADDRESS = "localparam logic [7:0] ADDR_ID              = 8'h00;"
 THRESHOLD_ADDRESS = "localparam logic [7:0] ADDR_EDGE_THRESHOLD  = 8'h01;"
 RESET_VALUE = "localparam logic [9:0]  EDGE_THRESHOLD_RESET = 10'd48;"
@@ -45,12 +45,13 @@ def level(bit):
 
 # name, text of rtl/cgp_regs.sv, its replacement
 MUTANTS = [
+    ("ID of release 2.1", ID_LINE, id_value(0x43475034)),
     ("ID of release 2.0", ID_LINE, id_value(0x43475033)),
     ("ID of release 1.6", ID_LINE, id_value(0x43475032)),
     ("ID of releases up to 1.5", ID_LINE, id_value(0x43475031)),
     ("ID zero", ID_LINE, id_value(0)),
 ]
-MUTANTS += [(f"ID bit {bit}", ID_LINE, id_value(0x43475034 ^ (1 << bit))) for bit in (*range(8), 15, 31)]
+MUTANTS += [(f"ID bit {bit}", ID_LINE, id_value(0x43475035 ^ (1 << bit))) for bit in (*range(8), 15, 31)]
 
 MUTANTS += [(f"ID address bit {bit}", ID_ADDRESS, address("ADDR_ID", 1 << bit)) for bit in range(8)]
 MUTANTS += [(f"ID read ignores address bit {bit}", ID_READ,
