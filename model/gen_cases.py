@@ -62,7 +62,12 @@ class Case:
         self.lines = []
         self.scenes = []
         self.writes = []
+        self.pauses = []                # (line, camera, pixel, cycles): valid low for cycles before that pixel
         self.unwritten = ()             # configuration left at its reset value
+
+    def pause(self, line, camera, pixel, cycles):
+        """Hold a camera's valid low for some clk_cam cycles before one pixel of a line, without a new line_start."""
+        self.pauses.append((line, camera, pixel, cycles))
 
     def write_after(self, line, address, data):
         """Write a matcher setting while the matcher works on `line`."""
@@ -330,10 +335,34 @@ def rate(edges_per_line):
     return case
 
 
+def pause(edges_per_line):
+    # The rate case's full lists with the longest matcher line, on random pixels in every camera up to line 10,
+    # and cameras that pause part-way through lines 4, 7 and 9 and complete them late but in time. The line after
+    # each paused one ends about 1,400 core cycles after it, while the matcher still works on the paused line.
+    # A pause changes only when the pixels arrive, so the records are those of the same lines without pauses.
+    if edges_per_line != 24:
+        raise ValueError("the pause case is written for EDGES_PER_LINE = 24")
+    settings = replace(geometry_settings(), slope_tol=0xFFFF, disp_min=1, disp_max=0xFFFFF, merge_width=0,
+                       gate_x=0, gate_h=0, max_miss=15)
+    case = Case("pause", seed=910, settings=settings)
+    for line in range(14):
+        pixels = case.rng.integers(0, 256, size=(len(CAMERAS), LINE_PIXELS)) if line < 11 else 100
+        case.add_pixels(pixels, delays=(0, 0, 0, 0))
+    case.pause(4, 2, 638, 474)
+    case.pause(7, 0, 100, 490)
+    case.pause(9, 1, 300, 300)
+    case.pause(9, 3, 1000, 470)
+    return case
+
+
 CASES = (workload, crossing, dense, wires64, stop, skew, resets, boundary)
 
 # Cases for another edge count, written only with --case and into a folder of their own
-SEPARATE_CASES = (rate,)
+SEPARATE_CASES = (rate, pause)
+
+# Last pixel of a paused line, in clk_cam cycles after the group's first line_start: 2,028 core cycles at 16 ns
+# against 12 ns, the latest at which the specification's Line acceptance section lets a group complete in time.
+PAUSE_LAST_PIXEL = 2028 * 3 // 4
 
 
 # FILES
@@ -378,6 +407,23 @@ def check_line_table(lines):
         raise ValueError("the last line must not be cut short")
 
 
+def check_pauses(case):
+    """Refuse pauses that the pause bench cannot play or that would take a line past its time."""
+    seen = set()
+    for index, camera, pixel, cycles in case.pauses:
+        line = case.lines[index] if 0 <= index < len(case.lines) else None
+        if line is None or line.reset or not 0 <= camera < len(CAMERAS) or (index, camera) in seen:
+            raise ValueError(f"{case.name}: pause of camera {camera} in line {index}")
+        seen.add((index, camera))
+        if line.counts[camera] != LINE_PIXELS or not 0 < pixel < LINE_PIXELS or cycles <= 0:
+            raise ValueError(f"{case.name}: pause of {cycles} cycles before pixel {pixel} of line {index}")
+        last = line.delays[camera] + LINE_PIXELS - 1 + cycles
+        if last - min(line.delays) > PAUSE_LAST_PIXEL:
+            raise ValueError(f"{case.name}: line {index} completes {last} clk_cam cycles after its start")
+        if index + 1 < len(case.lines) and last >= line.gap + case.lines[index + 1].delays[camera]:
+            raise ValueError(f"{case.name}: camera {camera} runs into line {index + 1}")
+
+
 def write_table(case):
     """(line, offset, address, data) of each write during the case; offset in clk_cam cycles from the line's start."""
     table = []
@@ -416,6 +462,7 @@ def run_case(case, pixels, edges_per_line):
 def generate(builder, edges_per_line, directory):
     case = builder(edges_per_line)
     check_line_table(case.lines)
+    check_pauses(case)
     writes = write_table(case)
     pixels = case.pixels()
     epochs, status, snapshots = run_case(case, pixels, edges_per_line)
@@ -449,6 +496,8 @@ def generate(builder, edges_per_line, directory):
         write_words(folder / "counts.hex", [line[address] for line in snapshots for address in COUNT_ADDRESSES], 8)
     if writes:
         write_words(folder / "writes.hex", [len(writes)] + [word for write in writes for word in write], 8)
+    if case.pauses:
+        write_words(folder / "pauses.hex", [len(case.pauses)] + [word for pause in case.pauses for word in pause], 8)
 
     records = sum(len(epoch) for epoch in epochs)
     counters = "  ".join(f"{STATUS_NAMES[address]} {value}" for address, value in status)

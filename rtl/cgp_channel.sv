@@ -34,6 +34,7 @@ module cgp_channel #(
   input  logic        decide_valid,      // one pulse for each line_done
   input  logic        decide_send,       // 1: convert and send the held list, 0: discard it
   input  logic [15:0] decide_line,
+  input  logic        lists_open,        // the matcher takes new lists
 
   // SETTINGS
   input  logic [9:0]  edge_threshold,
@@ -117,6 +118,7 @@ module cgp_channel #(
     .decide_valid    (decide_valid),
     .decide_send     (decide_send),
     .decide_line     (decide_line),
+    .lists_open      (lists_open),
     .held_count      (held_count),
     .held_head       (held_head),
     .held_shift      (held_shift),

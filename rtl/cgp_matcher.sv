@@ -9,6 +9,7 @@ module cgp_matcher #(
   input  logic [3:0]  link_valid,
   input  logic [3:0]  link_header,
   input  logic [3:0][31:0] link_data,
+  output logic        lists_open,        // idle and taking new lists; the channels hold theirs until then
 
   // SETTINGS
   input  logic [19:0] disp_min,
@@ -96,6 +97,20 @@ module cgp_matcher #(
   assign line_mismatch = all_complete & ~lines_agree;
   assign matching      = (phase_q != IDLE) | line_begin;
   assign release_lists = all_complete;
+
+  // A channel sends an accepted list only while the matcher is idle, so that
+  // no header of the next line meets a busy matcher.
+  logic lists_open_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lists_open_q <= 1'b1;
+    end else begin
+      lists_open_q <= ~matching;
+    end
+  end
+
+  assign lists_open = lists_open_q;
 
   // OVERRUN
   // The line number of the first late header is kept, so that the other

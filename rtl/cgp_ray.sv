@@ -8,6 +8,9 @@ module cgp_ray (
   input  logic        decide_send,
   input  logic [15:0] decide_line,
 
+  // MATCHER
+  input  logic        lists_open,        // the matcher takes new lists
+
   // HELD LIST
   input  logic [4:0]  held_count,
   input  logic [3:0][24:0] held_head,
@@ -29,6 +32,9 @@ module cgp_ray (
   output logic        busy
 );
 
+  logic               accepted;
+  logic               open_q;
+  logic               send_wait_q;
   logic               send_now;
   logic               convert_pending_q;
   logic               converting;
@@ -53,10 +59,28 @@ module cgp_ray (
   logic               link_header_q;
   logic [31:0]        link_data_q;
 
+  // SEND
+  // An accepted list waits until the matcher takes new lists, then its header
+  // leaves and its conversion starts. The matcher leaves its idle state only
+  // with all four lists of a line, so it is still idle when the header
+  // arrives. The list and its line number stay until the next line's decision,
+  // which comes at least 1,366 cycles after this one, far beyond any wait.
+  assign accepted = decide_valid & decide_send;
+  assign send_now = (send_wait_q | accepted) & open_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_q      <= 1'b0;
+      send_wait_q <= 1'b0;
+    end else begin
+      open_q      <= lists_open;
+      send_wait_q <= (send_wait_q | accepted) & ~open_q;
+    end
+  end
+
   // ARBITRATION
   // A register access waits for the lookups of a running conversion, and a
   // waiting access goes ahead of the next one, so a line sees one table.
-  assign send_now      = decide_valid & decide_send;
   assign converting    = (lookups_left_q != 5'd0);
   assign access_busy   = access_token_q[0] | access_token_q[1];
   assign start_access  = ray_req & ~ray_ack & ~access_busy & ~converting;
@@ -136,8 +160,8 @@ module cgp_ray (
   end
 
   // LINK STAGE
-  // The header leaves as soon as the decision arrives; the rays follow once
-  // the lookups have run.
+  // The header leaves when the list is sent; the rays follow once the lookups
+  // have run.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       link_valid_q  <= 1'b0;
@@ -160,7 +184,7 @@ module cgp_ray (
   assign link_header = link_header_q;
   assign link_data   = link_data_q;
 
-  assign sending = convert_pending_q | converting | (|lookup_token_q) | ray_valid_q | link_valid_q;
+  assign sending = send_wait_q | convert_pending_q | converting | (|lookup_token_q) | ray_valid_q | link_valid_q;
   assign busy    = (|access_token_q);
 
 endmodule

@@ -158,6 +158,7 @@ module godetia_cgp #(
   logic [3:0]       link_valid;
   logic [3:0]       link_header;
   logic [3:0][31:0] link_data;
+  logic             lists_open;
 
   // SETTINGS
   logic [9:0]  edge_threshold;
@@ -203,6 +204,7 @@ module godetia_cgp #(
     .decide_valid   (decide_valid[0]),
     .decide_send    (decide_send),
     .decide_line    (decide_line),
+    .lists_open     (lists_open),
     .edge_threshold (edge_threshold),
     .ray_req        (ray_req[0]),
     .ray_write      (ray_write),
@@ -241,6 +243,7 @@ module godetia_cgp #(
     .decide_valid   (decide_valid[1]),
     .decide_send    (decide_send),
     .decide_line    (decide_line),
+    .lists_open     (lists_open),
     .edge_threshold (edge_threshold),
     .ray_req        (ray_req[1]),
     .ray_write      (ray_write),
@@ -279,6 +282,7 @@ module godetia_cgp #(
     .decide_valid   (decide_valid[2]),
     .decide_send    (decide_send),
     .decide_line    (decide_line),
+    .lists_open     (lists_open),
     .edge_threshold (edge_threshold),
     .ray_req        (ray_req[2]),
     .ray_write      (ray_write),
@@ -317,6 +321,7 @@ module godetia_cgp #(
     .decide_valid   (decide_valid[3]),
     .decide_send    (decide_send),
     .decide_line    (decide_line),
+    .lists_open     (lists_open),
     .edge_threshold (edge_threshold),
     .ray_req        (ray_req[3]),
     .ray_write      (ray_write),
@@ -347,6 +352,7 @@ module godetia_cgp #(
     .link_valid     (link_valid),
     .link_header    (link_header),
     .link_data      (link_data),
+    .lists_open     (lists_open),
     .disp_min       (disp_min),
     .disp_max       (disp_max),
     .baseline_a     (baseline_a),

@@ -25,11 +25,12 @@ endef
 $(eval $(call unit_bench,clear))
 $(eval $(call unit_bench,threshold))
 
-unit: unit-clear unit-threshold rate regport
+unit: unit-clear unit-threshold rate pause regport
 
 # TOP-LEVEL BENCH IN THE SIMULATOR
 # Each run wraps the locked top-level bench in a top module of its own and passes on BENCH PASS with exit 0.
-# The rate run sets EDGES_PER_LINE to 24 and plays the line-rate case, and the regport run adds the register
+# The rate run sets EDGES_PER_LINE to 24 and plays the line-rate case. The pause run does the same with the
+# pause case and plays its cameras' pauses, which it must report played. The regport run adds the register
 # port monitor to the regs run, which must also report reads checked and none changed.
 TOP_RUN_DIR     := build/top
 TOP_RUN_TIMEOUT := 600
@@ -37,10 +38,13 @@ TOP_RUN_FILES   := $(UNIT_CELLS) $(SRAMS:%=tb/models/%.sv) $(RTL_FILES) \
                    $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
 TOP_RUN_BENCH_rate    := cgp_rate_tb
+TOP_RUN_BENCH_pause   := cgp_pause_tb
 TOP_RUN_BENCH_regport := cgp_regport_tb
 TOP_RUN_ARGS_rate     := +test=workload +cases=tests/cases24 +case=rate +seed=1
+TOP_RUN_ARGS_pause    := +test=workload +cases=tests/cases24 +case=pause +seed=1
 TOP_RUN_ARGS_regport  := +test=regs +seed=9
 TOP_RUN_PASS_rate     := BENCH PASS
+TOP_RUN_PASS_pause    := PAUSE [1-9][0-9]* of [1-9][0-9]* pauses played
 TOP_RUN_PASS_regport  := REGPORT [1-9][0-9]* reads checked, 0 with reg_rdata changing as reg_ack rose
 
 define top_run
@@ -49,19 +53,25 @@ $(1): tools/sim.mk
 	printf '%s\n' $(TOP_RUN_FILES) tb/$(1)/$(TOP_RUN_BENCH_$(1)).sv > $(TOP_RUN_DIR)/$(1)/files.f
 	timeout $(TOP_RUN_TIMEOUT) $$(call own_sim,$(TOP_RUN_DIR)/$(1)/files.f,$(TOP_RUN_BENCH_$(1)),$(TOP_RUN_ARGS_$(1))) \
 	    > $(TOP_RUN_DIR)/$(1)/run.log 2>&1; echo "simulator exit $$$$?" >> $(TOP_RUN_DIR)/$(1)/run.log
-	@grep -h "ERROR\|FIGURE\|^records\|^REGPORT\|^BENCH" $(TOP_RUN_DIR)/$(1)/run.log | head -n 30
+	@grep -h "ERROR\|FIGURE\|^records\|^REGPORT\|^PAUSE\|^BENCH" $(TOP_RUN_DIR)/$(1)/run.log | head -n 30
 	@if grep -qx "BENCH PASS" $(TOP_RUN_DIR)/$(1)/run.log && grep -qx "$(TOP_RUN_PASS_$(1))" $(TOP_RUN_DIR)/$(1)/run.log && \
 	    grep -qx "simulator exit 0" $(TOP_RUN_DIR)/$(1)/run.log; \
 	    then echo "$(1) PASS"; else echo "$(1) FAIL, see $(TOP_RUN_DIR)/$(1)/run.log"; exit 1; fi
 endef
 $(eval $(call top_run,rate))
+$(eval $(call top_run,pause))
 $(eval $(call top_run,regport))
 
-# The rate case is written for its own edge count, so the general check of the cases leaves it out.
+# The rate and pause cases are written for their own edge count, so the general check of the cases leaves
+# them out.
 rate: rate-case
+pause: pause-case
 
 rate-case:
 	$(PYTHON) model/gen_cases.py --edges-per-line 24 --case rate --out tests/cases24 --check
+
+pause-case:
+	$(PYTHON) model/gen_cases.py --edges-per-line 24 --case pause --out tests/cases24 --check
 
 # MUTANTS OF THE REGISTER CHANGES
 # The scripts plant each mutant in a copy of rtl/ under build/unit and compile the unit bench and the
@@ -88,4 +98,4 @@ unit-mutants:
 	    $(MAKE) --no-print-directory rate-mutants || status=1; \
 	    if [ $$status -ne 0 ]; then echo "UNIT MUTANTS FAIL"; exit 1; fi; echo "UNIT MUTANTS PASS"
 
-.PHONY: unit unit-clear unit-threshold unit-mutants rate regport rate-case rate-mutants
+.PHONY: unit unit-clear unit-threshold unit-mutants rate pause regport rate-case pause-case rate-mutants
