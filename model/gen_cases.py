@@ -336,22 +336,23 @@ def rate(edges_per_line):
 
 
 def pause(edges_per_line):
-    # The rate case's full lists with the longest matcher line, on random pixels in every camera up to line 10,
-    # and cameras that pause part-way through lines 4, 7 and 9 and complete them late but in time. The line after
-    # each paused one ends about 1,400 core cycles after it, while the matcher still works on the paused line.
-    # A pause changes only when the pixels arrive, so the records are those of the same lines without pauses.
+    # The rate case's full lists with the longest matcher line, on random pixels in every camera and every line,
+    # and cameras that pause part-way through lines 4, 7, 9 and 12 and complete them late but in time. The line
+    # after each paused one ends about 1,400 core cycles after it, while the matcher still works on the paused
+    # line. The last line is one of them, so no later line's pixels reopen a channel that waits. A pause changes
+    # only when the pixels arrive, so the records are those of the same lines without pauses.
     if edges_per_line != 24:
         raise ValueError("the pause case is written for EDGES_PER_LINE = 24")
     settings = replace(geometry_settings(), slope_tol=0xFFFF, disp_min=1, disp_max=0xFFFFF, merge_width=0,
                        gate_x=0, gate_h=0, max_miss=15)
     case = Case("pause", seed=910, settings=settings)
     for line in range(14):
-        pixels = case.rng.integers(0, 256, size=(len(CAMERAS), LINE_PIXELS)) if line < 11 else 100
-        case.add_pixels(pixels, delays=(0, 0, 0, 0))
+        case.add_pixels(case.rng.integers(0, 256, size=(len(CAMERAS), LINE_PIXELS)), delays=(0, 0, 0, 0))
     case.pause(4, 2, 638, 474)
     case.pause(7, 0, 100, 490)
     case.pause(9, 1, 300, 300)
     case.pause(9, 3, 1000, 470)
+    case.pause(12, 1, 512, 480)
     return case
 
 

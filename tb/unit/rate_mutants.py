@@ -15,6 +15,11 @@ IDLE = "assign idle    = ~running;"
 ACCESS = "assign access     = req_sync & ~ack_q & ~read_done_q & ~(|ray_req_q);"
 READ_DONE = "read_done_q <= (access & ~reg_write & ~ray_access) | (ray_done & ~ray_write_q);"
 ACK_SET = "if ((access & reg_write & ~ray_access) | (ray_done & ray_write_q) | read_done_q) begin"
+SEND = "assign send_now = (send_wait_q | accepted) & open_q;"
+WAIT = "send_wait_q <= (send_wait_q | accepted) & ~open_q;"
+OPEN_COPY = "open_q      <= lists_open;"
+OPEN = "lists_open_q <= ~matching;"
+SENDING = "assign sending = send_wait_q | convert_pending_q |"
 
 # name, file, text of rtl/, its replacement
 MUTANTS = [
@@ -31,9 +36,18 @@ MUTANTS = [
     ("ray-table read acknowledged with its data", "cgp_regs.sv", ACK_SET,
      "if ((access & reg_write & ~ray_access) | ray_done | read_done_q) begin"),
     ("acknowledge as before the change", "cgp_regs.sv", ACK_SET, "if ((access & ~ray_access) | ray_done) begin"),
+    ("list sent on the decision", "cgp_ray.sv", SEND, "assign send_now = accepted;"),
+    ("list sent on the decision and while it waits", "cgp_ray.sv", SEND, "assign send_now = send_wait_q | accepted;"),
+    ("waiting list never sent", "cgp_ray.sv", SEND, "assign send_now = accepted & open_q;"),
+    ("wait of one cycle", "cgp_ray.sv", WAIT, "send_wait_q <= accepted & ~open_q;"),
+    ("wait never ends", "cgp_ray.sv", WAIT, "send_wait_q <= send_wait_q | accepted;"),
+    ("channel sees the matcher always open", "cgp_ray.sv", OPEN_COPY, "open_q      <= 1'b1;"),
+    ("matcher always open", "cgp_matcher.sv", OPEN, "lists_open_q <= 1'b1;"),
+    ("matcher open while busy", "cgp_matcher.sv", OPEN, "lists_open_q <= matching;"),
+    ("channel region may close on a waiting list", "cgp_ray.sv", SENDING, "assign sending = convert_pending_q |"),
 ]
 
-RUNS = ("rate", "regport")
+RUNS = ("rate", "pause", "regport")
 
 
 def plant(source, work, index, mutant):
@@ -66,7 +80,7 @@ def run(source, work, index, mutant, timeout):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Mutants of the merge wait and the read acknowledge")
+    parser = argparse.ArgumentParser(description="Mutants of the merge wait, the read acknowledge and the list wait")
     parser.add_argument("--source", type=Path, default=ROOT)
     parser.add_argument("--work", type=Path, required=True)
     parser.add_argument("--jobs", type=int, default=4)

@@ -82,8 +82,8 @@ UNIT_MUTANT_THREADS ?= 1
 unit_mutants = $(PYTHON) tb/unit/$(1)_mutants.py --source $(CURDIR) --work $(CURDIR)/$(UNIT_DIR)/$(1)_mutants \
 	--jobs $(UNIT_MUTANT_JOBS) --threads $(UNIT_MUTANT_THREADS) > $(UNIT_DIR)/$(1)_mutants.log 2>&1
 
-# MUTANTS OF THE MERGE WAIT AND THE READ ACKNOWLEDGE
-# Each mutant runs the rate and regport runs above on a copy of rtl/, through this makefile.
+# MUTANTS OF THE MERGE WAIT, THE READ ACKNOWLEDGE AND THE LIST WAIT
+# Each mutant runs the rate, pause and regport runs above on a copy of rtl/, through this makefile.
 rate-mutants:
 	@mkdir -p $(UNIT_DIR)
 	$(PYTHON) tb/unit/rate_mutants.py --work $(CURDIR)/$(UNIT_DIR)/rate_mutants --jobs $(UNIT_MUTANT_JOBS) \
