@@ -337,7 +337,8 @@ def rate(edges_per_line):
 
 def pause(edges_per_line):
     # The rate case's full lists with the longest matcher line, on random pixels in every camera and every line,
-    # and cameras that pause part-way through lines 4, 7, 9 and 12 and complete them late but in time. The line
+    # and cameras that pause part-way through lines 4, 7, 9 and 12 and complete them late but in time, lines 7
+    # and 12 at the latest pixel time that the specification accepts. The line
     # after each paused one ends about 1,400 core cycles after it, while the matcher still works on the paused
     # line. The last line is one of them, so no later line's pixels reopen a channel that waits. A pause changes
     # only when the pixels arrive, so the records are those of the same lines without pauses.
@@ -349,10 +350,10 @@ def pause(edges_per_line):
     for line in range(14):
         case.add_pixels(case.rng.integers(0, 256, size=(len(CAMERAS), LINE_PIXELS)), delays=(0, 0, 0, 0))
     case.pause(4, 2, 638, 474)
-    case.pause(7, 0, 100, 490)
+    case.pause(7, 0, 1, PAUSE_LAST_PIXEL - LINE_PIXELS + 1)
     case.pause(9, 1, 300, 300)
     case.pause(9, 3, 1000, 470)
-    case.pause(12, 1, 512, 480)
+    case.pause(12, 1, 1020, PAUSE_LAST_PIXEL - LINE_PIXELS + 1)
     return case
 
 

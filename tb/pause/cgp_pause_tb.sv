@@ -122,6 +122,21 @@ module cgp_pause_tb;
     end
   end
 
+  // The longest time any channel held an accepted list for the matcher, for the record; it is not checked.
+  int wait_now [4];
+  int wait_longest = 0;
+
+  always @(posedge bench.clk_core) begin : wait_watch
+    logic [3:0] waiting;
+    waiting = {bench.dut.u_chan3.u_ray.send_wait_q, bench.dut.u_chan2.u_ray.send_wait_q,
+               bench.dut.u_chan1.u_ray.send_wait_q, bench.dut.u_chan0.u_ray.send_wait_q};
+    for (int k = 0; k < 4; k++) begin
+      wait_now[k] = waiting[k] === 1'b1 ? wait_now[k] + 1 : 0;
+      if (wait_now[k] > wait_longest)
+        wait_longest = wait_now[k];
+    end
+  end
+
   // A pause that was not played, or not in full, leaves the case without its test.
   final begin
     int played;
@@ -136,6 +151,7 @@ module cgp_pause_tb;
                pause_camera[p], gap_seen[p], pause_cycles[p], last_offset[p]);
       end
     end
+    $display("PAUSE longest wait of a list for the matcher: %0d core cycles", wait_longest);
     if (pause_count > 0 && played == pause_count)
       $display("PAUSE %0d of %0d pauses played", played, pause_count);
   end
