@@ -548,9 +548,9 @@ Release 2.1 (layout revision 4)
 -------------------------------
 
 Three defects of release 2.0 are mended in one change (D1 to D3). D4 was
-found while the hand-offs of the chain were checked for the same sum as D1,
-and is not mended. D5 is the layout weakness of release 2.0 that failed
-revision 4's first layout.
+found while the hand-offs of the chain were checked for the same sum as D1;
+release 2.1 left it open, and release 2.2 mends it. D5 is the layout
+weakness of release 2.0 that failed revision 4's first layout.
 
 .. list-table::
    :header-rows: 1
@@ -573,7 +573,7 @@ revision 4's first layout.
        and the wait, which counts in the matcher's figure.
      - ``make rate`` (CI): the locked bench at E = 24 on the rate case. It
        failed before the mend (``OVERRUNS`` 1, line 8's 64 records missing)
-       and passes after it. Rate mutants (6 of 11 killed by it).
+       and passes after it. Rate mutants (8 of 20 killed by it).
    * - D2
      - ``reg_rdata`` and ``reg_ack`` were launched on the same ``clk_core``
        edge, with the read data register behind the bank's leaf gate and
@@ -586,7 +586,7 @@ revision 4's first layout.
        latency, so a clear held through a core reset is still served
        within five edges.
      - ``make regport`` (CI): 381 of 728 reads failed before the mend, none
-       after it. Rate mutants (9 of 11 killed by it). The 8 ns bound is
+       after it. Rate mutants (11 of 20 killed by it). The 8 ns bound is
        timed by sign-off.
    * - D3
      - ``constraints/flow.sdc`` was read by no step, and its comments and
@@ -599,13 +599,19 @@ revision 4's first layout.
      - A camera that pauses part-way through a line and completes it late
        brings the next line's lists about 1,390 cycles after its last
        pixel. At E = 22 to 24 the matcher can still be busy (1,447 to 1,609
-       cycles), and the next line is counted in ``OVERRUNS``.
-     - medium
-     - Not mended. The block is built at E = 12, where the matcher is idle
-       after 664 cycles. The specification's Schedule section states the
-       limit.
-     - Reasoning from the Schedule section's formulas only. No run plays a
-       paused line at E = 22 to 24.
+       cycles); it took the headers only while idle, so the next line was
+       counted in ``OVERRUNS`` and its records lost.
+     - serious
+     - Release 2.2: each channel holds an accepted list, header and
+       conversion, until the matcher is idle (the matcher's
+       ``lists_open`` flop). The specification's Link and Schedule
+       sections give the wait, at most about 220 cycles at E = 24, and
+       show that waits do not add up.
+     - ``make pause`` (CI): the locked bench at E = 24 on the pause case,
+       five pauses, two at the latest pixel time. It failed before the
+       mend (``OVERRUNS`` 4, lines 5, 8, 10 and 13 missing) and passes
+       after it, with a longest wait of 196 cycles. Rate mutants (13 of 20
+       killed by it, all nine of the list wait among them).
    * - D5
      - In shift mode ``scan_clk`` reached the core root select through a
        string of repair cells behind its port buffer, which the tree step
@@ -619,3 +625,45 @@ revision 4's first layout.
        the core select to the port buffer's output.
      - Run 037 (both failures), run 038 (shift port skew 0.232 ns,
        functional setup +0.760 ns at ss).
+
+Release 2.2 (layout revision 5)
+-------------------------------
+
+Release 2.2 mends D4 and makes no other change. Each hand-off of the chain
+was checked again for a line that ends late but in time, by the
+specification's Schedule figures at E = 24 and by the pause run, whose lines
+7 and 12 end at the latest pixel time that is accepted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 58 26
+
+   * - hand-off
+     - finding
+     - covered by
+   * - extractor
+     - The paused line's region may close during the pause and reopens with
+       the next pixel. The rest of the line ends before the camera's next
+       ``line_start`` (the generator refuses a case that overlaps them), and
+       the next list is copied at least 1,366 cycles after the paused one,
+       when the held list has long been sent. No change.
+     - ``make pause``
+   * - ray lookup and link
+     - D4: the list now waits in its channel for the matcher, at most about
+       220 cycles at E = 24, with the region open. The held list and the
+       line number stay until the channel's next list is complete.
+     - ``make pause``, rate mutants
+   * - matcher
+     - D4: a list sent on ``lists_open`` always finds the matcher idle, so
+       no header is late. A line that waited starts E + 11 cycles after the
+       matcher's previous line ends.
+     - ``make pause``
+   * - tracker
+     - The merge waits for an idle tracker (D1). A line that waited reaches
+       its merge later, so its wait for the tracker can only be shorter.
+     - ``make pause``, ``make rate``
+   * - record hand-off
+     - Line n's records are handed off beside the tracker's update of line
+       n+1, which a wait only delays. ``RECORDS_DROPPED`` stays 0 with
+       ``rec_ready`` high.
+     - ``make pause``

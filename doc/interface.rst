@@ -131,9 +131,9 @@ and is acknowledged as any write. Writes to ``ID``, ``LINE_NUMBER`` and
 functional ECO on the release 1.4 layout; the design up to release 1.4 leaves
 a counter unchanged on a write.
 
-In release 2.1 ``ID`` reads 0x43475034 and ``EDGE_THRESHOLD`` resets to 48.
+In release 2.2 ``ID`` reads 0x43475035 and ``EDGE_THRESHOLD`` resets to 48.
 The last byte of ``ID`` gives the layout revision as an ASCII digit (``ID``
-spells CGP4). The values of earlier releases are given under
+spells CGP5). The values of earlier releases are given under
 `Release history of ID and EDGE_THRESHOLD`_.
 
 .. list-table::
@@ -147,7 +147,7 @@ spells CGP4). The values of earlier releases are given under
    * - 0x00
      - ``ID``
      - 31:0
-     - 0x43475034
+     - 0x43475035
      - read only, [7:0] layout revision
    * - 0x01
      - ``EDGE_THRESHOLD``
@@ -288,7 +288,9 @@ contain the changes of releases 1.5 and 1.6. A full-layer revision gives each
 flop the reset level it needs, so ``EDGE_THRESHOLD`` is stored as written and
 a scan unload shows the value that the register reads. Release 2.1, layout
 revision 4, is a new layout of changed sources (the matcher's wait for the
-tracker and the read acknowledge) and keeps the register as in 2.0.
+tracker and the read acknowledge) and keeps the register as in 2.0. So does
+release 2.2, layout revision 5, a new layout of changed sources (the
+channels' wait for an idle matcher).
 
 .. list-table::
    :header-rows: 1
@@ -326,6 +328,12 @@ tracker and the read acknowledge) and keeps the register as in 2.0.
    * - 2.1
      - full layout, layout revision 4
      - 0x43475034
+     - 48
+     - 0x030
+     - v
+   * - 2.2
+     - full layout, layout revision 5
+     - 0x43475035
      - 48
      - 0x030
      - v

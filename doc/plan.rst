@@ -126,15 +126,22 @@ Each channel sends its rays to the matcher over a registered, valid-only link
 (no back-pressure): one header word ``{line[15:0], 11'b0, count[4:0]}`` with
 ``header`` set, then ``count`` ray words in list order. The outer channels'
 links have a register stage at least every 1.2 mm. A list with no edges still
-sends its header.
+sends its header. An accepted list is sent, and its ray lookup starts, only
+while the matcher is idle: the matcher drives one flop, ``lists_open``, high
+while it is idle and not starting a line, and each channel holds its accepted
+list until its copy of that flop is high. The matcher leaves its idle state
+only with all four lists of one line, so a list sent on ``lists_open`` always
+finds it idle.
 
 Matcher
 ~~~~~~~
 
 The matcher starts when the headers of all four lists of one line have
 arrived and carry the same line number, at most 40 + E core cycles after the
-last pixel of the line reached the last camera's pins. A list of another line number is a
-fault; the line is dropped and counted as an overrun.
+last pixel of the line reached the last camera's pins, or, where the lists
+waited for the matcher (see `Schedule`_), E + 11 cycles after it ended the
+previous line. A list of another line number is a fault; the line is dropped
+and counted as an overrun.
 
 1. Candidates. For every pair (i, j), i over camera 0's list and j over camera
    2's list in list order (i outer), with equal polarity:
@@ -274,9 +281,9 @@ Schedule
 --------
 
 Work is data-driven. Extraction runs as the pixels arrive. The ray lookup
-starts when the group is accepted; the matcher when all four lists have
-arrived; the tracker when the matcher's point list is complete; the record
-hand-off when the tracker's update ends. The tracker takes a point list only
+starts when the group is accepted and the matcher is idle; the matcher when
+all four lists have arrived; the tracker when the matcher's point list is
+complete; the record hand-off when the tracker's update ends. The tracker takes a point list only
 while it is idle, so the matcher holds its merge, which sends the points,
 until the tracker has finished the previous line. So the last lines before a
 camera stop are finished and sent, and the regions then close.
@@ -325,24 +332,41 @@ because the merge that follows takes only M cycles. The record hand-off of
 line n runs beside the tracker's update of line n+1 and reads the store in
 the cycles that the update leaves free.
 
+The matcher takes a line's lists only while it is idle, and each channel holds
+an accepted list until then (see `Link`_). The matcher is idle at most B
+cycles after a line's last pixel, with B = 40 + E + E² + 32E + M + 38: 664 at
+E = 12 and 1,609 at E = 24, a wait for the tracker included. Without pauses
+the next line's last pixel comes at least 2,047 cycles after that pixel, and
+its lists never wait. A camera that pauses part-way through a line can
+complete it up to 2,028 cycles after its group opened, and the next line's
+last pixel can then come about 1,390 cycles after the paused line's. From E =
+22 the next line's lists may then wait for the matcher, at most B - 1,390
+cycles: about 60, 140 and 220 at E = 22, 23 and 24 (196 in the pause run of
+the own checks, ``make pause``, whose lines 7 and 12 end at the limit). Such a
+line starts in the matcher E + 11 cycles after the matcher ended the paused
+line, and all its later work comes later by its wait, so the tracker finishes
+it at most 2,352 + 220 = 2,572 cycles after its last pixel at E = 24. Waits do
+not add up: the last pixels of lines n and n+2 are at least
+2 x 2,047 + 1,364 - 2,028 = 3,430 cycles apart, more than 2B, so the matcher
+is idle at least about 210 cycles before the lists of the line after a waiting
+line arrive. A waiting list and its line number stay in the channel until the
+channel's next list is complete, at least 1,366 cycles after its own, and the
+channel's region stays open while it waits.
+
 ``MAX_LINE_CYCLES`` holds the most cycles any unit spent on one line since
 reset, and the workload test prints it as ``FIGURE line_cycles``. An
 extractor's figure counts the cycles in which its region runs, so a pause in
-its camera's line is left out. The table holds for lines without pauses.
+its camera's line is left out. The matcher's figure counts from the cycle in
+which its four lists are complete, so a list's wait for the matcher is not
+counted anywhere; the ray lookup reports no figure. The table holds for lines
+without pauses.
 
 A unit that is still busy with line n when line n+1 reaches it drops line n+1
-and counts it in ``OVERRUNS``. For lines without pauses no port stimulus
-reaches an overrun path at any E: the matcher is idle at most 40 + E +
-E² + 32E + M + 38 cycles after a line's last pixel (1,609 at E = 24, a wait
-included), the next line's headers come at least 2,047 cycles after that
-pixel, all four lists of a line carry one line number, and the tracker is
-sent a list only while it is idle. A camera that pauses part-way through a
-line can complete it up to 2,038 cycles after its group opened, and the next
-line's headers can then come about 1,390 cycles after its last pixel. The
-matcher is idle by then up to E = 21 (1,369 cycles), but at E = 22 to 24
-(1,447 to 1,609 cycles) such a next line can reach a busy matcher and is
-counted in ``OVERRUNS``. The overrun paths and the mismatch check stay as a
-guard against a faulty camera link.
+and counts it in ``OVERRUNS``. No port stimulus that the specification allows
+reaches an overrun path at any E: each channel holds its list until the
+matcher is idle, all four lists of a line carry one line number, and the
+tracker is sent a list only while it is idle. The overrun paths and the
+mismatch check stay as a guard against a faulty camera link.
 
 Registers
 ---------
@@ -421,7 +445,8 @@ channel 0's tap in run 018.
 ``cgp_phase`` drives each regional enable from one flop beside its gate:
 
 - channel k: FIFO not empty, a line being extracted or converted, a list held
-  for the acceptance decision, or a ray-table access;
+  for the acceptance decision or waiting for the matcher, or a ray-table
+  access;
 - matcher: an accepted line on its way or the matcher busy;
 - tracker: a point list waiting or the tracker busy, or records of its last
   line not yet handed to the output FIFO.
