@@ -78,8 +78,14 @@ export MACRO_POWER_MW      = 39
 export STRAP_PITCH         = 180
 
 # PLACEMENT
+# Timing-driven only. With layout revision 5's netlist the routability and
+# timing modes together spread the cells over the whole band (run 040: final
+# HPWL 3.90 m against 3.12 m for revision 4), which lengthened the clock trunk
+# and leaves. Either mode alone placed it at 2.86 to 2.95 m, and without the
+# routability mode the placement repairs to no failing path and a trial global
+# route overflows less than revision 4's placement (run 040's record).
 export GPL_TIMING_DRIVEN      = 1
-export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 0
 export PLACE_DENSITY          = 0.55
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL        = $(FLOW_DIR)/post_resize.tcl
