@@ -368,3 +368,12 @@ uncertainty; area is the standard-cell area without macros.
      - 0
      - 0
      - 0.748
+   * - 040 layout revision 5, first layout
+     - ecfc3ea
+     - SIGNOFF PASS (29); global placement spread the cells (HPWL 3.90 m, routed wire 5.21 m); clk_core 4.530 ns, skew 0.583 ns; clk_cam 3.064 ns, over its target; unit mutants 39, 118 and 11 killed
+     - +0.63
+     - 0
+     - +0.41 ss, +0.11 ff; shift +0.11
+     - 0
+     - 0
+     - 0.767
