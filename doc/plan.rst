@@ -359,7 +359,8 @@ extractor's figure counts the cycles in which its region runs, so a pause in
 its camera's line is left out. The matcher's figure counts from the cycle in
 which its four lists are complete, so a list's wait for the matcher is not
 counted anywhere; the ray lookup reports no figure. The table holds for lines
-without pauses.
+without pauses; a pause can add a few cycles to its extractor's figure (up to
+1,391 in the pause case at E = 22, run 040's record).
 
 A unit that is still busy with line n when line n+1 reaches it drops line n+1
 and counts it in ``OVERRUNS``. No port stimulus that the specification allows

@@ -120,6 +120,45 @@ rounds held the target density at 0.55, where run 039's rounds raised it to
 0.78 and 0.99. Commit 1676d95 turns the routability mode off, which
 run 041 tries.
 
+Pause case at other edge counts
+-------------------------------
+
+The pause run is written for ``EDGES_PER_LINE`` = 24. On the RTL of this
+run, the pause case of commit 6fb91df (pauses in lines 4, 7, 9 and 12, the
+longest 490 cycles) was also generated and played by hand at 21, 22 and 23,
+through a copy of the pause bench with its edge count changed and a monitor
+of each channel's wait flag. No committed target does this.
+
+.. list-table::
+   :header-rows: 1
+
+   * - E
+     - result
+     - waits for the matcher (core cycles)
+   * - 21
+     - BENCH PASS, 702 records, ``FIGURE line_cycles`` 1391
+     - none
+   * - 22
+     - BENCH PASS, 706 records, 1391
+     - 24 and 10
+   * - 23
+     - BENCH PASS, 709 records, 1464
+     - 79, 104, 74 and 90
+   * - 24
+     - BENCH PASS, 712 records, 1545
+     - 161, 186, 156 and 172
+
+At 21 and 22 the figure of 1,391 is a paused line's extractor: a second
+run at 22 with a monitor of every figure gave 1,387 to 1,391 for the paused
+lines' extractors, above the specification's 1,382, which holds for lines
+without pauses, and 1,383 to 1,385 for the matcher.
+
+With the pauses of lines 7 and 12 taken to the latest accepted pixel time,
+as the committed case now has them, the waits at 24 were 193, 196, 156 and
+196 cycles. A line that waited started in the matcher E + 11 cycles after
+the matcher's previous ``points_end`` (33, 34 and 35 cycles at 22, 23 and
+24).
+
 Not run
 -------
 

@@ -94,15 +94,13 @@ What is open:
 
 Weaknesses found and not fixed in this release:
 
-- A camera that pauses part-way through a line and completes it late can
-  bring the next line to a busy matcher at `EDGES_PER_LINE` 22 to 24, which
-  drops that line as an overrun (specification, Schedule). The block is
-  built at 12, where this cannot occur. No run plays that case.
 - The spare cells cost about 0.25 ns of setup at ss in release 2.0, which
   was not traced to its paths.
-- The rate and regport runs use a second top module beside the locked
-  bench, which only the simulator of the own checks accepts, so the
-  sign-off's bench check does not include them.
+- The rate, pause and regport runs use a second top module beside the
+  locked bench, which only the simulator of the own checks accepts, so the
+  sign-off's bench check does not include them. The pause run is at 24
+  edges per line only; the pause case was also played at 21 to 23 by hand
+  with the same result (run 040's record), but no committed run does that.
 - `signoff --release` was not run, since it fails on any open item.
 
 ## Releases
@@ -155,12 +153,12 @@ all installed on the machine, and the sky130A kit in `$PDK_ROOT`.
 
 | command | does |
 |---|---|
-| `make ci` | the CI checks, which `.ci/run` calls: lock, design, testbench, coverage and mutants; synthesis; the flow through placement with its constraint, placement and supply check; equivalence of the placed netlist with the RTL; the early sign-off on the placed DEF; the floorplan and scan check; the unit benches and the rate and regport runs |
+| `make ci` | the CI checks, which `.ci/run` calls: lock, design, testbench, coverage and mutants; synthesis; the flow through placement with its constraint, placement and supply check; equivalence of the placed netlist with the RTL; the early sign-off on the placed DEF; the floorplan and scan check; the unit benches and the rate, pause and regport runs |
 | `make synth` | synthesis |
 | `make floorplan place cts route eco finish` | the layout flow, stage by stage (`make global-route` stops a trial there) |
 | `make signoff` | the layout, the whole sign-off with `--record` into `runs/signoff.csv` and the own checks, with the unit mutants beside them |
 | `make own` | the own checks alone on the layout: clock table, idle ratio, four-state, scan shift, scan unload after reset, write-side gates, utilization and spare access |
-| `make unit`, `make unit-mutants` | the unit benches of the register changes, the rate run (the locked bench at 24 edges per line) and the regport run (`reg_rdata` ahead of `reg_ack`), and the mutants of the lines they cover |
+| `make unit`, `make unit-mutants` | the unit benches of the register changes, the rate and pause runs (the locked bench at 24 edges per line, the pause run with cameras that pause part-way through lines) and the regport run (`reg_rdata` ahead of `reg_ack`), and the mutants of the lines they cover |
 | `make handoff` | GDS, abstract, Liberty per corner, netlist, SPEF and standalone SDC in `build/handoff` |
 
 CI (`.ci/run`, empty HOME) passed on a fresh clone of `09e18ea` in 11.5 minutes. It leaves the layout after placement to
@@ -169,8 +167,8 @@ unit mutants.
 
 `build/` is a scratch folder, and every result rebuilds from the committed
 files. The test cases are committed with their generator,
-`python3 model/gen_cases.py` (the rate case with `--edges-per-line 24
---case rate --out tests/cases24`).
+`python3 model/gen_cases.py` (the rate and pause cases with
+`--edges-per-line 24 --case rate --case pause --out tests/cases24`).
 
 ## Documents
 
