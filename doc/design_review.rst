@@ -629,10 +629,13 @@ weakness of release 2.0 that failed revision 4's first layout.
 Release 2.2 (layout revision 5)
 -------------------------------
 
-Release 2.2 mends D4 and makes no other change. Each hand-off of the chain
-was checked again for a line that ends late but in time, by the
-specification's Schedule figures at E = 24 and by the pause run, whose lines
-7 and 12 end at the latest pixel time that is accepted.
+Release 2.2 mends D4 and makes no other change to the design. Its first
+layout (run 040) signed off, but global placement spread its cells over the
+whole band and took ``clk_cam`` over its insertion target. Global placement
+is no longer routability-driven (run 041; the flow notes, Placement). Each
+hand-off of the chain was checked again for a line that ends late but in
+time, by the specification's Schedule figures at E = 24 and by the pause
+run, whose lines 7 and 12 end at the latest pixel time that is accepted.
 
 .. list-table::
    :header-rows: 1
