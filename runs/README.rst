@@ -377,3 +377,12 @@ uncertainty; area is the standard-cell area without macros.
      - 0
      - 0
      - 0.767
+   * - 041 release 2.2, one whole sign-off, own checks
+     - 1676d95
+     - SIGNOFF PASS (29); global placement timing-driven only (HPWL 2.95 m, routed wire 4.15 m); clk_core 4.318 ns, skew 0.537 ns, clk_cam 2.975 ns; scan_clk 1.08 ns later in shift (port buffer placed 440 um from its pin); unit mutants 39, 118 and 20 killed
+     - +0.84
+     - 0
+     - +0.46 ss, +0.11 ff; shift +0.11
+     - 0
+     - 0
+     - 0.742

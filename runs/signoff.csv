@@ -2,19 +2,19 @@ name,figure,value
 godetia_cgp,bench_idle_end_ns,1.51531e+06
 godetia_cgp,bench_idle_start_ns,1.417e+06
 godetia_cgp,bench_line_cycles,1379
-godetia_cgp,cell_area_um2,748169
+godetia_cgp,cell_area_um2,741851
 godetia_cgp,core_area_um2,6.09108e+06
 godetia_cgp,die_area_um2,6.60882e+06
-godetia_cgp,excepted_endpoints,1540
+godetia_cgp,excepted_endpoints,1546
 godetia_cgp,exceptions,17
-godetia_cgp,hold_slack_ns,0.097334
+godetia_cgp,hold_slack_ns,0.108023
 godetia_cgp,max_delays_ns,20
 godetia_cgp,period_ns,12
-godetia_cgp,power_mw,72.9642
-godetia_cgp,setup_slack_ns,0.738781
-godetia_cgp,synth_cells,51403
-godetia_cgp,timed_endpoints,65039
-godetia_cgp,wire_length_um,4.37238e+06
+godetia_cgp,power_mw,72.7025
+godetia_cgp,setup_slack_ns,0.835023
+godetia_cgp,synth_cells,51261
+godetia_cgp,timed_endpoints,65084
+godetia_cgp,wire_length_um,4.15497e+06
 godetia_cgp-eco1,bench_idle_end_ns,1.51531e+06
 godetia_cgp-eco1,bench_idle_start_ns,1.417e+06
 godetia_cgp-eco1,bench_line_cycles,1379
