@@ -93,35 +93,45 @@ a stage and four stages below each gate, this kit and outline give about
 Regions
 -------
 
-Measured on the release 2.1 layout (run 039, commit 475b2df) at ss with 5%
+Measured on the release 2.2 layout (run 041, commit 1676d95) at ss with 5%
 OCV on the sign-off extraction, in ns. SRAM figures are estimates.
 
 =================  ==============  =================  ==============  =================  =========================
 region             sinks           insertion          nominal spread  skew with OCV      enable setup ss / hold ff
 =================  ==============  =================  ==============  =================  =========================
-channel 0          1578 + 2 SRAM   4.255              0.210           0.537              8.529 / 0.874
-channel 1          1544 + 2 SRAM   4.226              0.198           0.507              8.500 / 0.897
-channel 2          1544 + 2 SRAM   4.237              0.211           0.518              8.589 / 0.864
-channel 3          1578 + 2 SRAM   4.248              0.184           0.529              8.482 / 0.908
-matcher            3493            4.222              0.201           0.506              7.901 / 1.073
-tracker            2572 + 1 SRAM   4.211              0.211           0.526              7.914 / 1.068
-centre, always-on  1668            4.256              0.265           0.537
-``clk_core``       13977 + 9 SRAM  4.256 (limit 3.6)  0.265           0.537 (limit 0.6)
-``clk_cam``        706             2.942 (limit 3.0)  0.229           0.445 (limit 0.5)
+channel 0          1580 + 2 SRAM   4.284              0.180           0.518              8.684 / 0.821
+channel 1          1546 + 2 SRAM   4.274              0.202           0.523              8.020 / 1.048
+channel 2          1546 + 2 SRAM   4.278              0.199           0.517              8.333 / 0.929
+channel 3          1580 + 2 SRAM   4.303              0.193           0.537              8.575 / 0.855
+matcher            3494            4.318              0.222           0.524              7.790 / 1.098
+tracker            2572 + 1 SRAM   4.307              0.226           0.512              7.815 / 1.086
+centre, always-on  1668            4.287              0.245           0.537
+``clk_core``       13986 + 9 SRAM  4.318 (limit 3.6)  0.276           0.537 (limit 0.6)
+``clk_cam``        706             2.975 (limit 3.0)  0.229           0.438 (limit 0.5)
 =================  ==============  =================  ==============  =================  =========================
 
 A region's skew is its worst pair with any other sink of the clock. Both
 skews and the ``clk_cam`` insertion target are met; the ``clk_core``
-insertion target is not. The latest ``clk_core`` sink, in the centre's
-always-on part, takes 0.38 ns to the select, 1.87 ns of trunk, 1.05 ns of
-padding, 0.76 ns of distribution and 0.20 ns of leaf; channel 3's takes
-1.88 ns of trunk, 0.38 ns of gate, no padding, 1.16 ns of distribution and
-0.45 ns of leaf. The routed ECO chooses the region pads of both clocks
-again on the extracted layout. Without that for ``clk_core``, three region
-pads chosen at global routing put the register bank 0.16 ns above the far
-channels and the skew at 0.627 ns (run 038). In shift mode ``scan_clk``
-reaches the core and the write sides through the same port buffer, and the
-shift port skew is 0.23 and 0.16 ns (runs 038 and 039).
+insertion target is not. The latest ``clk_core`` sink, in the matcher,
+takes 0.38 ns to the select, 0.88 ns of trunk, 0.31 ns of tap cell, 0.39 ns
+of gate, 0.73 ns of padding, 1.39 ns of distribution and 0.25 ns of leaf;
+channel 3's takes 1.89 ns of trunk, 0.38 ns of gate, 0.23 ns of padding,
+1.14 ns of distribution and 0.29 ns of leaf. The routed ECO chooses the
+region pads of both clocks again on the extracted layout. Without that for
+``clk_core``, three region pads chosen at global routing put the register
+bank 0.16 ns above the far channels and the skew at 0.627 ns (run 038).
+
+Revision 5's first layout (run 040) placed its cells spread over the whole
+band, and its trunk to channel 0 took 2.11 ns and its ``clk_cam`` leaves
+0.39 ns, so ``clk_cam`` came to 3.064 ns, over its target, and ``clk_core``
+to 4.530 ns. Global placement has been timing-driven only since run 041
+(the flow notes, Placement).
+
+In shift mode ``scan_clk`` reaches the core and the write sides through the
+same port buffer, and the shift port skew is 0.16 and 0.21 ns (runs 039 and
+041). In run 041 the placer left that buffer 440 um north of the pin and of
+the core root select, which made ``scan_clk`` 1.08 ns later than in run 039
+(integration notes, Clocks and timing); the tree step does not move it.
 
 Rules for the top level
 -----------------------

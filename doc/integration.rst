@@ -13,7 +13,7 @@ Views
 -----
 
 ``make handoff`` writes the views from the release layout into
-``build/handoff``. For release 2.1 that is the flow's own final database,
+``build/handoff``. For release 2.2 that is the flow's own final database,
 with the spare cells placed and tied off in its base layers. It copies the
 layout's final files once, so that every view comes from the same database.
 
@@ -104,8 +104,8 @@ Every signal pin sits on the outline, with the processor subsystem's ports
 on the north edge and the camera receiver's on the south edge. Release 2.0
 moved the core to 10 um from the west edge, and every north and south pin
 with it, 146.28 um west of its place in release 1.6. The outline, the west
-pins and the straps are unchanged, and release 2.1 keeps every pin where
-release 2.0 put it.
+pins and the straps are unchanged, and releases 2.1 and 2.2 keep every pin
+where release 2.0 put it.
 
 .. list-table:: Pins by edge (x or y is the pin's centre, um)
    :header-rows: 1
@@ -183,10 +183,9 @@ chip's straps continue them on the same centre lines. The chip must feed
 every strap at both ends, beyond the west and east edges, because the block's
 static drop was analysed with that feed. Its worst rail then drops 0.65%
 (10.4 mV) in the whole sign-offs of run 028, of release 1.5 (run 031), of
-release 1.6 (run 034), of release 2.0 (run 036) and of release 2.1 (run 039),
-and the chip's own drop
-to the
-strap ends adds to this. The SRAMs' supplies (``vccd1``, ``vssd1``) are
+release 1.6 (run 034), of release 2.0 (run 036), of release 2.1 (run 039)
+and of release 2.2 (run 041), and the chip's own drop to the strap ends adds
+to this. The SRAMs' supplies (``vccd1``, ``vssd1``) are
 joined to the straps inside the block.
 
 Keep-outs:
@@ -265,11 +264,12 @@ in shift; it was not measured again on the release layout.
 
 ``make handoff`` measures the arrivals below on the release layout and
 writes them into both SDC files, where each clock carries a table of all
-three corners. The figures here are those of the release 2.1 layout (run
-039) at ss, on the hand-off SPEF. Against release 2.0 the ``clk_core``
-arrivals are 0.05 to 0.09 ns earlier, the ``clk_cam`` ones move by under
-0.03 ns, and ``scan_clk`` arrives 1.92 ns earlier, since its port buffer
-now drives the core's root select directly. The port mean is taken over
+three corners. The figures here are those of the release 2.2 layout (run
+041) at ss, on the hand-off SPEF. Against release 2.1 the ``clk_core``
+arrivals are 0.07 to 0.08 ns later, the ``clk_cam`` ones move by under
+0.04 ns, and ``scan_clk`` arrives 1.08 ns later: its port buffer, which
+drives the core's root select and the scan trunk, was placed 440 um north
+of the pin and of the select. The port mean is taken over
 the registers that the budgeted ports reach, and it is the arrival the chip
 balances its clock against.
 
@@ -282,20 +282,20 @@ balances its clock against.
      - port mean
      - port registers
    * - ``clk_core``
-     - 3.866 ns
-     - 3.673 / 4.060 ns
-     - 3.874 ns
-     - 73, 3.841 to 3.975 ns
+     - 3.935 ns
+     - 3.738 / 4.132 ns
+     - 3.954 ns
+     - 73, 3.914 to 3.998 ns
    * - ``clk_cam``
-     - 2.680 ns
-     - 2.547 / 2.815 ns
-     - 2.662 ns
-     - 44, 2.598 to 2.727 ns
+     - 2.688 ns
+     - 2.552 / 2.821 ns
+     - 2.697 ns
+     - 44, 2.620 to 2.763 ns
    * - ``scan_clk``, shift
-     - 4.250 ns
-     - 4.038 / 4.463 ns
-     - 4.258 ns
-     - 2024, 4.052 to 4.397 ns
+     - 5.330 ns
+     - 5.064 / 5.597 ns
+     - 5.335 ns
+     - 2034, 5.119 to 5.443 ns
 
 Resets
 ------
@@ -362,17 +362,17 @@ Test
      - 6
      - 7
    * - flops
-     - 1579
-     - 1545
-     - 1545
-     - 1579
+     - 1581
+     - 1547
+     - 1547
+     - 1581
      - 2577
      - 2577
-     - 2575
+     - 2576
      - 706
 
 Chains 0 to 3 serve the channels, 4 to 6 the centre and 7 the ``clk_cam``
-flops of the four write sides, 14,683 flops in all (release 2.1, run 039).
+flops of the four write sides, 14,692 flops in all (release 2.2, run 041).
 
 What the top level must not do
 ------------------------------

@@ -643,8 +643,8 @@ Count and spacing:
      - 256
 
 A cell goes with the region of the named registers in its 40 um bin. The
-farthest register from a spare of a given type is 439 to 450 um away as
-built (release 2.1 layout, run 039). The longest distances belong to the input units
+farthest register from a spare of a given type is 445 to 489 um away as
+built (release 2.2 layout, run 041). The longest distances belong to the input units
 in the south gaps beside the line stores, which hold few cells and share
 their channel's clusters in the band.
 
@@ -792,8 +792,8 @@ which gives 0.27 to 0.36 ns/mm at any stage length from 900 to 1250 um
 took 4 to 20% off their capacitance and left 0.37 to 0.39 ns/mm to the far
 taps (run 028). With the distribution across a channel's 1.1 mm2 at 1.3 to
 1.55 ns, leaf included, and the padding that balances the regions,
-``clk_core`` misses its insertion target, at 4.26 ns in release 2.1
-(run 039). The clock plan gives the budget that the layouts measured.
+``clk_core`` misses its insertion target, at 4.32 ns in release 2.2
+(run 041). The clock plan gives the budget that the layouts measured.
 ``clk_cam`` met its target without the write-side gates (2.93 ns in run
 019). With them the gate (0.45 to 0.52 ns with four drives on it), a
 clkbuf_16 drive (0.37 to 0.40 ns) and a row gate (0.33 to 0.50 ns) each
