@@ -317,10 +317,12 @@ core cycles.
      - 730
      - 743
 
-M is the merge's cycle count for 2E points, 46 at E = 12 and 163 at E = 24,
-because each point is compared with eight later points per cycle. The
-triangulation divides one bit per cycle, so the matcher is the unit that
-grows fastest with E.
+M is the merge's cycle count for 2E points. Point i, counting from 0, takes
+one cycle for each block of eight store entries, from the block that holds
+entry i + 1 to the last block, and at least one cycle. M is 46 at E = 12, 159
+at E = 22 and 163 at E = 24, so at E = 22 the matcher's 1,385 cycles are the
+largest of the four figures. The triangulation divides one bit per cycle, so
+the matcher is the unit that grows fastest with E.
 
 The units overlap, so a line's work ends later than any one figure. The
 tracker finishes line n at most 40 + E + matcher + tracker cycles after the
