@@ -13,9 +13,10 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from cgp_model import EDGES_PER_LINE, registers                     # noqa: E402
 from cgp_model.block import Block                                   # noqa: E402
+from cgp_model.edge import extract_edges                            # noqa: E402
 from cgp_model.phase import (LINE_GAP, LINE_PIXELS, CameraLine, CORE_RESET,  # noqa: E402
                              CAMERA_RESET, BOTH_RESETS)
-from cgp_model.ray import make_entry                                # noqa: E402
+from cgp_model.ray import make_entry, split_entry                   # noqa: E402
 from cgp_model.scene import (CAMERAS, SLOPE_ONE, Wire, geometry_settings,  # noqa: E402
                              ratio_register, ray_tables, render_line)
 from cgp_model.tracker import pack_record                           # noqa: E402
@@ -50,6 +51,15 @@ COUNT_ADDRESSES = (registers.LINE_NUMBER, registers.LINES_ACCEPTED, registers.LI
 # line and has most of its candidate scan still ahead.
 WRITE_AFTER_LINE = 72
 
+# Ray-table writes during a line: RAY_ADDR and RAY_DATA of each entry, one request every RAY_WRITE_STEP clk_cam
+# cycles from RAY_WRITE_FIRST after the line's latest start, all before its pixel RAY_WRITE_LAST. A write then
+# lands while every camera sends, after the previous line's conversion and before this line's, so the line's
+# own lookups see it. The bench holds at most 64 writes.
+RAY_WRITE_FIRST = 256
+RAY_WRITE_STEP = 24
+RAY_WRITE_LAST = 1000
+MAX_CASE_WRITES = 64
+
 
 class Case:
     """Line table, wires and sky of each line, and the settings of one case."""
@@ -63,6 +73,7 @@ class Case:
         self.scenes = []
         self.writes = []
         self.pauses = []                # (line, camera, pixel, cycles): valid low for cycles before that pixel
+        self.ray_changes = []           # (line, camera, entries, step): ray-table words changed during a line
         self.unwritten = ()             # configuration left at its reset value
 
     def pause(self, line, camera, pixel, cycles):
@@ -72,6 +83,11 @@ class Case:
     def write_after(self, line, address, data):
         """Write a matcher setting while the matcher works on `line`."""
         self.writes.append((line, address, data))
+
+    def change_rays(self, line, camera, entries, step):
+        """During the pixels of `line`, rewrite the `entries` ray-table words that `camera`'s edges use most
+        from that line on, each with its slope base moved by `step`."""
+        self.ray_changes.append((line, camera, entries, step))
 
     def small_skews(self):
         return tuple(int(v) for v in self.rng.integers(0, 4, size=4))
@@ -357,10 +373,52 @@ def pause(edges_per_line):
     return case
 
 
+def raywrite(edges_per_line):
+    # The workload's wires, standing still, with ray-table words written while the cameras send. In each of
+    # lines 8 to 11 the host rewrites the eight words of one camera's table (0 to 3 in turn) that its edges use
+    # most, moving each slope base by a quarter of SLOPE_TOL. Every write lands while the camera's channel
+    # takes pixels and its ray unit is idle, and the line's own conversion takes the new words. The
+    # records move from line 8 on.
+    if edges_per_line != EDGES_PER_LINE:
+        raise ValueError(f"the raywrite case is written for EDGES_PER_LINE = {EDGES_PER_LINE}")
+    case = Case("raywrite", seed=111)
+    for line in range(20):
+        case.add(catenary(0))
+    for camera in range(len(CAMERAS)):
+        case.change_rays(8 + camera, camera, 8, case.settings.slope_tol // 4)
+    return case
+
+
+def drops(edges_per_line):
+    # Dropped lines before a camera that stops part-way, for the stop run. An extractor's figure counts only
+    # the cycles in which its region runs, so a stopped line's figure, completed by the camera's tail after
+    # the stop, stays near 1,400 cycles only if the region closed during the stop.
+    #
+    # Line 10 is dropped at the line limit with cameras 0, 1 and 3 complete, and in line 11 cameras 0 and 3
+    # stop 600 and 300 pixels in. Their tails in the stopped line 12 end those lines in dropped groups, where
+    # they do not count, and in line 13 the same cameras stop 300 and 600 pixels in. Three stopped line times
+    # and their tails follow.
+    case = Case("drops", seed=112)
+    stopped = (0, 0, 0, 0)
+
+    for line in range(10):
+        case.add(catenary(line))
+    case.add(catenary(10), counts=(1024, 1024, 600, 1024))
+    case.add(catenary(11), counts=(600, 1024, 1024, 300))
+    case.add([], counts=stopped, delays=(0, 0, 0, 0))
+    case.add(catenary(13), counts=(300, 1024, 1024, 600))
+    for line in range(3):
+        case.add([], counts=stopped, delays=(0, 0, 0, 0))
+    for line in range(10):
+        case.add(catenary(line + 17))
+    return case
+
+
 CASES = (workload, crossing, dense, wires64, stop, skew, resets, boundary)
 
-# Cases for another edge count, written only with --case and into a folder of their own
-SEPARATE_CASES = (rate, pause)
+# Cases for another edge count, or outside the formats of tests/cases, written only with --case and into a
+# folder of their own
+SEPARATE_CASES = (rate, pause, raywrite, drops)
 
 # Last pixel of a paused line, in clk_cam cycles after the group's first line_start: 2,028 core cycles at 16 ns
 # against 12 ns, the latest at which the specification's Line acceptance section lets a group complete in time.
@@ -441,18 +499,59 @@ def write_table(case):
     return table
 
 
-def run_case(case, pixels, edges_per_line):
-    """The model over the whole line table, with each write applied from the line after its own.
+def ray_write_table(case, pixels, edges_per_line):
+    """Writes (line, offset, address, data) and table words {line: [(camera, entry, word)]} of the ray changes.
+
+    The entries of a change are those that the camera's edges use most from its line to the end of the case,
+    with the table's threshold, ties to the lower entry.
+    """
+    tables = [list(table) for table in case.tables]
+    writes = []
+    words = {}
+    for index, camera, count, step in case.ray_changes:
+        line = case.lines[index]
+        if (not 2 <= index < len(case.lines) - 1 or line.reset or case.lines[index + 1].reset
+                or min(line.counts) < LINE_PIXELS or not 0 <= camera < len(CAMERAS) or count < 1):
+            raise ValueError(f"{case.name}: ray change of camera {camera} in line {index}")
+        uses = np.zeros(256, dtype=int)
+        for later in range(index, len(case.lines)):
+            if min(case.lines[later].counts) < LINE_PIXELS:
+                continue
+            history = [pixels[n][camera] for n in (later - 2, later - 1, later)]
+            for _, _, position in extract_edges(*history, case.settings.edge_threshold, edges_per_line):
+                uses[(position >> 6) & 0xFF] += 1
+        entries = [int(entry) for entry in np.argsort(-uses, kind="stable")[:count] if uses[entry] > 0]
+        if len(entries) < count:
+            raise ValueError(f"{case.name}: camera {camera} uses {len(entries)} ray entries from line {index}")
+        offset = max(line.delays) + RAY_WRITE_FIRST
+        for entry in sorted(entries):
+            base, slope_step = split_entry(tables[camera][entry])
+            word = make_entry(base + step, slope_step)
+            tables[camera][entry] = word
+            words.setdefault(index, []).append((camera, entry, word))
+            for address, data in ((registers.RAY_ADDR, (camera << 8) | entry), (registers.RAY_DATA, word)):
+                if offset > min(line.delays) + RAY_WRITE_LAST:
+                    raise ValueError(f"{case.name}: ray writes of line {index} run past pixel {RAY_WRITE_LAST}")
+                writes.append((index, offset, address, data))
+                offset += RAY_WRITE_STEP
+    return writes, words
+
+
+def run_case(case, pixels, edges_per_line, ray_words=None):
+    """The model over the whole line table, with each settings write applied from the line after its own and
+    each ray-table word written during a line applied from that line.
 
     Returns the records of each epoch, the final status and the status after each line.
     """
-    block = Block(case.settings, case.tables, edges_per_line)
+    block = Block(case.settings, [list(table) for table in case.tables], edges_per_line)
     changes = {}
     for index, address, data in case.writes:
         changes.setdefault(index, []).append((address, data))
     start = 0
     snapshots = []
     for index, line in enumerate(case.lines):
+        for camera, entry, word in (ray_words or {}).get(index, ()):
+            block.tables[camera][entry] = word
         block.run_line(line, pixels[index], start)
         start += line.gap
         if index in changes:
@@ -467,7 +566,11 @@ def generate(builder, edges_per_line, directory):
     check_pauses(case)
     writes = write_table(case)
     pixels = case.pixels()
-    epochs, status, snapshots = run_case(case, pixels, edges_per_line)
+    ray_writes, ray_words = ray_write_table(case, pixels, edges_per_line)
+    writes = sorted(writes + ray_writes, key=lambda write: (write[0], write[1]))
+    if len(writes) > MAX_CASE_WRITES:
+        raise ValueError(f"{case.name}: {len(writes)} writes during the case")
+    epochs, status, snapshots = run_case(case, pixels, edges_per_line, ray_words)
 
     expected = []
     for records in epochs:

@@ -63,12 +63,12 @@ def plant(source, work, index, mutant):
     return folder
 
 
-def run(source, work, index, mutant, timeout):
+def run(source, work, index, mutant, timeout, runs=RUNS):
     folder = plant(source, work, index, mutant)
     files = json.loads((source / "design.json").read_text())["files"]
     rtl = " ".join(str(folder / f) for f in files)
     results = {}
-    for target in RUNS:
+    for target in runs:
         command = ["make", "-s", "-C", str(source), target, f"RTL_FILES={rtl}", f"TOP_RUN_DIR={folder}/runs",
                    "SIM_THREADS=1"]
         try:

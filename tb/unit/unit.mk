@@ -25,32 +25,44 @@ endef
 $(eval $(call unit_bench,clear))
 $(eval $(call unit_bench,threshold))
 
-unit: unit-clear unit-threshold rate pause regport
+unit: unit-clear unit-threshold rate pause regport raywrite drops
 
 # TOP-LEVEL BENCH IN THE SIMULATOR
-# Each run wraps the locked top-level bench in a top module of its own and passes on BENCH PASS with exit 0.
-# The rate run sets EDGES_PER_LINE to 24 and plays the line-rate case. The pause run does the same with the
-# pause case and plays its cameras' pauses, which it must report played. The regport run adds the register
-# port monitor to the regs run, which must also report reads checked and none changed.
+# Each run plays the locked top-level bench, alone or inside a top module of its own, and passes on BENCH PASS
+# with exit 0. The rate run sets EDGES_PER_LINE to 24 and plays the line-rate case. The pause run does the same
+# with the pause case and plays its cameras' pauses, which it must report played. The regport run adds the
+# register port monitor to the regs run, which must also report reads checked and none changed. The raywrite
+# run plays its case as the workload run does and the drops run as the stop run does, with the bench alone.
 TOP_RUN_DIR     := build/top
 TOP_RUN_TIMEOUT := 600
 TOP_RUN_FILES   := $(UNIT_CELLS) $(SRAMS:%=tb/models/%.sv) $(RTL_FILES) \
                    $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
-TOP_RUN_BENCH_rate    := cgp_rate_tb
-TOP_RUN_BENCH_pause   := cgp_pause_tb
-TOP_RUN_BENCH_regport := cgp_regport_tb
-TOP_RUN_ARGS_rate     := +test=workload +cases=tests/cases24 +case=rate +seed=1
-TOP_RUN_ARGS_pause    := +test=workload +cases=tests/cases24 +case=pause +seed=1
-TOP_RUN_ARGS_regport  := +test=regs +seed=9
-TOP_RUN_PASS_rate     := BENCH PASS
-TOP_RUN_PASS_pause    := PAUSE [1-9][0-9]* of [1-9][0-9]* pauses played
-TOP_RUN_PASS_regport  := REGPORT [1-9][0-9]* reads checked, 0 with reg_rdata changing as reg_ack rose
+TOP_RUN_BENCH_rate          := cgp_rate_tb
+TOP_RUN_BENCH_pause         := cgp_pause_tb
+TOP_RUN_BENCH_regport       := cgp_regport_tb
+TOP_RUN_BENCH_raywrite      := godetia_cgp_tb
+TOP_RUN_BENCH_drops         := godetia_cgp_tb
+TOP_RUN_SOURCE_rate         := tb/rate/cgp_rate_tb.sv
+TOP_RUN_SOURCE_pause        := tb/pause/cgp_pause_tb.sv
+TOP_RUN_SOURCE_regport      := tb/regport/cgp_regport_tb.sv
+TOP_RUN_SOURCE_raywrite     :=
+TOP_RUN_SOURCE_drops        :=
+TOP_RUN_ARGS_rate           := +test=workload +cases=tests/cases24 +case=rate +seed=1
+TOP_RUN_ARGS_pause          := +test=workload +cases=tests/cases24 +case=pause +seed=1
+TOP_RUN_ARGS_regport        := +test=regs +seed=9
+TOP_RUN_ARGS_raywrite       := +test=workload +cases=tests/cases12 +case=raywrite +seed=21
+TOP_RUN_ARGS_drops          := +test=stop +cases=tests/cases12 +case=drops +seed=23
+TOP_RUN_PASS_rate           := BENCH PASS
+TOP_RUN_PASS_pause          := PAUSE [1-9][0-9]* of [1-9][0-9]* pauses played
+TOP_RUN_PASS_regport        := REGPORT [1-9][0-9]* reads checked, 0 with reg_rdata changing as reg_ack rose
+TOP_RUN_PASS_raywrite       := BENCH PASS
+TOP_RUN_PASS_drops          := BENCH PASS
 
 define top_run
 $(1): tools/sim.mk
 	@mkdir -p $(TOP_RUN_DIR)/$(1)
-	printf '%s\n' $(TOP_RUN_FILES) tb/$(1)/$(TOP_RUN_BENCH_$(1)).sv > $(TOP_RUN_DIR)/$(1)/files.f
+	printf '%s\n' $(TOP_RUN_FILES) $(TOP_RUN_SOURCE_$(1)) > $(TOP_RUN_DIR)/$(1)/files.f
 	timeout $(TOP_RUN_TIMEOUT) $$(call own_sim,$(TOP_RUN_DIR)/$(1)/files.f,$(TOP_RUN_BENCH_$(1)),$(TOP_RUN_ARGS_$(1))) \
 	    > $(TOP_RUN_DIR)/$(1)/run.log 2>&1; echo "simulator exit $$$$?" >> $(TOP_RUN_DIR)/$(1)/run.log
 	@grep -h "ERROR\|FIGURE\|^records\|^REGPORT\|^PAUSE\|^BENCH" $(TOP_RUN_DIR)/$(1)/run.log | head -n 30
@@ -61,17 +73,27 @@ endef
 $(eval $(call top_run,rate))
 $(eval $(call top_run,pause))
 $(eval $(call top_run,regport))
+$(eval $(call top_run,raywrite))
+$(eval $(call top_run,drops))
 
-# The rate and pause cases are written for their own edge count, so the general check of the cases leaves
-# them out.
+# The rate and pause cases are written for their own edge count, and the raywrite and drops cases belong to
+# these runs alone, so the general check of the cases leaves them out.
 rate: rate-case
 pause: pause-case
+raywrite: raywrite-case
+drops: drops-case
 
 rate-case:
 	$(PYTHON) model/gen_cases.py --edges-per-line 24 --case rate --out tests/cases24 --check
 
 pause-case:
 	$(PYTHON) model/gen_cases.py --edges-per-line 24 --case pause --out tests/cases24 --check
+
+raywrite-case:
+	$(PYTHON) model/gen_cases.py --case raywrite --out tests/cases12 --check
+
+drops-case:
+	$(PYTHON) model/gen_cases.py --case drops --out tests/cases12 --check
 
 # MUTANTS OF THE REGISTER CHANGES
 # The scripts plant each mutant in a copy of rtl/ under build/unit and compile the unit bench and the
@@ -89,6 +111,14 @@ rate-mutants:
 	$(PYTHON) tb/unit/rate_mutants.py --work $(CURDIR)/$(UNIT_DIR)/rate_mutants --jobs $(UNIT_MUTANT_JOBS) \
 	    > $(UNIT_DIR)/rate_mutants.log 2>&1; status=$$?; cat $(UNIT_DIR)/rate_mutants.log; exit $$status
 
+# MUTANTS OF THE RAY-TABLE WRITE DATA AND OF THE DISCARDS
+# Each mutant runs the raywrite and drops runs above on a copy of rtl/, through this makefile.
+ray-discard-mutants:
+	@mkdir -p $(UNIT_DIR)
+	$(PYTHON) tb/unit/ray_discard_mutants.py --work $(CURDIR)/$(UNIT_DIR)/ray_discard_mutants \
+	    --jobs $(UNIT_MUTANT_JOBS) > $(UNIT_DIR)/ray_discard_mutants.log 2>&1; status=$$?; \
+	    cat $(UNIT_DIR)/ray_discard_mutants.log; exit $$status
+
 # The scripts run even when one fails, so that one failure does not hide another.
 unit-mutants:
 	@mkdir -p $(UNIT_DIR)
@@ -96,6 +126,8 @@ unit-mutants:
 	    $(call unit_mutants,clear) || status=1; tail -n 46 $(UNIT_DIR)/clear_mutants.log; \
 	    $(call unit_mutants,threshold) || status=1; tail -n 124 $(UNIT_DIR)/threshold_mutants.log; \
 	    $(MAKE) --no-print-directory rate-mutants || status=1; \
+	    $(MAKE) --no-print-directory ray-discard-mutants || status=1; \
 	    if [ $$status -ne 0 ]; then echo "UNIT MUTANTS FAIL"; exit 1; fi; echo "UNIT MUTANTS PASS"
 
-.PHONY: unit unit-clear unit-threshold unit-mutants rate pause regport rate-case pause-case rate-mutants
+.PHONY: unit unit-clear unit-threshold unit-mutants rate pause regport raywrite drops rate-case \
+	pause-case raywrite-case drops-case rate-mutants ray-discard-mutants
