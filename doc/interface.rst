@@ -412,6 +412,11 @@ testbench run that checks it.
        ahead of the next one, so all lookups of a line see one table. The
        access may take up to about 40 core cycles.
      - regs (``RAY_DATA`` read and written during each conversion)
+   * - Ray-table write while its camera sends a line
+     - Served at once unless a conversion runs (row above). The lookups of
+       the line, which start after its last pixel, take the new word.
+     - raywrite (eight words of each camera's table rewritten during the
+       pixels of one line)
    * - Register access during a camera reset
      - Served as at any other time, ray tables included. The camera reset
        clears neither the register block nor the tables.

@@ -358,11 +358,15 @@ channel's region stays open while it waits.
 ``MAX_LINE_CYCLES`` holds the most cycles any unit spent on one line since
 reset, and the workload test prints it as ``FIGURE line_cycles``. An
 extractor's figure counts the cycles in which its region runs, so a pause in
-its camera's line is left out. The matcher's figure counts from the cycle in
-which its four lists are complete, so a list's wait for the matcher is not
-counted anywhere; the ray lookup reports no figure. The table holds for lines
-without pauses; a pause can add a few cycles to its extractor's figure (up to
-1,391 in the pause case at E = 22, run 040's record).
+its camera's line is left out. This holds after dropped lines too, because
+their lists are released at once (see `Clock regions`_). In the drops run,
+where lines that stop part-way after dropped lines are completed by their
+cameras' tails after the stop, ``MAX_LINE_CYCLES`` ends at 1,388 (run 042).
+The matcher's figure counts from the cycle in which its four lists are
+complete, so a list's wait for the matcher is not counted anywhere; the ray
+lookup reports no figure. The table holds for lines without pauses; a pause
+can add a few cycles to its extractor's figure (up to 1,391 in the pause case
+at E = 22, run 040's record).
 
 A unit that is still busy with line n when line n+1 reaches it drops line n+1
 and counts it in ``OVERRUNS``. No port stimulus that the specification allows
@@ -456,7 +460,10 @@ channel 0's tap in run 018.
 
 A region is enabled one cycle before its first use and closed only when every
 valid output that it launches is empty. No port is driven from a region that
-can be closed.
+can be closed. A dropped group releases the held lists of its channels with
+the decision, and a line that ends in a group that was already dropped
+releases its list as it ends, so a channel's region does not wait for the next
+accepted line to close.
 
 ``clk_cam`` has one gate for each FIFO write side, at that channel's
 ``clk_cam`` tap, with the storage rows' leaf gates below it. Its enable is the

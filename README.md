@@ -64,7 +64,7 @@ delay is missed, and it stands open in `signoff/pending`.
 | utilization | 45% at the floorplan, at most 10 points more after it | 47.6% at the floorplan, 49.1% routed | 47.6%, 49.2% | own utilization | met |
 | DRC, LVS, routing, antennas | clean | 0 DRC markers, LVS clean | clean | sign-off | met |
 | mutants, all / control | 85% / 70% | passed, the same six survivors as release 2.0 | the same | sign-off | met |
-| unit mutants | every mutant killed | 39 of 39, 118 of 118, 20 of 20 killed | 39 of 39, 117 of 117, 11 of 11 | `make unit-mutants` | met |
+| unit mutants | every mutant killed | 39 of 39, 118 of 118, 20 of 20 killed; 6 of 6 ray-table data and discard mutants (run 042) | 39 of 39, 117 of 117, 11 of 11 | `make unit-mutants` | met |
 | four-state, scan shift, scan unload after reset, write-side gates | pass | no unknown control output; every chain shifts; every chain unloads its reset values, `EDGE_THRESHOLD` 0x030; every gate closes and wakes | the same | own checks | met |
 | spare access | every spare pin | 1833 of 1833 pins reached with every other net held, no spare under met1 | the same | own spare check | met |
 
@@ -108,9 +108,12 @@ Weaknesses found and not fixed in this release:
   was not traced to its paths.
 - The rate, pause and regport runs use a second top module beside the
   locked bench, which only the simulator of the own checks accepts, so the
-  sign-off's bench check does not include them. The pause run is at 24
-  edges per line only; the pause case was also played at 21 to 23 by hand
-  with the same result (run 040's record), but no committed run does that.
+  sign-off's bench check does not include them. The raywrite and drops runs
+  play the locked bench alone, but also only in that simulator, because the
+  sign-off's bench check holds twelve runs and has all twelve. The pause run
+  is at 24 edges per line only; the pause case was also played at 21 to 23
+  by hand with the same result (run 040's record), but no committed run
+  does that.
 - `signoff --release` was not run, since it fails on any open item.
 
 ## Releases
@@ -166,12 +169,12 @@ all installed on the machine, and the sky130A kit in `$PDK_ROOT`.
 
 | command | does |
 |---|---|
-| `make ci` | the CI checks, which `.ci/run` calls: lock, design, testbench, coverage and mutants; synthesis; the flow through placement with its constraint, placement and supply check; equivalence of the placed netlist with the RTL; the early sign-off on the placed DEF; the floorplan and scan check; the unit benches and the rate, pause and regport runs |
+| `make ci` | the CI checks, which `.ci/run` calls: lock, design, testbench, coverage and mutants; synthesis; the flow through placement with its constraint, placement and supply check; equivalence of the placed netlist with the RTL; the early sign-off on the placed DEF; the floorplan and scan check; the unit benches and the rate, pause, regport, raywrite and drops runs |
 | `make synth` | synthesis |
 | `make floorplan place cts route eco finish` | the layout flow, stage by stage (`make global-route` stops a trial there) |
 | `make signoff` | the layout, the whole sign-off with `--record` into `runs/signoff.csv` and the own checks, with the unit mutants beside them |
 | `make own` | the own checks alone on the layout: clock table, idle ratio, four-state, scan shift, scan unload after reset, write-side gates, utilization and spare access |
-| `make unit`, `make unit-mutants` | the unit benches of the register changes, the rate and pause runs (the locked bench at 24 edges per line, the pause run with cameras that pause part-way through lines) and the regport run (`reg_rdata` ahead of `reg_ack`), and the mutants of the lines they cover |
+| `make unit`, `make unit-mutants` | the unit benches of the register changes, the rate and pause runs (the locked bench at 24 edges per line, the pause run with cameras that pause part-way through lines), the regport run (`reg_rdata` ahead of `reg_ack`), the raywrite run (ray-table writes while the cameras send) and the drops run (cameras that stop part-way after dropped lines), and the mutants of the lines they cover |
 | `make handoff` | GDS, abstract, Liberty per corner, netlist, SPEF and standalone SDC in `build/handoff` |
 
 CI (`.ci/run`, empty HOME) passed on a fresh clone of `1421542` in 11.2 minutes. It leaves the layout after placement to
