@@ -376,16 +376,16 @@ def pause(edges_per_line):
 def raywrite(edges_per_line):
     # The workload's wires, standing still, with ray-table words written while the cameras send. In each of
     # lines 8 to 11 the host rewrites the eight words of one camera's table (0 to 3 in turn) that its edges use
-    # most, moving each slope base by a quarter of SLOPE_TOL. Every write lands while the camera's channel
-    # takes pixels and its ray unit is idle, and the line's own conversion takes the new words. The
-    # records move from line 8 on.
+    # most. Each slope base moves by 1.25 SLOPE_TOL, so that the new words of a confirming camera change
+    # what it confirms too. Every write lands while the camera's channel takes pixels and its ray unit is
+    # idle, and the line's own conversion takes the new words.
     if edges_per_line != EDGES_PER_LINE:
         raise ValueError(f"the raywrite case is written for EDGES_PER_LINE = {EDGES_PER_LINE}")
     case = Case("raywrite", seed=111)
     for line in range(20):
         case.add(catenary(0))
     for camera in range(len(CAMERAS)):
-        case.change_rays(8 + camera, camera, 8, case.settings.slope_tol // 4)
+        case.change_rays(8 + camera, camera, 8, case.settings.slope_tol + case.settings.slope_tol // 4)
     return case
 
 
