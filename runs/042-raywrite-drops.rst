@@ -4,8 +4,9 @@
 Two one-line faults in the RTL of commit 0070f29 passed every test that CI
 runs. We planted each by hand in a copy of ``rtl/`` and played the twelve
 runs of the sign-off's bench list in the simulator of the own checks. All
-twelve passed on both. The RTL is unchanged, and the new runs come with
-commit 0347556.
+twelve passed on both. The RTL is unchanged. The new runs come with commit
+0347556, and the raywrite case has its final step from commit 184ca01, on
+which the results below were taken.
 
 ``cgp_regs``, the ray-table write data flop::
 
@@ -48,10 +49,12 @@ Fix
 
 - Case ``raywrite`` (``tests/cases12``, workload run, seed 21). Lines 8 to 11
   rewrite eight words each of camera 0 to 3's tables, one request every 24
-  ``clk_cam`` cycles during the pixels. The model applies them from the line
-  in which they are written. The case's records differ from those without
-  the writes, and from those with each write applied a line late, from
-  record 60 on.
+  ``clk_cam`` cycles during the pixels, each slope base moved by 1.25
+  ``SLOPE_TOL``. The model applies them from the line in which they are
+  written. In the model, taking one camera's words a line later changes the
+  records of the line in which they were written, for each of the four
+  cameras. With a quarter of ``SLOPE_TOL`` camera 3's words changed no
+  record, so the step was raised.
 - Case ``drops`` (``tests/cases12``, stop run, seed 23). Line 10 is dropped
   with cameras 0, 1 and 3 complete, and cameras 0 and 3 then stop part-way
   through lines 11 and 13. Their tails complete both lines after the stop,
@@ -72,10 +75,10 @@ Results
      - raywrite
      - drops
    * - unchanged
-     - BENCH PASS, 185 records, line cycles 1,379
+     - BENCH PASS, 179 records, line cycles 1,379
      - BENCH PASS, 115 records, line cycles 1,388
    * - ray-table data outside the access
-     - BENCH FAIL, records differ from line 8 on
+     - BENCH FAIL, 41 errors, the first on line 8's first record
      - pass
    * - discards ANDed
      - pass
@@ -89,7 +92,7 @@ Results
     killed   cgp_phase.sv    no discard on a drop                          raywrite pass, drops fail
     killed   cgp_phase.sv    no discard of a line end that does not count  raywrite pass, drops fail
     killed   cgp_phase.sv    drop discards the lines not yet ended         raywrite pass, drops fail
-    6 of 6 killed in 11 s
+    6 of 6 killed in 14 s
     RAY DISCARD MUTANTS PASS
 
 The mutant script reported an unchanged mutant as a survivor and failed. The

@@ -387,7 +387,7 @@ uncertainty; area is the standard-cell area without macros.
      - 0
      - 0.742
    * - 042 raywrite and drops runs, RTL unchanged
-     - 0347556
+     - 184ca01
      - simulation only; two faults that passed CI now fail (ray-table write data, discards); ray-table data and discard mutants 6 of 6 killed
      - n/a
      - n/a
