@@ -177,7 +177,7 @@ all installed on the machine, and the sky130A kit in `$PDK_ROOT`.
 | `make unit`, `make unit-mutants` | the unit benches of the register changes, the rate and pause runs (the locked bench at 24 edges per line, the pause run with cameras that pause part-way through lines), the regport run (`reg_rdata` ahead of `reg_ack`), the raywrite run (ray-table writes while the cameras send) and the drops run (cameras that stop part-way after dropped lines), and the mutants of the lines they cover |
 | `make handoff` | GDS, abstract, Liberty per corner, netlist, SPEF and standalone SDC in `build/handoff` |
 
-CI (`.ci/run`, empty HOME) passed on a fresh clone of `1421542` in 11.2 minutes. It leaves the layout after placement to
+CI (`.ci/run`, empty HOME) passed on a fresh clone of `37e666b` in 8.3 minutes. It leaves the layout after placement to
 `make signoff`: routing, the whole sign-off, the own checks and the
 unit mutants.
 
